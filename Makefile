@@ -18,6 +18,13 @@ TOP_CORES ?= 6
 # line. DFFHQx4 is added because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The detailed router's peak memory fell from 25 to 30 GB to under 11 GB on the
+# slice with jemalloc in place of glibc's allocator (run 34), which lets two
+# routes share the machine. Where the library is missing, glibc's serves.
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+comma := ,
+route_env := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true$(comma)dirty_decay_ms:2000$(comma)muzzy_decay_ms:0)
+
 slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views
@@ -46,8 +53,11 @@ $(ODTU_VIEWS)/fakeregfile_128x64_SS.lib: scripts/views/sram_views.tcl
 # Slice stages
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish slice-views
 
-slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish: slice-%: views
+slice-synth slice-floorplan slice-place slice-cts slice-finish: slice-%: views
 	$(call orfs,odtu_slice,$(SLICE_CORES)) $*
+
+slice-route: views
+	$(route_env) $(call orfs,odtu_slice,$(SLICE_CORES)) route
 
 slice-gp: views
 	$(call orfs,odtu_slice,$(SLICE_CORES)) $(slice_results)/3_3_place_gp.odb
@@ -76,8 +86,11 @@ $(slice_results)/6_final.odb:
 top-netlist: views
 	$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/1_2_yosys.v
 
-top-synth top-floorplan top-place top-cts top-route top-finish: top-%: views slice-views
+top-synth top-floorplan top-place top-cts top-finish: top-%: views slice-views
 	$(call orfs,odtu_top,$(TOP_CORES)) $*
+
+top-route: views slice-views
+	$(route_env) $(call orfs,odtu_top,$(TOP_CORES)) route
 
 top-gp: views slice-views
 	$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/3_3_place_gp.odb

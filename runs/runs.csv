@@ -29,3 +29,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 26,16d22d7,odtu_top,placement,-255.8,-93.0,-10.3,"trial global route: 20,000 or more edges (10,000 each way) at the tenth extra iteration, total overflow 54,140 or more, in and above the tx band",not routed,115347,127230,enable and line status after the row select; worst u_tx_store.assigned_q to done_q; axi_clk +33 ps
 34,892a388,odtu_slice,global route (try 1),-136.0,-19.5,-3.1,"about 44,000 (not converging)",not routed,,63588,clock gate enables to -151 ps before repair; 7320 hold buffers; overflow in the strips beside the staging pairs
 34,434b391 with 82bd810,odtu_slice,global route (try 7),-48.8,-5.9,-4.0,0,detailed route running,,63996,pairs a fifth across on the core's edges; 320 gates; hold margin 3 ps (3543 hold buffers); clock nets without NDR; detailed route peak 8.4 GB with jemalloc
+35,434b391 with 82bd810,odtu_slice,routed and signed off (FAIL: slack),-37.9,-2.0,-10.8,0,0,11976,63992,"output setup -47.0 ps at scan_out[3]; hold -5.8 ps SS and -6.6 ps TT at input ports; power 33.9 mW; IR 0.94% VSS; utilization 54.3%"

@@ -79,7 +79,9 @@ Known weaknesses that no run shows yet:
 
 Tools the project needs: `signoff` (the project's sign-off command, which judges every level),
 OpenROAD with ORFS (`$FLOW_HOME`), Yosys with its built-in slang frontend, Verilator, Icarus,
-KLayout, and `rumur` (Debian package) for the protocol models.
+KLayout, and `rumur` (Debian package) for the protocol models. The route stages preload jemalloc
+(Debian package `libjemalloc2`) when it is installed, which keeps the detailed router's memory
+under 11 GB on the slice.
 
 | Command | What it does |
 |---|---|
