@@ -3,6 +3,8 @@
 // a running sum of Cm modulo 952, and gets its store bank, row and lap over five stages.
 // A multiframe start marks every slot pending, and each slot loads its next Cm and position
 // the first time it is read after that, so no pipeline write-back can overtake the load.
+// A position written as a restart marks that first word, so the fetch side can start the slot
+// afresh.
 module odtu_gmp
   import odtu_pkg::*;
 #(
@@ -23,6 +25,7 @@ module odtu_gmp
   input  logic [TRIB_BITS-1:0] cm_trib,
   input  logic [CM_BITS-1:0]   cm_value,
   input  logic [POS_BITS-1:0]  cm_pos,
+  input  logic                 cm_restart,
 
   input  logic                 in_valid,
   input  logic [4:0]           in_slot,
@@ -36,6 +39,7 @@ module odtu_gmp
   output logic [ROW_BITS-1:0]  out_row,
   output logic [LAP_BITS-1:0]  out_lap,
   output logic [2:0]           out_window,
+  output logic                 out_restart,
 
   input  logic [4:0]           peek_slot,
   output logic                 peek_active,
@@ -58,6 +62,7 @@ module odtu_gmp
   logic [SLOTS-1:0]               active;
   logic [SLOTS-1:0]               pending;
   logic [SLOTS-1:0]               written;
+  logic [SLOTS-1:0]               restart_next;
   logic [SLOTS-1:0][CM_BITS-1:0]  cm_next;
   logic [SLOTS-1:0][CM_BITS-1:0]  cm_ann;
   logic [SLOTS-1:0][CM_BITS-1:0]  cm_cur;
@@ -69,6 +74,7 @@ module odtu_gmp
   logic                write_valid;
   logic [CM_BITS-1:0]  write_value;
   logic [POS_BITS-1:0] write_pos;
+  logic                write_restart;
   logic [SLOTS-1:0]    write_match;
 
   always_ff @(posedge clk) begin
@@ -82,6 +88,7 @@ module odtu_gmp
   always_ff @(posedge clk) begin
     write_value <= cm_value;
     write_pos <= cm_pos;
+    write_restart <= cm_restart;
     for (int slot = 0; slot < SLOTS; slot++) begin
       write_match[slot] <= (cal_trib[slot] == cm_trib);
     end
@@ -92,6 +99,7 @@ module odtu_gmp
   // of a multiplexer tree over 20 slots. The same holds for the peek and read-back ports.
   logic                in_pending;
   logic                in_written;
+  logic                in_restart;
   logic                in_active;
   logic                in_enable;
   logic [CM_BITS-1:0]  in_cm_load;
@@ -108,6 +116,7 @@ module odtu_gmp
   always_comb begin
     in_pending = 1'b0;
     in_written = 1'b0;
+    in_restart = 1'b0;
     in_active = 1'b0;
     in_enable = 1'b0;
     in_cm_load = '0;
@@ -124,6 +133,7 @@ module odtu_gmp
       if (in_slot == 5'(slot)) begin
         in_pending = in_pending | pending[slot];
         in_written = in_written | written[slot];
+        in_restart = in_restart | restart_next[slot];
         in_active = in_active | active[slot];
         in_enable = in_enable | cal_enable[slot];
         in_cm_load = in_cm_load | (TX ? cm_ann[slot] : cm_next[slot]);
@@ -145,6 +155,7 @@ module odtu_gmp
   logic [9:0]          read_accum;
   logic [POS_BITS-1:0] read_pos;
   logic                read_active;
+  logic                read_restart;
 
   always_comb begin
     read_pending = in_pending | in_mf_start;
@@ -153,11 +164,13 @@ module odtu_gmp
       read_accum = '0;
       read_active = in_enable;
       read_pos = in_written ? in_pos_next : in_pos_run;
+      read_restart = in_written & in_restart;
     end else begin
       read_cm = in_cm_cur;
       read_accum = in_accum;
       read_active = in_active;
       read_pos = in_pos_run;
+      read_restart = 1'b0;
     end
   end
 
@@ -172,6 +185,7 @@ module odtu_gmp
   logic [CM_BITS-1:0]  s1_cm;
   logic [9:0]          s1_accum;
   logic [POS_BITS-1:0] s1_pos;
+  logic                s1_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,6 +206,7 @@ module odtu_gmp
     s1_cm <= read_cm;
     s1_accum <= read_accum;
     s1_pos <= read_pos;
+    s1_restart <= read_restart;
   end
 
   // Stage 1: data or stuff
@@ -233,6 +248,7 @@ module odtu_gmp
   logic [POS_BITS-1:0] s2_pos;
   logic [11:0]         s2_pos_rank;
   logic [11:0]         s2_pos_ts;
+  logic                s2_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,6 +272,7 @@ module odtu_gmp
     s2_pos <= s1_pos;
     s2_pos_rank <= s1_pos_rank;
     s2_pos_ts <= s1_pos_ts;
+    s2_restart <= s1_restart;
   end
 
   // Stage 2: position modulo 16 rows
@@ -285,6 +302,7 @@ module odtu_gmp
   logic [9:0]          s3_rows3;
   logic [POS_BITS-1:0] s3_stream;
   logic [2:0]          s3_window;
+  logic                s3_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,6 +322,7 @@ module odtu_gmp
     s3_rows3 <= {2'd0, s2_rows} + {1'b0, s2_rows, 1'b0};
     s3_stream <= s2_stream;
     s3_window <= 3'd1 + 3'($countones(s2_fits));
+    s3_restart <= s2_restart;
   end
 
   // Stage 3: row offset and lap
@@ -343,6 +362,7 @@ module odtu_gmp
   logic [1:0] s4_lap;
   logic [1:0] s4_bank;
   logic [2:0] s4_window;
+  logic       s4_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,6 +381,7 @@ module odtu_gmp
     s4_lap <= lap_sel;
     s4_bank <= s3_stream[1:0];
     s4_window <= s3_window;
+    s4_restart <= s3_restart;
   end
 
   // Stage 4: absolute row
@@ -381,6 +402,7 @@ module odtu_gmp
     out_row <= s4_base + s4_offset;
     out_lap <= s4_lap;
     out_window <= s4_window;
+    out_restart <= s4_restart;
   end
 
   // Slot state update
@@ -390,6 +412,7 @@ module odtu_gmp
         active[slot] <= 1'b0;
         pending[slot] <= 1'b0;
         written[slot] <= 1'b0;
+        restart_next[slot] <= 1'b0;
         cm_next[slot] <= '0;
         cm_ann[slot] <= '0;
         pos_next[slot] <= '0;
@@ -414,6 +437,7 @@ module odtu_gmp
           cm_next[slot] <= write_value;
           pos_next[slot] <= write_pos;
           written[slot] <= 1'b1;
+          restart_next[slot] <= write_restart;
         end
 
         if (s2_valid && s2_slot == 5'(slot)) begin

@@ -288,6 +288,7 @@ module odtu_slice
     .cm_trib     (cm_trib_q),
     .cm_value    (cm_value_q),
     .cm_pos      (cm_pos_q),
+    .cm_restart  (1'b0),
     .in_valid    (word_valid),
     .in_slot     (word_slot),
     .in_mf_start (word_mf_start),
@@ -299,6 +300,7 @@ module odtu_slice
     .out_row     (rx_gen_row),
     .out_lap     (rx_gen_lap),
     .out_window  (),
+    .out_restart (),
     .peek_slot   (rx_peek_slot),
     .peek_active (rx_peek_active),
     .peek_last   (rx_peek_last),
@@ -429,6 +431,7 @@ module odtu_slice
   logic [ROW_BITS-1:0]  tx_gen_row;
   logic [LAP_BITS-1:0]  tx_gen_lap;
   logic [2:0]           tx_gen_window;
+  logic                 tx_gen_restart;
   logic [4:0]           tx_peek_slot;
   logic                 tx_peek_active;
   logic                 tx_peek_last;
@@ -451,6 +454,7 @@ module odtu_slice
     .cm_trib     (cm_trib_q),
     .cm_value    (cm_value_q),
     .cm_pos      (cm_pos_q),
+    .cm_restart  (cm_restart_q),
     .in_valid    (fetch_valid),
     .in_slot     (fetch_slot),
     .in_mf_start (fetch_mf_start),
@@ -462,6 +466,7 @@ module odtu_slice
     .out_row     (tx_gen_row),
     .out_lap     (tx_gen_lap),
     .out_window  (tx_gen_window),
+    .out_restart (tx_gen_restart),
     .peek_slot   (tx_peek_slot),
     .peek_active (tx_peek_active),
     .peek_last   (tx_peek_last),
@@ -490,6 +495,7 @@ module odtu_slice
     .gen_row       (tx_gen_row),
     .gen_lap       (tx_gen_lap),
     .gen_window    (tx_gen_window),
+    .gen_restart   (tx_gen_restart),
     .fetch_hold    (fetch_hold),
     .owner         (txr_owner_q),
     .grant         (txr_grant_q),

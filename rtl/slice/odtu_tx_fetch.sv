@@ -27,6 +27,7 @@ module odtu_tx_fetch
   input  logic [ROW_BITS-1:0]  gen_row,
   input  logic [LAP_BITS-1:0]  gen_lap,
   input  logic [2:0]           gen_window,
+  input  logic                 gen_restart,
   output logic                 fetch_hold,
 
   input  logic [1:0]           owner,
@@ -69,6 +70,7 @@ module odtu_tx_fetch
   logic [ENTRIES-1:0][1:0] state;
   logic [ENTRIES-1:0]      dead;
   logic [ENTRIES-1:0]      parked;
+  logic [ENTRIES-1:0]      stale;
 
   // Run flag alongside the generator pipeline
   logic [RUN_DELAY-1:0] run_pipe;
@@ -107,21 +109,25 @@ module odtu_tx_fetch
   logic [2:0]           look_distance;
   logic [2:0]           new_distance;
   logic [2:0]           new_window;
+  logic                 new_restart;
 
   // The distance of a new word is the number of its slot's words still held, so it counts the
   // missing words that the line has passed but whose consumes have not settled.
   logic [2:0]           look_write;
   logic [RING-1:0]      look_held;
+  logic [RING-1:0]      look_fresh;
   logic                 look_free;
 
   always_comb begin
     look_write = '0;
     look_held = '0;
+    look_fresh = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (gen_slot == 5'(slot)) begin
         look_write = look_write | ring_write[slot];
         for (int step = 0; step < RING; step++) begin
           look_held[step] = look_held[step] | (state[slot * RING + step] != FREE);
+          look_fresh[step] = look_fresh[step] | (state[slot * RING + step] != FREE && !stale[slot * RING + step]);
         end
       end
     end
@@ -129,7 +135,7 @@ module odtu_tx_fetch
     look_free = !look_held[look_write];
     look_distance = '0;
     for (int step = 0; step < RING; step++) begin
-      look_distance = look_distance + 3'(look_held[step]);
+      look_distance = look_distance + 3'(look_fresh[step]);
     end
   end
 
@@ -152,6 +158,7 @@ module odtu_tx_fetch
     new_entry <= look_entry;
     new_distance <= look_distance;
     new_window <= gen_window;
+    new_restart <= gen_restart;
   end
 
   // Refusals in a row of each slot's reads, reset by any word found in the store. From the
@@ -191,10 +198,20 @@ module odtu_tx_fetch
     gen_push = new_push;
     gen_entry = new_entry;
     gen_alloc = new_push && new_data && new_free;
-    gen_park = gen_alloc && (new_distance >= new_window || new_parks);
+    gen_park = gen_alloc && (new_distance >= new_window || (new_parks && !new_restart));
     gen_list = new_push && new_data && !gen_park;
     gen_request = gen_alloc ? gen_entry : spare_entry;
   end
+
+  // Restart of a slot
+  // The first word of a restarted tributary's new stream resets its slot's refusals, and the
+  // words the slot still holds become stale. Their rows were cleared, so they are never read or
+  // asked for again. Each goes out as zeros and is consumed when the line reaches it, as it would
+  // have been anyway. Asked for at once instead, a starved ten-slot tributary sent a burst of
+  // about one consume every two cycles.
+  logic restart_load;
+
+  assign restart_load = new_push && new_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -568,17 +585,20 @@ module odtu_tx_fetch
   logic [LAP_BITS-1:0]  t1_lap;
   logic [TRIB_BITS-1:0] t1_trib;
   logic                 t1_dead;
+  logic                 t1_stale;
 
   always_comb begin
     t1_row = '0;
     t1_lap = '0;
     t1_trib = '0;
     t1_dead = 1'b0;
+    t1_stale = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (t1_payload == 7'(entry)) begin
         t1_row = t1_row | entry_row[entry];
         t1_lap = t1_lap | entry_lap[entry];
         t1_dead = t1_dead | dead[entry];
+        t1_stale = t1_stale | stale[entry];
         if (entry < USED_ENTRIES) begin
           t1_trib = t1_trib | slot_trib[entry / RING];
         end else begin
@@ -596,7 +616,7 @@ module odtu_tx_fetch
     req_row <= t1_row;
     req_lap <= t1_lap;
     req_trib <= t1_trib;
-    req_consume <= t1_dead;
+    req_consume <= t1_dead || t1_stale;
   end
 
   // Outcome tracking
@@ -699,7 +719,7 @@ module odtu_tx_fetch
   // consume changes no row.
   always_comb begin
     settle_entry = s4_payload;
-    settle_dead = dead[settle_entry] || (check_miss && check_entry == settle_entry);
+    settle_dead = dead[settle_entry] || stale[settle_entry] || (check_miss && check_entry == settle_entry);
     settle_lost = s4_valid && !grant_d2;
     settle_free = s4_valid && grant_d2 && s4_consume;
     settle_recount = s4_valid && grant_d2 && !s4_consume && resp_hit && settle_dead;
@@ -715,7 +735,7 @@ module odtu_tx_fetch
   logic [4:0] settle_slot;
 
   always_comb begin
-    settle_refused = s4_valid && grant_d2 && !s4_consume && !resp_hit;
+    settle_refused = s4_valid && grant_d2 && !s4_consume && !resp_hit && !stale[settle_entry];
     settle_found = s4_valid && grant_d2 && resp_hit;
     settle_slot = entry_slot(settle_entry);
   end
@@ -759,6 +779,9 @@ module odtu_tx_fetch
         end else if (settle_refused && slot_refusals[settle_slot] != 4'(REFUSAL_MAX)) begin
           slot_refusals[settle_slot] <= slot_refusals[settle_slot] + 4'd1;
         end
+      end
+      if (restart_load) begin
+        slot_refusals[new_slot] <= '0;
       end
     end
   end
@@ -808,8 +831,8 @@ module odtu_tx_fetch
         scan_window = scan_window | slot_window[slot];
         scan_refusals = scan_refusals | slot_refusals[slot];
         for (int step = 0; step < RING; step++) begin
-          scan_parked[step] = scan_parked[step] | parked[slot * RING + step];
-          scan_held[step] = scan_held[step] | (state[slot * RING + step] != FREE);
+          scan_parked[step] = scan_parked[step] | (parked[slot * RING + step] && !stale[slot * RING + step]);
+          scan_held[step] = scan_held[step] | (state[slot * RING + step] != FREE && !stale[slot * RING + step]);
           scan_dead[step] = scan_dead[step] | dead[slot * RING + step];
           scan_bank[step] = scan_bank[step] | entry_bank[slot * RING + step];
         end
@@ -877,7 +900,7 @@ module odtu_tx_fetch
     follow_bank = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (follow_entry == 7'(entry)) begin
-        follow_parked = follow_parked | parked[entry];
+        follow_parked = follow_parked | (parked[entry] && !stale[entry]);
         follow_bank = follow_bank | entry_bank[entry];
       end
     end
@@ -942,13 +965,18 @@ module odtu_tx_fetch
         state[entry] <= FREE;
         dead[entry] <= entry >= USED_ENTRIES;
         parked[entry] <= 1'b0;
+        stale[entry] <= 1'b0;
       end
     end else begin
       for (int entry = 0; entry < USED_ENTRIES; entry++) begin
+        if (restart_load && entry_slot(7'(entry)) == new_slot && state[entry] != FREE) begin
+          stale[entry] <= 1'b1;
+        end
         if (gen_alloc && gen_entry == 7'(entry)) begin
           state[entry] <= QUEUED;
           dead[entry] <= 1'b0;
           parked[entry] <= gen_park;
+          stale[entry] <= 1'b0;
         end
         if (choose_valid && chosen_payload[REQ_BITS-1:REQ_BITS-7] == 7'(entry)) begin
           state[entry] <= ISSUED;
@@ -958,6 +986,7 @@ module odtu_tx_fetch
         end
         if (check_miss && check_entry == 7'(entry)) begin
           dead[entry] <= 1'b1;
+          stale[entry] <= 1'b0;
         end
         if ((settle_lost || settle_park || settle_recount) && settle_entry == 7'(entry)) begin
           state[entry] <= QUEUED;

@@ -14,6 +14,7 @@ module odtu_cm_port (
   input  logic [6:0]  tx_trib,
   input  logic [9:0]  tx_cm,
   input  logic [10:0] tx_pos,
+  input  logic        tx_restart,
   output logic        tx_ready,
 
   output logic        cm_valid,
@@ -41,7 +42,7 @@ module odtu_cm_port (
       cm_trib <= rx_valid ? rx_trib : tx_trib;
       cm_value <= rx_valid ? rx_cm : tx_cm;
       cm_pos <= rx_valid ? rx_pos : tx_pos;
-      cm_restart <= rx_valid && rx_restart;
+      cm_restart <= rx_valid ? rx_restart : tx_valid && tx_restart;
     end
   end
 

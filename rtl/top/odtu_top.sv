@@ -908,6 +908,7 @@ module odtu_top (
   logic [6:0]  tx_send_trib;
   logic [9:0]  tx_send_cm;
   logic [10:0] tx_send_pos;
+  logic        tx_send_restart;
   logic        tx_send_ready;
 
   odtu_context #(
@@ -984,6 +985,7 @@ module odtu_top (
     .send_trib     (tx_send_trib),
     .send_cm       (tx_send_cm),
     .send_pos      (tx_send_pos),
+    .send_restart  (tx_send_restart),
     .send_ready    (tx_send_ready)
   );
 
@@ -1000,6 +1002,7 @@ module odtu_top (
     .tx_trib  (tx_send_trib),
     .tx_cm    (tx_send_cm),
     .tx_pos   (tx_send_pos),
+    .tx_restart (tx_send_restart),
     .tx_ready (tx_send_ready),
     .cm_valid (cm_valid),
     .cm_tx    (cm_tx),

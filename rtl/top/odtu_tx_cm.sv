@@ -4,7 +4,7 @@
 // with the position P(k+1) that it stored last time, and then stores Cm(k+2) and
 // P(k+2) = (P(k+1) + Cm(k+1) ts) mod 16 rows. A tributary t on a restarting line starts
 // from P = t mod 4, so that tributaries restarted together spread their first rounds over
-// the four banks instead of all reading bank 0.
+// the four banks instead of all reading bank 0. That write is marked as a restart.
 module odtu_tx_cm (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +39,7 @@ module odtu_tx_cm (
   output logic [6:0]  send_trib,
   output logic [9:0]  send_cm,
   output logic [10:0] send_pos,
+  output logic        send_restart,
   input  logic        send_ready
 );
 
@@ -118,6 +119,7 @@ module odtu_tx_cm (
       send_trib <= '0;
       send_cm <= '0;
       send_pos <= '0;
+      send_restart <= 1'b0;
     end else begin
       eng_valid <= 1'b0;
       calc_start <= 1'b0;
@@ -141,6 +143,7 @@ module odtu_tx_cm (
             fill <= (fill_rows > eng_rows) ? eng_rows : fill_rows;
             span <= (eng_cm_max > eng_cm_min) ? eng_cm_max - eng_cm_min : 10'd0;
             send_pos <= (|(eng_lines & restart_lines)) ? {9'd0, fill_trib[1:0]} : eng_pos_now;
+            send_restart <= |(eng_lines & restart_lines);
             if (!eng_enable) begin
               state <= NEXT;
             end else if (eng_rows == 8'd0) begin
