@@ -510,14 +510,22 @@ module odtu_tx_fetch
   end
 
   // Request choice
+  // A lost read waits in the retry FIFO for a turn in which the slice owns its bank, while the
+  // lists of banks without a waiting read have work. Offered again at once, it was in flight in
+  // nearly every turn that the slice owned its bank, since the loop takes seven cycles. In
+  // tx_starve one read lost eight times in a row and its one-slot tributary underran.
   logic       choose_queue;
   logic [1:0] choose_bank;
   logic [1:0] other_bank [3];
+  logic [2:0] other_free;
 
   always_comb begin
     other_bank[0] = own + other_step[0];
     other_bank[1] = own + other_step[1];
     other_bank[2] = own + other_step[2];
+    for (int step = 0; step < 3; step++) begin
+      other_free[step] = !pool_full && queue_head_valid[other_bank[step]] && !pool_present[other_bank[step]];
+    end
     pool_pop = 1'b0;
     choose_queue = 1'b0;
     choose_bank = own;
@@ -525,17 +533,17 @@ module odtu_tx_fetch
       pool_pop = 1'b1;
     end else if (!pool_full && queue_head_valid[own]) begin
       choose_queue = 1'b1;
-    end else if (offer_valid) begin
-      pool_pop = 1'b1;
-    end else if (!pool_full && queue_head_valid[other_bank[0]]) begin
+    end else if (other_free[0]) begin
       choose_queue = 1'b1;
       choose_bank = other_bank[0];
-    end else if (!pool_full && queue_head_valid[other_bank[1]]) begin
+    end else if (other_free[1]) begin
       choose_queue = 1'b1;
       choose_bank = other_bank[1];
-    end else if (!pool_full && queue_head_valid[other_bank[2]]) begin
+    end else if (other_free[2]) begin
       choose_queue = 1'b1;
       choose_bank = other_bank[2];
+    end else if (offer_valid) begin
+      pool_pop = 1'b1;
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       queue_pop[bank] = choose_queue && choose_bank == 2'(bank);
