@@ -6,7 +6,7 @@ pins against the floorplan, budgets across the boundary and the corners, the clo
 plans, and the design's own hazards. Each row below is one fault that could be shown with a
 failing case, and the plan in *ODTU block specification* carries its fix. Rows R1 to R11 come
 from the review of the architecture and rows S1 to S6 from the second review of the plan. Rows
-S7 and S8 are faults of later changes to the plan, shown on the testbench. The
+S7 to S10 are faults of later changes to the plan, shown on the testbench. The
 last column names the testbench run (``+test=NAME``) or sign-off run that covers the row.
 
 .. list-table::
@@ -176,6 +176,24 @@ last column names the testbench run (``+test=NAME``) or sign-off run that covers
      - An overflow takes the slice's line down in the top until the next window opening, and
        its tributaries restart as after a relock.
      - ``workload`` and ``rx_stall`` while slices 0 and 1 overflow: gaps, no misplaced block
+   * - S9
+     - A framer that returns just after a tx window opening waits a whole multiframe for its
+       restart. The slices' slots of its spanning tributaries start the restart multiframe
+       starved, with rings full of old parked words, and both slices consume at line time, so
+       each one's reads are refused until the other has emptied the row. Tributary 5 then takes
+       about 1.3 requests a word from slice 1, whose one-slot tributaries underrun.
+     - high
+     - The restart's tx position write carries ``cm_restart``. Each slot that loads it clears
+       its refusal count, and the words it still holds are never read again.
+     - ``make -f tb/bench.mk bench-known``: ``tx_skew`` with framer 0 stopped 150 cycles later
+   * - S10
+     - A tx read that lost arbitration is offered again at once, loses to the busy owner of its
+       bank, and is on its way in every turn that its slice owns that bank. One read of a
+       one-slot tributary lost eight times in a row and its word went out as zeros.
+     - medium
+     - A lost tx read waits in the retry FIFO for its slice's own turn on its bank while other
+       banks' lists have work.
+     - ``make -f tb/bench.mk bench-known``: ``tx_starve`` with starving started 100 cycles later
 
 Protocol model counterexamples
 ------------------------------

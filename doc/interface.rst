@@ -261,7 +261,9 @@ arbiter. In the tables, cycle t is the cycle in which a request is on the slice'
    * - ``cm_restart``
      - in
      - with an rx write: the tributary restarts at the slice's next rx multiframe start, and its
-       words staged before that start are dropped; see Store and fabric rules
+       words staged before that start are dropped. With a tx write: the tributary restarts at the
+       slice's next tx multiframe start, and the words fetched before that start are never read
+       again. See Store and fabric rules
    * - ``mf_rx_start``, ``mf_tx_start``
      - out
      - one-cycle pulses at the slice's rx and tx multiframe starts
@@ -394,6 +396,11 @@ multiframe later. The slots keep their Cm registers through the loss, so the res
 carries payload with the Cm announced in the multiframe before it. The JC bytes of a frame are
 sent whenever the framer asks for the frame, also before the line runs again, so the far end
 decodes the Cm that the restart multiframe is mapped with.
+The top marks the tx position write of every restart with ``cm_restart``. In each slice the
+words of the tributary that were fetched before the restart start are then no longer read. Each
+goes out as zeros and is consumed, at the latest when the line reaches it, as any missing word
+is. A slot whose reads were refused before the restart asks for its new words at the full rate
+again.
 The restart position of tributary t is t mod 4, and the fabric's first beat after
 the init fills its first row as usual (the words before the position are dropped, not counted
 late). From the restart up to and including the cycle in which the init message is sent, the

@@ -356,6 +356,23 @@ in the next, and so on. Together with a 20-slot tributary over two lines, whose 
 parity fall on two banks in every round, that burst held slices 0 and 1 below their line rate
 in the workload run, while with the spread start both keep up.
 
+A restart also starts the tributary's slots afresh in every slice. The top marks the restart's
+position write with ``cm_restart``, and each slot that loads it clears its refusal count. The
+words the slot still holds from before the restart become stale: they are never read or asked
+for again, and each goes out as zeros and is consumed by the time the line reaches it. Without
+this, a slice whose fetch side had run through the frozen multiframes started the restart
+multiframe with its slots starved and their rings full of old parked words. Its new words were
+parked and consumed at line time. When both slices of a spanning tributary were in that state,
+each emptied its half of a row only at its own line time, so the other slice's reads ahead of
+the line were refused and the state held itself. In ``tx_skew`` with framer 0 stopped 150 cycles
+later, framer 0 became valid 534 cycles after a tx window had opened, so line 0 waited a whole
+multiframe to be qualified. Tributary 5 then cost slice 1 about 1.3 requests a word for about
+5,400 cycles after the restart, and line 1's one-slot tributaries underran (run 40). With
+framer 0 back before the window, slice 0's fetch side started fresh at the restart multiframe
+and the failure did not show. The stale words are consumed at line time rather than at once,
+because a ten-slot tributary holds up to about 50 of them in a slice and asking for them all at
+once would take about one request slot in two for a hundred cycles.
+
 The slots of a restored line keep their Cm registers through the loss, so payload resumes in the
 restart multiframe with the Cm that the slice announced in the multiframe before. The JC bytes
 therefore go out in every frame that the framer asks for, also while the line waits for the
@@ -394,6 +411,15 @@ the four banks. The slice learns its bank on ``rxw_owner`` and ``txr_owner``. It
 bank when it holds a word for it, and otherwise any bank it holds a word for. The owner always
 wins, and other requests for a bank are served round-robin. A request that loses goes to the
 retry FIFO and is offered again ahead of new work for the same bank.
+
+In tx a lost read waits in the retry FIFO for a turn in which the slice owns its bank, as long
+as the list of some bank without a waiting read has work. The loss is seen four cycles after
+the request and the retried request reaches the pins two cycles after it is chosen, so a read
+offered again at once is away for seven cycles. It then lost to the busy owner of its bank each
+time and was away in nearly every turn that the slice owned that bank, while newer reads of the
+same bank took those turns. In ``tx_starve`` with starving started 100 cycles later, one read of
+a one-slot tributary lost eight times in a row over 75 cycles and its word went out as zeros
+(run 40).
 
 The ownership follows the slices' demand. Each slice reports a class for each of its four bank
 lists, on ``rxw_backlog`` for the rx words that hold a staging entry and on ``txr_backlog`` for

@@ -29,3 +29,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 26,16d22d7,odtu_top,placement,-255.8,-93.0,-10.3,"trial global route: 20,000 or more edges (10,000 each way) at the tenth extra iteration, total overflow 54,140 or more, in and above the tx band",not routed,115347,127230,enable and line status after the row select; worst u_tx_store.assigned_q to done_q; axi_clk +33 ps
 34,892a388,odtu_slice,global route (try 1),-136.0,-19.5,-3.1,"about 44,000 (not converging)",not routed,,63588,clock gate enables to -151 ps before repair; 7320 hold buffers; overflow in the strips beside the staging pairs
 34,434b391 with 82bd810,odtu_slice,global route (try 7),-48.8,-5.9,-4.0,0,detailed route running,,63996,pairs a fifth across on the core's edges; 320 gates; hold margin 3 ps (3543 hold buffers); clock nets without NDR; detailed route peak 8.4 GB with jemalloc
+40,00ba1ea,odtu_slice,bench,,,,not routed,not routed,,,"tx restart and retry order fixed; 12 runs pass, 138 s in sign-off at -j 2; tx_skew and tx_starve pass at phase delays 0 to 600 (tx_skew failed from 100, tx_starve at 100); tx_gbps 418.84"
+40,00ba1ea,odtu_top,bench,,,,not routed,not routed,,,"12 runs pass, 145 s in sign-off at -j 2; bench_tx_gbps 418.84, bench_rx_gbps 414.59"

@@ -33,10 +33,10 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 	printf '%-12s %-10s %6.1f s\n' $* "$$(grep '^BENCH' $(BENCH_DIR)/log/$*.log | tail -n 1 | cut -c1-10)" \
 	  $$(echo "$$end - $$start" | bc)
 
-# Two failures of the RTL that depend on where in the frame an event falls: line 1 breaks when
-# framer 0 stops 150 cycles later in tx_skew, and a running neighbour underruns when starving
-# starts 100 cycles later in tx_starve. They are listed in signoff/pending.
-BENCH_KNOWN := tx_skew:150 tx_starve:100
+# Frame phases outside the 12 runs: framer 0 stopped 150 cycles later in tx_skew, and starving
+# started 100 cycles later in tx_starve. Both failed until run 40. BENCH_KNOWN may be set on the
+# command line to sweep other phases (TEST:DELAY pairs).
+BENCH_KNOWN ?= tx_skew:150 tx_starve:100
 
 .PHONY: bench-known
 

@@ -17,7 +17,8 @@ protocol models in `doc/models.rst` and the review table in `doc/design_review.r
 
 The design is not signed off, and every open item stands in `signoff/pending`. The RTL passes all
 12 bench runs. Both levels were placed from the reworked RTL (slice in run 23, top in run 26,
-pictures above); neither has been routed from it. The slice was last routed to GDS and judged by sign-off from the RTL of
+pictures above); neither has been routed from it. The slice's tx fetch and generator changed
+after its placement (run 40), so the slice needs a new layout. The slice was last routed to GDS and judged by sign-off from the RTL of
 commit 64e4b21 (runs 6 and 7), and its detailed route from the RTL of ccb1da6 did not finish
 (run 11). The top has had a placement and a first clock tree, but no global route without
 overflow (runs 20, 21 and 26).
@@ -36,8 +37,8 @@ overflow (runs 20, 21 and 26).
 | static IR drop | 1% slice, 2% top | not measured | |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
-| throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.70 Gb/s (workload) | bench at a7b2029, run 22 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 119 s together in sign-off at the top, 111 s at the slice; two frame-phase cases fail outside them | run 30 |
+| throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
+| testbench | 12 runs pass, under 40 s together | 12 pass; 145 s together in sign-off at the top, 138 s at the slice (-j 2, shared machine); the two frame-phase cases outside them pass | run 40 |
 | coverage | 90% of lines and branches | top 98.9% and 97.8%, slice 99.7% and 99.4% | run 22 |
 | mutants | 26 of 30 and 14 of 20 | slice 25 and 16, top 19 and 13 | run 30 (bench of 3544dde) |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
@@ -57,11 +58,10 @@ global route (overflow in and above the tx store band and beside the rx context 
 route memory (28 to 30 GB), and a routed layout and full sign-off of both levels from the
 current RTL. The RTL is not frozen.
 
-Two tx failures depend on where in the frame an event falls (run 30). When framer 0 stops 150
-cycles later in `tx_skew`, the tributaries of line 1 underrun and repeat old blocks from the tx
-multiframe start at which line 0's tributaries restart. When starving starts 100 cycles later in
-`tx_starve`, a one-slot tributary beside the starved slots underruns once. The 12 runs keep the
-phases that pass, and `make -f tb/bench.mk bench-known` repeats both.
+Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
+are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
+read waits for its own bank's turn. `make -f tb/bench.mk bench-known` repeats both cases, and
+the phases 0, 50, 100, 150, 200, 300 and 600 pass in both runs.
 
 Known weaknesses that no run shows yet:
 
@@ -74,6 +74,12 @@ Known weaknesses that no run shows yet:
   tributary starves at line rate while the context's SRAM port is busy. No run does this.
 - The interface leaves a configuration change of an enabled tributary undefined, but the region
   check clears its flag on a LINES write, which only matters while the tributary is enabled.
+- At a tx restart, a word of the old stream that the line reaches after its slice has started the
+  restart multiframe is still consumed. If its row, bank and lap match an unread word of the new
+  stream, that word goes out as zeros.
+- No tx or rx request has a bound on its wait. The scheduler can keep a slice's short bank list
+  from its bank while other slices hold more work for it. In `tx_starve`, slice 0 sends about 97 tx
+  requests in 100 cycles and loses about one in six (run 40).
 
 ## Building and testing
 
@@ -86,7 +92,7 @@ KLayout, and `rumur` (Debian package) for the protocol models.
 | `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (55 minutes in a clean-clone trial of b23c02d, most of it the top's mutants) |
 | `make model` | both protocol models (about 3 minutes, outside CI) |
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
-| `make -f tb/bench.mk bench-known` | two cases outside the 12 runs that fail on the current RTL: `tx_skew` with framer 0 stopped 150 cycles later, and `tx_starve` with starving started 100 cycles later (run 30) |
+| `make -f tb/bench.mk bench-known` | two frame phases outside the 12 runs, `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 100 cycles later, which failed until run 40; `BENCH_KNOWN="tx_skew:300 tx_starve:50"` runs other phases |
 | `make slice-place`, `make top-place` | each level through placement; `make cells` prints the synthesized cell counts |
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
