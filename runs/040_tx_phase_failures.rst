@@ -256,8 +256,10 @@ Not run and open
 * Coverage, mutants and gatesim were not run on the new RTL. The mutant survivors of run 30 in
   ``odtu_tx_fetch.sv`` were named by line, and those lines have moved.
 * The slice's RTL changed, so the slice needs a new layout. Its placement in run 23 and every
-  slice figure after it rest on the old RTL. The restart mark adds five flops per slice to the
-  generator and 120 stale flags with their lookups to the tx fetch. No synthesis was run.
+  slice figure after it rest on the old RTL. The restart mark adds 26 flops to the tx generator
+  (a flag per slot and one per stage) and 120 stale flags with their lookups to the tx fetch. No
+  synthesis was run. ``make xcheck`` passes on the new RTL (15 control outputs known for 400
+  cycles after reset at each level).
 * A stale word that the line reaches after its slice has started the restart multiframe is still
   consumed, as before the fix. If its row, bank and lap match a word of the new stream that has
   not been read, that word is marked read and goes out as zeros. No run checks for it.
