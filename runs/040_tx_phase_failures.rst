@@ -255,8 +255,8 @@ Not run and open
 
 * Sign-off's coverage check ran at the slice only (``--only coverage -j 2``, PASS): lines 99.7%
   (1,570 of 1,574) and branches 99.4% (527 of 530). Every new line and branch is covered, and
-  the misses are the four lines and three branches of before in ``odtu_rx_stage.sv``,
-  ``odtu_tx_frame.sv`` and ``odtu_slice_regs.sv``. Coverage at the top, mutants and gatesim were
+  the misses lie in ``odtu_rx_stage.sv``, ``odtu_tx_frame.sv`` and ``odtu_slice_regs.sv``, outside
+  the changed code. Coverage at the top, mutants and gatesim were
   not run. The mutant survivors of run 30 in ``odtu_tx_fetch.sv`` were named by line, and those
   lines have moved.
 * The slice's RTL changed, so the slice needs a new layout. Its placement in run 23 and every
