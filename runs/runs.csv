@@ -30,3 +30,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 34,892a388,odtu_slice,global route (try 1),-136.0,-19.5,-3.1,"about 44,000 (not converging)",not routed,,63588,clock gate enables to -151 ps before repair; 7320 hold buffers; overflow in the strips beside the staging pairs
 34,434b391 with 82bd810,odtu_slice,global route (try 7),-48.8,-5.9,-4.0,0,detailed route running,,63996,pairs a fifth across on the core's edges; 320 gates; hold margin 3 ps (3543 hold buffers); clock nets without NDR; detailed route peak 8.4 GB with jemalloc
 35,434b391 with 82bd810,odtu_slice,routed and signed off (FAIL: slack),-37.9,-2.0,-10.8,0,0,11976,63992,"output setup -47.0 ps at scan_out[3]; hold -5.8 ps SS and -6.6 ps TT at input ports; power 33.9 mW; IR 0.94% VSS; utilization 54.3%"
+40,00ba1ea,odtu_slice,bench,,,,not routed,not routed,,,"tx restart and retry order fixed; 12 runs pass, 138 s in sign-off at -j 2; tx_skew and tx_starve pass at phase delays 0 to 600 (tx_skew failed from 100, tx_starve at 100); tx_gbps 418.84"
+40,00ba1ea,odtu_top,bench,,,,not routed,not routed,,,"12 runs pass, 145 s in sign-off at -j 2; bench_tx_gbps 418.84, bench_rx_gbps 414.59"
