@@ -1,4 +1,4 @@
-# Bump sites on M9 for a die of 278.64 x 577.8 um, written by signoff/bumps.tcl
+# Bump sites on M9 for a die of 320.76 x 577.8 um, written by signoff/bumps.tcl
 
 [power.sources]
 VDD = [
@@ -100,6 +100,20 @@ VDD = [
   ["M9", 251.88, 460.00],
   ["M9", 251.88, 500.00],
   ["M9", 251.88, 540.00],
+  ["M9", 291.88, 20.00],
+  ["M9", 291.88, 60.00],
+  ["M9", 291.88, 100.00],
+  ["M9", 291.88, 140.00],
+  ["M9", 291.88, 180.00],
+  ["M9", 291.88, 220.00],
+  ["M9", 291.88, 260.00],
+  ["M9", 291.88, 300.00],
+  ["M9", 291.88, 340.00],
+  ["M9", 291.88, 380.00],
+  ["M9", 291.88, 420.00],
+  ["M9", 291.88, 460.00],
+  ["M9", 291.88, 500.00],
+  ["M9", 291.88, 540.00],
 ]
 VSS = [
   ["M9", 31.88, 20.00],
@@ -200,4 +214,18 @@ VSS = [
   ["M9", 271.88, 460.00],
   ["M9", 271.88, 500.00],
   ["M9", 271.88, 540.00],
+  ["M9", 311.88, 20.00],
+  ["M9", 311.88, 60.00],
+  ["M9", 311.88, 100.00],
+  ["M9", 311.88, 140.00],
+  ["M9", 311.88, 180.00],
+  ["M9", 311.88, 220.00],
+  ["M9", 311.88, 260.00],
+  ["M9", 311.88, 300.00],
+  ["M9", 311.88, 340.00],
+  ["M9", 311.88, 380.00],
+  ["M9", 311.88, 420.00],
+  ["M9", 311.88, 460.00],
+  ["M9", 311.88, 500.00],
+  ["M9", 311.88, 540.00],
 ]

@@ -30,6 +30,29 @@ foreach master_name $::env(ODTU_SRAM_MASTERS) {
 }
 utl::info FLW 940 "[llength $::odtu_sram_clocks] SRAM clock pins taken off the clock nets"
 
+# Hardened blocks
+# On the macro tree with the clock gates, the slices' pins were reached late
+# and the register tree was padded to wait for them (run 21). Their clock pins
+# leave the tree too, and the level's own tree script feeds them afterwards.
+set ::odtu_block_clocks {}
+if {[info exists ::env(ODTU_BLOCK_MASTERS)]} {
+  foreach master_name $::env(ODTU_BLOCK_MASTERS) {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      set iterm [$inst findITerm $::env(ODTU_BLOCK_CLOCK_PIN)]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend ::odtu_block_clocks [list [$inst getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 941 "[llength $::odtu_block_clocks] block clock pins taken off the clock nets"
+}
+
 # Clock wires are estimated on M5, where the tree's trunks run, instead of the
 # platform's mixed figure of 51 ohm/um.
 set_wire_rc -clock -layer M5

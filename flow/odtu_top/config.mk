@@ -36,16 +36,26 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ODTU_ICG_MIN_FLOPS = 8
 
+# After the tree of run 37's first pass, 62 of the 265 clock gates missed their
+# enable check, by up to 614 ps, because a gate is clocked one gated branch
+# before the registers that launch its enable, and these enables come from the
+# stores' row lookups late in the cycle. These groups take a data enable: the rx
+# store's selected row, landing tributary and fabric and spare data, and the tx
+# store's per-row tributary, first and last flags.
+export ODTU_ICG_EXCLUDE = u_rx_store.sel_onehot_q* u_rx_store.land_trib_q* u_rx_store.spare_data_q* \
+  u_rx_store.fab_data* u_tx_store.trib_q* u_tx_store.first_q* u_tx_store.last_q*
+
 # Floorplan
 # Four slices of 164.592 x 137.97 um stacked with 7.83 um channels make 575.37 um
 # of core height. Across, the core holds the 6.05 um strip, a slice, one channel
-# and 98 um of top region, which keeps the region's area that of the earlier 90 um
-# beside taller slices. The top's 18,500 um2 of synthesized cells grow by about
-# half with scan, the tree and repair. At 70 um the placed region was 79% full and
-# spilled into the channels between the slices. One row more than the stack needs
-# is added, because place_macro moves each slice up onto the track grid.
-export DIE_AREA = 0 0 278.64 577.8
-export CORE_AREA = 1.08 1.08 277.56 576.72
+# and 140 um of top region. At 98 um the region's trial global routes overflowed,
+# by 3,309 edges with the cells spread at density 0.45 (run 21) and by 54,000 or
+# more with them gathered round the store bands at 0.60 (run 26), and the router
+# then took the top's wires out over the slices, where only M7 is free. The 42 um
+# more give the region three sevenths more tracks. One row more than the stack
+# needs is added, because place_macro moves each slice up onto the track grid.
+export DIE_AREA = 0 0 320.76 577.8
+export CORE_AREA = 1.08 1.08 319.68 576.72
 export ODTU_SLICE_STRIP = 6.048
 export ODTU_SLICE_CHANNEL = 7.83
 export FOOTPRINT_TCL = $(ODTU_FLOW)/odtu_top/pins.tcl
@@ -60,10 +70,10 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # The top's own cells fill about a third of its region. At 0.45 they covered
 # the region's full height, and each store's row logic spread over 300 um or
-# more. At 0.60 they gather around the store bands, which took the worst path
-# from -723 to -256 ps, but the trial global route of that placement overflowed
-# in and above the tx band (run 26), so this value is not final.
-export PLACE_DENSITY = 0.60
+# more. At 0.60 they gathered round the store bands, which took the worst path
+# from -723 to -256 ps, but that placement overflowed in global routing (run 26).
+# 0.48 in the wider region keeps the bands' gathering with less local crowding.
+export PLACE_DENSITY = 0.48
 export PRE_GLOBAL_PLACE_TCL = $(ODTU_FLOW)/odtu_top/place_pre.tcl
 export PRE_RESIZE_TCL = $(ODTU_FLOW)/odtu_top/resize_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(ODTU_ROOT)/scripts/flow/scan_stitch.tcl
@@ -76,13 +86,24 @@ export ODTU_PORT_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 # repaired once the tree is built.
 export REMOVE_ABC_BUFFERS = 1
 export TNS_END_PERCENT = 5
-export HOLD_SLACK_MARGIN = 10
+# Sign-off holds 8 ps of hold uncertainty already. In the slice a margin of 10
+# put a buffer on nearly every scan hop (run 34), and the top has 16,000 flops.
+export HOLD_SLACK_MARGIN = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Clock tree
 # SRAM clock pins leave the clock nets before the tree and join its register
 # leaves after it.
 export ODTU_SRAM_MASTERS = fakeregfile_128x64 fakeram7_128x64
+
+# The slices' clock pins leave the tree too and get trunks of their own from
+# the clk port, a BUFx12 each 60 um, padded until each pin leads the top's
+# registers by the slice's insertion delay.
+export ODTU_BLOCK_MASTERS = odtu_slice
+export ODTU_BLOCK_CLOCK_PIN = clk
+export ODTU_TRUNK_CELL = BUFx12_ASAP7_75t_L
+export ODTU_TRUNK_SPACING = 60
+export ODTU_SLICE_SLOW_LIB = $(SLICE_VIEWS)/odtu_slice_slow.lib
 export PRE_CTS_TCL = $(ODTU_FLOW)/lib/clock_pre.tcl
 export POST_CTS_TCL = $(ODTU_FLOW)/lib/clock.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
@@ -106,3 +127,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/odtu_top/route.tcl
 # Setup repair cannot close paths of that depth, as it showed after the tree,
 # and hold is repaired there.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(ODTU_FLOW)/odtu_top/final_pre.tcl
