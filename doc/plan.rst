@@ -588,6 +588,14 @@ each direction's fabric controls at the middle of its band. AXI4-Lite is on the 
 The channel rows between the slices are cut back to the slices' east edge, so that the top's
 cells stay in its region.
 
+The region is 140 um wide, which makes the die 320.76 x 577.8 um. At 98 um, both trial global
+routes of the banded floorplan overflowed, by 3,309 edges with the cells spread at a density of
+0.45 (run 21) and by 54,000 or more with them gathered round the bands at 0.60 (run 26), and the
+router then took the top's wires over the slices, where only M7 is free to it. The top's own
+cells are about 130,000 small ones (about 0.13 um\ :sup:`2` each), so their pins, more than
+their area, set the region's size. The 42 um more give the region three sevenths more tracks,
+and the placement density is 0.48 there.
+
 With the banks at the heights of the slices instead (the first floorplan), each store's cells
 spread over 300 um or more of the region's height, and a row lookup and update crossed that
 span twice. The worst store path then lost about 900 ps to buffers and wire (run 24). In the
@@ -607,7 +615,13 @@ Clock plan
 
 Port budgets count from the mean clock arrival at the port registers. The top's ``clk`` tree
 therefore reaches each slice's clock pin early by the slice's own insertion delay, taken from the
-slice's Liberty view, so that slice and top registers are clocked together. The slice's clock pin
+slice's Liberty view, so that slice and top registers are clocked together. The slices' pins are
+not sinks of the tree builder's tree. On its macro tree, with the clock gates, they were reached
+late, and the register tree was padded to about 900 ps to wait for them (run 21). Each slice pin
+has a trunk of its own instead, a BUFx12 about every 60 um from the ``clk`` port, padded with
+small buffers at the port end until the pin leads the top's mean register arrival by the
+midpoint of the slice view's clock tree paths. Where the longest trunk (to slice 3, about 500 um)
+cannot arrive that early, buffers before the tree builder's roots hold the top's own tree back. The slice's clock pin
 sits on its east edge near mid-height, close to the top's slice-side logic. SRAM clock pins are
 sinks of the register tree like flip-flops, so macro paths see ordinary skew and no macro has an
 early or late branch. The ``axi_clk`` tree exists only in the top and is built to the same
