@@ -260,6 +260,20 @@ module odtu_tx_store
   logic [3:0]      slice_written;
   logic [3:0]      slice_open;
 
+  // Done marks of the previous check, applied to done_q in this cycle
+  logic [3:0]           mark_valid_q;
+  logic [3:0][6:0]      mark_row_q;
+  logic [3:0]           mark_cleared_q;
+  logic [3:0]           mark_live;
+  logic [3:0][ROWS-1:0] mark_onehot;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      mark_live[b] = mark_valid_q[b] & ~mark_cleared_q[b];
+      mark_onehot[b] = row_decode(mark_row_q[b]) & {ROWS{mark_live[b]}};
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic       assigned;
@@ -282,6 +296,8 @@ module odtu_tx_store
         slice_done[i] = slice_done[i] | (done_q[r] & {4{req_onehot_q[i][r]}});
         slice_written[i] = slice_written[i] | (req_onehot_q[i][r] & written_q[r]);
       end
+      for (int b = 0; b < 4; b++)
+        slice_done[i][b] = slice_done[i][b] | (mark_live[b] & (mark_row_q[b] == req_row_q[i]));
 
       // A line without tx timing freezes the rows of every tributary in its LINES mask, and so
       // does a line back but not yet restarted, so that the other lines cannot lap the words it
@@ -297,23 +313,21 @@ module odtu_tx_store
   logic [3:0]           access_underrun;
   logic [3:0][6:0]      access_row;
   logic [3:0][6:0]      access_trib;
-  logic [3:0][ROWS-1:0] access_mark;
+  logic [3:0]           access_mark;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [1:0]      slice;
-      logic [ROWS-1:0] select;
-      logic            here;
+      logic [1:0] slice;
+      logic       here;
 
       slice = bank_slice[b];
       access_row[b] = req_row_q[slice];
       access_trib[b] = req_trib_q[slice];
-      select = row_decode(access_row[b]);
 
       here = slice_here[slice] & ~slice_done[slice][b];
       access_hit[b] = bank_valid[b] & here & slice_written[slice];
       access_underrun[b] = bank_valid[b] & slice_open[slice] & req_consume_q[slice];
-      access_mark[b] = select & {ROWS{bank_valid[b] & here & (slice_written[slice] | req_consume_q[slice])}};
+      access_mark[b] = bank_valid[b] & here & (slice_written[slice] | req_consume_q[slice]);
     end
   end
 
@@ -411,7 +425,7 @@ module odtu_tx_store
     for (int b = 0; b < 4; b++) begin
       logic [ROWS-1:0] done_bank;
       for (int r = 0; r < ROWS; r++)
-        done_bank[r] = done_q[r][b];
+        done_bank[r] = done_q[r][b] | mark_onehot[b][r];
       target_done[b] = |(target & done_bank);
     end
     target_head = (|(target & first_q & lap_zero)) ? head_words(beat_trib_q[1:0]) : 4'd0;
@@ -658,7 +672,9 @@ module odtu_tx_store
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      empty[r] = assigned_q[r] & rnext_q[r] & (&done_q[r]) & ~target[r];
+      empty[r] = assigned_q[r] & rnext_q[r] &
+                 (&(done_q[r] | {mark_onehot[3][r], mark_onehot[2][r], mark_onehot[1][r], mark_onehot[0][r]})) &
+                 ~target[r];
       // A tributary restarts once, at the first start of any line of its mask
       restart_row[r] = assigned_q[r] & (~enable_q | ((|(lines_q[r] & pending_q)) &
                                                    (|(lines_q[r] & line_mf_start)) & ~recent_q[r]));
@@ -670,6 +686,35 @@ module odtu_tx_store
     wrap_row = scan_mask_q & {ROWS{wrap_act}};
     assign_row = region_q & {ROWS{cfg_valid_q & cfg_enable_q}};
     release_row = same_trib & {ROWS{cfg_valid_q}} & ~assign_row;
+  end
+
+  // Done marks
+  // A read or consume marks its word one cycle after the check, so that the check's decision no
+  // longer fans out to all 128 rows in its own cycle. Until then the lookups, the beat check and
+  // the retire see the mark through mark_onehot. A mark on a row that is assigned, released or
+  // restarted in the check cycle is dropped, since the row has started over. No mark can fall on
+  // a row that retires in the check cycle, because such a row has all four words marked.
+  logic [ROWS-1:0] clearing;
+  logic [3:0]      slice_cleared;
+
+  always_comb begin
+    clearing = assign_row | release_row | restart_row;
+    for (int i = 0; i < 4; i++)
+      slice_cleared[i] = |(clearing & req_onehot_q[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mark_valid_q <= '0;
+    else
+      mark_valid_q <= access_mark;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      mark_row_q[b] <= access_row[b];
+      mark_cleared_q[b] <= slice_cleared[bank_slice[b]];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -732,7 +777,7 @@ module odtu_tx_store
             written_q[r] <= 1'b0;
           end else begin
             for (int b = 0; b < 4; b++)
-              if (access_mark[b][r])
+              if (mark_onehot[b][r])
                 done_q[r][b] <= 1'b1;
             if (target[r] && beat_store)
               written_q[r] <= 1'b1;
