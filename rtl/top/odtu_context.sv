@@ -142,17 +142,54 @@ module odtu_context #(
   logic [PENDING_BITS-1:0] pending_now;
   logic [16:0] counter_sum;
 
+  // Access fields
+  // The bridge holds its ctx_ outputs for the whole access, but it sits by the AXI pins, so
+  // the fields are taken into flops here when reg_valid comes. No stage reads them before the
+  // cycle after reg_valid, so the access takes no longer.
+  logic        access_write;
+  logic [6:0]  access_trib;
+  logic [2:0]  access_field;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] access_wdata;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_trib <= '0;
+      access_field <= '0;
+      access_wdata <= '0;
+    end else if (reg_valid) begin
+      access_write <= reg_write;
+      access_trib <= reg_trib;
+      access_field <= reg_field;
+      access_wdata <= reg_wdata;
+    end
+  end
+
   // Counter row of a tributary
-  assign reg_high = reg_trib >= 7'(HALF_TRIBS);
-  assign counter_row_of_reg = COUNTER_BASE + (reg_high ? reg_trib - 7'(HALF_TRIBS) : reg_trib);
-  assign reg_counter = (reg_field == FIELD_COUNT_A) || (reg_field == FIELD_COUNT_B);
-  assign reg_row = reg_counter ? counter_row_of_reg : reg_trib;
+  assign reg_high = access_trib >= 7'(HALF_TRIBS);
+  assign counter_row_of_reg = COUNTER_BASE + (reg_high ? access_trib - 7'(HALF_TRIBS) : access_trib);
+  assign reg_counter = (access_field == FIELD_COUNT_A) || (access_field == FIELD_COUNT_B);
+  assign reg_row = reg_counter ? counter_row_of_reg : access_trib;
 
   // Port arbitration
+  // The high counters are given an array of their own, so that flush_row selects them without
+  // an adder in front of the multiplexer.
+  logic [PENDING_BITS-1:0] pending_a_high [HALF_TRIBS];
+  logic [PENDING_BITS-1:0] pending_b_high [HALF_TRIBS];
+
+  always_comb begin
+    for (int row = 0; row < HALF_TRIBS; row++) begin
+      pending_a_high[row] = pending_a[row + HALF_TRIBS];
+      pending_b_high[row] = pending_b[row + HALF_TRIBS];
+    end
+  end
+
   assign take_a_low = pending_a[{1'b0, flush_row}];
   assign take_b_low = pending_b[{1'b0, flush_row}];
-  assign take_a_high = pending_a[{1'b0, flush_row} + 7'(HALF_TRIBS)];
-  assign take_b_high = pending_b[{1'b0, flush_row} + 7'(HALF_TRIBS)];
+  assign take_a_high = pending_a_high[flush_row];
+  assign take_b_high = pending_b_high[flush_row];
   assign flush_wanted = (|take_a_low) || (|take_b_low) || (|take_a_high) || (|take_b_high);
   assign can_issue = ready && !s1_valid && !(s2_valid && s2_write);
   assign issue_reg = can_issue && reg_pending;
@@ -235,15 +272,11 @@ module odtu_context #(
       s2_write <= 1'b0;
       s2_row <= '0;
       rdata_q <= '0;
-      snap_a_low <= '0;
-      snap_b_low <= '0;
-      snap_a_high <= '0;
-      snap_b_high <= '0;
     end else begin
       s1_valid <= issue_reg || issue_eng || issue_flush;
       if (issue_reg) begin
         s1_op <= OP_REG;
-        s1_write <= reg_write;
+        s1_write <= access_write;
         s1_row <= reg_row;
       end else if (issue_eng) begin
         s1_op <= OP_ENGINE;
@@ -253,16 +286,41 @@ module odtu_context #(
         s1_op <= OP_FLUSH;
         s1_write <= 1'b1;
         s1_row <= COUNTER_BASE + {1'b0, flush_row};
-        snap_a_low <= take_a_low;
-        snap_b_low <= take_b_low;
-        snap_a_high <= take_a_high;
-        snap_b_high <= take_b_high;
       end
       s2_valid <= s1_valid;
       s2_op <= s1_op;
       s2_write <= s1_write;
       s2_row <= s1_row;
       rdata_q <= sram_rdata;
+    end
+  end
+
+  // Flushed counts
+  // The counts of the row at flush_row are taken in every cycle and kept for a flush that
+  // reaches s1. Loaded on issue_flush, they waited for the same counts to decide the issue.
+  logic [PENDING_BITS-1:0] taken_a_low;
+  logic [PENDING_BITS-1:0] taken_b_low;
+  logic [PENDING_BITS-1:0] taken_a_high;
+  logic [PENDING_BITS-1:0] taken_b_high;
+
+  always_ff @(posedge clk) begin
+    taken_a_low <= take_a_low;
+    taken_b_low <= take_b_low;
+    taken_a_high <= take_a_high;
+    taken_b_high <= take_b_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_a_low <= '0;
+      snap_b_low <= '0;
+      snap_a_high <= '0;
+      snap_b_high <= '0;
+    end else if (s1_valid && s1_op == OP_FLUSH) begin
+      snap_a_low <= taken_a_low;
+      snap_b_low <= taken_b_low;
+      snap_a_high <= taken_a_high;
+      snap_b_high <= taken_b_high;
     end
   end
 
@@ -275,12 +333,12 @@ module odtu_context #(
         for (int trib = 0; trib < TRIBS; trib++) begin
           lines_table[trib] <= '0;
         end
-      end else if (s2_valid && s2_op == OP_REG && s2_write && reg_field == FIELD_LINES && reg_trib < 7'(TRIBS)) begin
-        lines_table[reg_trib] <= reg_wdata[3:0];
+      end else if (s2_valid && s2_op == OP_REG && s2_write && access_field == FIELD_LINES && access_trib < 7'(TRIBS)) begin
+        lines_table[access_trib] <= access_wdata[3:0];
       end
     end
 
-    assign lines_now = (s2_op == OP_REG) ? lines_table[reg_trib] : lines_table[eng_trib];
+    assign lines_now = (s2_op == OP_REG) ? lines_table[access_trib] : lines_table[eng_trib];
   end else begin : g_rx_lines
     assign lines_now = rdata_q[LINES_LSB +: 4];
   end
@@ -288,11 +346,11 @@ module odtu_context #(
   // Counter value for a register read
   always_comb begin
     if (reg_high) begin
-      counter_now = (reg_field == FIELD_COUNT_B) ? rdata_q[63:48] : rdata_q[47:32];
+      counter_now = (access_field == FIELD_COUNT_B) ? rdata_q[63:48] : rdata_q[47:32];
     end else begin
-      counter_now = (reg_field == FIELD_COUNT_B) ? rdata_q[31:16] : rdata_q[15:0];
+      counter_now = (access_field == FIELD_COUNT_B) ? rdata_q[31:16] : rdata_q[15:0];
     end
-    pending_now = (reg_field == FIELD_COUNT_B) ? pending_b[reg_trib] : pending_a[reg_trib];
+    pending_now = (access_field == FIELD_COUNT_B) ? pending_b[access_trib] : pending_a[access_trib];
     counter_sum = {1'b0, counter_now} + 17'(pending_now);
   end
 
@@ -302,48 +360,48 @@ module odtu_context #(
     read_value = '0;
     clear_a = 1'b0;
     clear_b = 1'b0;
-    clear_trib = reg_trib;
+    clear_trib = access_trib;
     case (s2_op)
       OP_REG: begin
-        case (reg_field)
+        case (access_field)
           FIELD_CONFIG: begin
             read_value = {rdata_q[22:15], 1'b0, rdata_q[14:8], 1'b0, rdata_q[7:1], 7'd0, rdata_q[0]};
-            new_row[0] = reg_wdata[0];
-            new_row[7:1] = reg_wdata[14:8];
-            new_row[14:8] = reg_wdata[22:16];
-            new_row[22:15] = reg_wdata[31:24];
+            new_row[0] = access_wdata[0];
+            new_row[7:1] = access_wdata[14:8];
+            new_row[14:8] = access_wdata[22:16];
+            new_row[22:15] = access_wdata[31:24];
             new_row[CM_LSB +: 10] = '0;
             // rx tributaries enabled together start on different banks, as tx ones do
-            new_row[POS_LSB +: 11] = TX ? 11'd0 : {9'd0, reg_trib[1:0]};
+            new_row[POS_LSB +: 11] = TX ? 11'd0 : {9'd0, access_trib[1:0]};
           end
           FIELD_LINES: begin
             read_value = {28'd0, lines_now};
             if (!TX) begin
-              new_row[LINES_LSB +: 4] = reg_wdata[3:0];
+              new_row[LINES_LSB +: 4] = access_wdata[3:0];
             end
           end
           FIELD_COUNT_A,
           FIELD_COUNT_B: begin
             read_value = {16'd0, counter_sum[16] ? 16'hFFFF : counter_sum[15:0]};
-            clear_a = s2_valid && reg_write && reg_field == FIELD_COUNT_A;
-            clear_b = s2_valid && reg_write && reg_field == FIELD_COUNT_B;
-            new_row[{reg_high, reg_field == FIELD_COUNT_B, 4'd0} +: 16] = '0;
+            clear_a = s2_valid && access_write && access_field == FIELD_COUNT_A;
+            clear_b = s2_valid && access_write && access_field == FIELD_COUNT_B;
+            new_row[{reg_high, access_field == FIELD_COUNT_B, 4'd0} +: 16] = '0;
           end
           default: begin
             if (TX) begin
-              if (reg_field == FIELD_LIMITS) begin
+              if (access_field == FIELD_LIMITS) begin
                 read_value = {6'd0, rdata_q[LIMIT_LSB + 10 +: 10], 6'd0, rdata_q[LIMIT_LSB +: 10]};
-                new_row[LIMIT_LSB +: 10] = reg_wdata[9:0];
-                new_row[LIMIT_LSB + 10 +: 10] = reg_wdata[25:16];
-              end else if (reg_field == FIELD_TX_CM) begin
+                new_row[LIMIT_LSB +: 10] = access_wdata[9:0];
+                new_row[LIMIT_LSB + 10 +: 10] = access_wdata[25:16];
+              end else if (access_field == FIELD_TX_CM) begin
                 read_value = {22'd0, rdata_q[CM_LSB +: 10]};
               end
             end else begin
-              if (reg_field == FIELD_RX_CM) begin
+              if (access_field == FIELD_RX_CM) begin
                 read_value = {22'd0, rdata_q[CM_LSB +: 10]};
-              end else if (reg_field == FIELD_RX_POS) begin
+              end else if (access_field == FIELD_RX_POS) begin
                 read_value = {21'd0, rdata_q[POS_LSB +: 11]};
-              end else if (reg_field == FIELD_RX_ERRORS) begin
+              end else if (access_field == FIELD_RX_ERRORS) begin
                 read_value = {16'd0, rdata_q[ERRORS_LSB +: 16]};
                 new_row[ERRORS_LSB +: 16] = '0;
               end
@@ -525,7 +583,7 @@ module odtu_context #(
   logic        needed_read;
   logic        rows_short;
 
-  assign lines_after = (reg_field == FIELD_LINES) ? reg_wdata[3:0] : lines_now;
+  assign lines_after = (access_field == FIELD_LINES) ? access_wdata[3:0] : lines_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -534,8 +592,8 @@ module odtu_context #(
       check_read <= 1'b0;
     end else begin
       check_valid <= s2_valid && s2_op == OP_REG;
-      check_write <= s2_write && (reg_field == FIELD_CONFIG || reg_field == FIELD_LINES);
-      check_read <= reg_field == FIELD_REGION;
+      check_write <= s2_write && (access_field == FIELD_CONFIG || access_field == FIELD_LINES);
+      check_read <= access_field == FIELD_REGION;
     end
   end
 
@@ -607,16 +665,16 @@ module odtu_context #(
       cfg_lines <= '0;
       cfg_cleared <= 1'b0;
     end else begin
-      reg_done <= (s2_valid && s2_op == OP_REG && reg_field != FIELD_REGION) || (needed_valid && needed_read);
+      reg_done <= (s2_valid && s2_op == OP_REG && access_field != FIELD_REGION) || (needed_valid && needed_read);
       eng_done <= s2_valid && s2_op == OP_ENGINE;
-      cfg_we <= s2_valid && s2_op == OP_REG && reg_write && (reg_field == FIELD_CONFIG || reg_field == FIELD_LINES);
-      cfg_cleared <= s2_valid && s2_op == OP_REG && reg_write && reg_field == FIELD_CONFIG;
+      cfg_we <= s2_valid && s2_op == OP_REG && access_write && (access_field == FIELD_CONFIG || access_field == FIELD_LINES);
+      cfg_cleared <= s2_valid && s2_op == OP_REG && access_write && access_field == FIELD_CONFIG;
       if (needed_valid && needed_read) begin
         reg_rdata <= {23'd0, rows_short, needed_q};
       end
       if (s2_valid && s2_op == OP_REG) begin
         reg_rdata <= read_value;
-        cfg_trib <= reg_trib;
+        cfg_trib <= access_trib;
         cfg_enable <= new_row[0];
         cfg_base <= new_row[14:8];
         cfg_rows <= new_row[22:15];
