@@ -6,7 +6,8 @@ module odtu_arb_pick #(
   input  logic [WIDTH-1:0]      request,
   output logic                  any,
   output logic [INDEX_BITS-1:0] index,
-  output logic [WIDTH-1:0]      onehot
+  output logic [WIDTH-1:0]      onehot,
+  output logic [WIDTH-1:0]      above
 );
 
   // Groups of eight under blocks of four groups keep every priority chain four or eight long.
@@ -17,6 +18,8 @@ module odtu_arb_pick #(
   logic [GROUPS-1:0]      group_first;
   logic [GROUPS-1:0][7:0] member_first;
   logic [GROUPS-1:0][2:0] member_index;
+  logic [GROUPS-1:0][7:0] member_after;
+  logic [GROUPS-1:0]      group_after;
   logic [BLOCKS-1:0]      block_any;
   logic [BLOCKS-1:0]      block_first;
 
@@ -27,6 +30,7 @@ module odtu_arb_pick #(
       seen = 1'b0;
       member_index[g] = '0;
       for (int i = 0; i < 8; i++) begin
+        member_after[g][i] = seen;
         member_first[g][i] = request[8*g+i] & ~seen;
         member_index[g] = member_index[g] | (3'(i) & {3{member_first[g][i]}});
         seen = seen | request[8*g+i];
@@ -55,6 +59,19 @@ module odtu_arb_pick #(
   end
 
   assign any = |block_any;
+
+  // Every position above the lowest request, taken from the request itself so that it is
+  // ready with the one-hot result rather than after it
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_after[g] = seen;
+      seen = seen | group_any[g];
+    end
+    for (int g = 0; g < GROUPS; g++)
+      above[8*g +: 8] = member_after[g] | {8{group_after[g]}};
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++)

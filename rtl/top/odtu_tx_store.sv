@@ -533,25 +533,30 @@ module odtu_tx_store
   // 76 cycles for its credit at full load, and the one-row region at row 127 underran.
   // Every class has its own pickers, and the class chooses among their results. Choosing the
   // request vector first put the class's 128-row OR in front of the pickers.
-  logic [ROWS-1:0]      scan_after;
+  // The rows after the last pick are held in scan_after_q, which always equals the rows above
+  // scan_row_q. Decoded from scan_row_q, the seven row bits fanned out to all 128 rows at the
+  // start of the scanner's loop.
+  logic [ROWS-1:0]      scan_after_q;
   logic [3:0]           after_any;
   logic [3:0][6:0]      after_row;
   logic [3:0][ROWS-1:0] after_onehot;
+  logic [3:0][ROWS-1:0] after_above;
   logic [3:0]           first_any;
   logic [3:0][6:0]      first_row;
   logic [3:0][ROWS-1:0] first_onehot;
+  logic [3:0][ROWS-1:0] first_above;
   logic [ROWS-1:0]      pick_onehot;
-
-  assign scan_after = ~rows_below(scan_row_q) & ~row_decode(scan_row_q);
+  logic [ROWS-1:0]      pick_above;
 
   for (genvar c = 0; c < 4; c++) begin : g_class
     odtu_arb_pick #(
       .WIDTH (ROWS)
     ) u_pick_after (
-      .request (class_request[c] & scan_after),
+      .request (class_request[c] & scan_after_q),
       .any     (after_any[c]),
       .index   (after_row[c]),
-      .onehot  (after_onehot[c])
+      .onehot  (after_onehot[c]),
+      .above   (after_above[c])
     );
 
     odtu_arb_pick #(
@@ -560,7 +565,8 @@ module odtu_tx_store
       .request (class_request[c]),
       .any     (first_any[c]),
       .index   (first_row[c]),
-      .onehot  (first_onehot[c])
+      .onehot  (first_onehot[c]),
+      .above   (first_above[c])
     );
   end
 
@@ -568,14 +574,17 @@ module odtu_tx_store
     pick_any = 1'b0;
     pick_row = '0;
     pick_onehot = '0;
+    pick_above = '0;
     for (int c = 0; c < 4; c++) begin
       pick_any = pick_any | (class_use[c] & first_any[c]);
       if (after_any[c]) begin
         pick_row = pick_row | (after_row[c] & {7{class_use[c]}});
         pick_onehot = pick_onehot | (after_onehot[c] & {ROWS{class_use[c]}});
+        pick_above = pick_above | (after_above[c] & {ROWS{class_use[c]}});
       end else begin
         pick_row = pick_row | (first_row[c] & {7{class_use[c]}});
         pick_onehot = pick_onehot | (first_onehot[c] & {ROWS{class_use[c]}});
+        pick_above = pick_above | (first_above[c] & {ROWS{class_use[c]}});
       end
     end
   end
@@ -607,6 +616,8 @@ module odtu_tx_store
       scan_wrap_q <= scan_wrap;
       scan_fresh_q <= ~scan_init & ~scan_wrap & ~scan_returned;
       scan_row_q <= pick_row;
+      // With no pick, pick_row is 0 and the rows above it are all but row 0
+      scan_after_q <= pick_above | ({ROWS{~pick_any}} & ~ROWS'(1));
     end
   end
 
