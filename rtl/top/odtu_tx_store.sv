@@ -594,7 +594,8 @@ module odtu_tx_store
   logic [ROWS-1:0] fresh_clear;
   logic [ROWS-1:0] init_clear;
 
-  // The scanner stops while a wrap waits for the comparators, so that nothing is picked twice.
+  // A wrap is held back in a cycle with a configuration write, and the scanner stops meanwhile,
+  // so that nothing is picked twice.
   assign scan_go = fab_ready & ~(scan_valid_q & scan_wrap_q & cfg_valid_q);
   assign scan_clear = scan_mask_q & {ROWS{~scan_wrap_q & ~scan_init_q & ~scan_fresh_q}};
   assign fresh_clear = scan_mask_q & {ROWS{scan_fresh_q}};
@@ -635,28 +636,24 @@ module odtu_tx_store
   assign wrap_act = scan_valid_q & scan_wrap_q & ~cfg_valid_q & scan_missed;
   assign retire_wrap_act = scan_valid_q & scan_wrap_q & ~cfg_valid_q & scan_rwrap;
 
-  // Tributary comparators, shared by configuration and pointer wraps
-  logic [6:0]      compare_trib;
-  logic [ROWS-1:0] same_trib;
-
-  logic [6:0]      wrap_trib;
-
+  // Rows of the wrapping tributary
   // A wrap compares only while scan_valid_q is set, when scan_mask_q is the scanned row's
   // one-hot, so its tributary is read by AND-OR over that mask instead of through scan_row_q.
+  logic [6:0]      wrap_trib;
+  logic [ROWS-1:0] same_trib;
+
   always_comb begin
     wrap_trib = '0;
     for (int r = 0; r < ROWS; r++)
       wrap_trib = wrap_trib | (trib_q[r] & {7{scan_mask_q[r]}});
-  end
-
-  assign compare_trib = cfg_valid_q ? cfg_trib_q : wrap_trib;
-
-  always_comb begin
     for (int r = 0; r < ROWS; r++)
-      same_trib[r] = assigned_q[r] & (trib_q[r] == compare_trib);
+      same_trib[r] = assigned_q[r] & (trib_q[r] == wrap_trib);
     wrap_follow = first_q & same_trib & {ROWS{wrap_act}};
     retire_follow = first_q & same_trib & {ROWS{retire_wrap_act}};
   end
+
+  // Rows of the configured tributary, set below
+  logic [ROWS-1:0] config_same_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -696,7 +693,22 @@ module odtu_tx_store
     step_follow = {step[ROWS-2:0], step[ROWS-1]};
     wrap_row = scan_mask_q & {ROWS{wrap_act}};
     assign_row = region_q & {ROWS{cfg_valid_q & cfg_enable_q}};
-    release_row = same_trib & {ROWS{cfg_valid_q}} & ~assign_row;
+    release_row = config_same_q & {ROWS{cfg_valid_q}} & ~assign_row;
+  end
+
+  // Rows of the configured tributary
+  // They are compared on cfg_trib as it arrives, with the row updates of that cycle applied,
+  // so config_same_q holds them in the cycle of cfg_valid_q. Shared with the wraps, the
+  // comparators put the scanned row's tributary in front of every row's release.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (assign_row[r])
+        config_same_q[r] <= cfg_trib_q == cfg_trib;
+      else if (release_row[r])
+        config_same_q[r] <= 1'b0;
+      else
+        config_same_q[r] <= assigned_q[r] & (trib_q[r] == cfg_trib);
+    end
   end
 
   // Done marks
