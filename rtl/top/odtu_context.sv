@@ -190,7 +190,7 @@ module odtu_context #(
   assign take_b_low = pending_b[{1'b0, flush_row}];
   assign take_a_high = pending_a_high[flush_row];
   assign take_b_high = pending_b_high[flush_row];
-  assign flush_wanted = (|take_a_low) || (|take_b_low) || (|take_a_high) || (|take_b_high);
+  assign flush_wanted = row_busy[flush_row];
   assign can_issue = ready && !s1_valid && !(s2_valid && s2_write);
   assign issue_reg = can_issue && reg_pending;
   assign issue_eng = can_issue && !reg_pending && eng_pending;
@@ -227,8 +227,6 @@ module odtu_context #(
   // a tributary with many events is flushed before its counter saturates. Among rows of
   // equal need the pick is round-robin from the row after the one flushed.
   always_comb begin
-    logic [5:0] first;
-    logic       found;
     for (int row = 0; row < HALF_TRIBS; row++) begin
       row_busy[row] = (|pending_a[row]) || (|pending_b[row]) || (|pending_a[row + HALF_TRIBS]) || (|pending_b[row + HALF_TRIBS]);
       row_urgent[row] = pending_a[row][PENDING_BITS-1] || pending_b[row][PENDING_BITS-1] || pending_a[row + HALF_TRIBS][PENDING_BITS-1] || pending_b[row + HALF_TRIBS][PENDING_BITS-1];
@@ -241,22 +239,40 @@ module odtu_context #(
     end else begin
       candidates = row_busy;
     end
+  end
+
+  // The search runs for both outcomes of issue_flush, which then picks one at the end, since
+  // the issue waits on the row's own counts.
+  always_comb begin
+    logic [5:0] first;
+    logic [5:0] from_here;
+    logic [5:0] from_next;
+    logic       found_here;
+    logic       found_next;
     first = flush_row;
-    found = 1'b0;
     for (int row = HALF_TRIBS - 1; row >= 0; row--) begin
       if (candidates[row]) begin
         first = 6'(row);
       end
     end
-    next_flush_row = first;
+    from_here = first;
+    from_next = first;
+    found_here = 1'b0;
+    found_next = 1'b0;
     for (int row = HALF_TRIBS - 1; row >= 0; row--) begin
-      if (candidates[row] && (6'(row) > flush_row || (6'(row) == flush_row && !issue_flush))) begin
-        next_flush_row = 6'(row);
-        found = 1'b1;
+      if (candidates[row] && 6'(row) >= flush_row) begin
+        from_here = 6'(row);
+        found_here = 1'b1;
+      end
+      if (candidates[row] && 6'(row) > flush_row) begin
+        from_next = 6'(row);
+        found_next = 1'b1;
       end
     end
-    if (!found) begin
-      next_flush_row = first;
+    if (issue_flush) begin
+      next_flush_row = found_next ? from_next : first;
+    end else begin
+      next_flush_row = found_here ? from_here : first;
     end
   end
 
