@@ -714,14 +714,16 @@ module odtu_tx_store
   // Done marks
   // A read or consume marks its word one cycle after the check, so that the check's decision no
   // longer fans out to all 128 rows in its own cycle. Until then the lookups, the beat check and
-  // the retire see the mark through mark_onehot. A mark on a row that is assigned, released or
-  // restarted in the check cycle is dropped, since the row has started over. No mark can fall on
-  // a row that retires in the check cycle, because such a row has all four words marked.
+  // the retire see the mark through mark_onehot. A mark on a row that is assigned or released in
+  // the check cycle is dropped, since the row has started over. No mark can fall on a row that
+  // restarts in the check cycle, because the lookup finds such a row frozen or the store
+  // disabled, and none on a row that retires then, because that row has all four words marked.
+  // Leaving the restart out keeps the lines' multiframe starts off the marks.
   logic [ROWS-1:0] clearing;
   logic [3:0]      slice_cleared;
 
   always_comb begin
-    clearing = assign_row | release_row | restart_row;
+    clearing = assign_row | release_row;
     for (int i = 0; i < 4; i++)
       slice_cleared[i] = |(clearing & req_onehot_q[i]);
   end
