@@ -375,15 +375,35 @@ late, and in ``core_reset`` tributary 1 fell further behind with each lap until 
 
 Store timing. Each store takes its RX_EN or TX_EN bit of CONTROL from a register of its own, one
 cycle after the register bridge, because the bridge is placed by the AXI4-Lite pins and the
-bit gates every row. This is the only stage that the placement work added. It delays the effect
-of a CONTROL write by one cycle (``fab_tx_ready`` rises a cycle later, for example), and the
-interface fixes no latency from a register write to a port. The request row of
-each slice is also held one-hot beside its binary register, so that the row lookups are AND-OR
-trees, and the lookups apply the enable and the line status after the row is selected. These
-change no cycle at any port, and the 12 bench runs and both throughput figures are unchanged
-(rx 414.59 and tx 418.70 Gb/s). A register stage in front of each context's access port was
-tried as well. It made every context access one cycle longer, and ``tx_skew`` then underran on
-line 1, so it was left out.
+bit gates every row. Of the stages that the placement work added, this is the only one that
+shows at a port. It delays the effect of a CONTROL write by one cycle (``fab_tx_ready`` rises a
+cycle later, for example), and the interface fixes no latency from a register write to a port.
+The request row of each slice is also held one-hot beside its binary register, so that the row
+lookups are AND-OR trees, and the lookups apply the enable and the line status after the row is
+selected.
+
+In the tx store a granted read or consume sets its word's done flag one cycle after the check,
+from a register of the row per bank, so that the check's decision does not reach all 128 rows in
+its own cycle. Until the flag is set, the lookups compare each slice's request row with the
+four marked rows, and the fabric write check and the row retire see the mark as well, so a
+second access to the word in the next cycle finds it marked and the row empties in the same
+cycle as before. A mark on a row that the check cycle assigned, released or restarted is
+dropped, as the rx store drops its written flags. No mark can fall on a row that retires in the
+check cycle, since such a row has all four words marked. The credit scanner keeps the rows after
+its last pick in a register of their own, loaded from the pickers, instead of decoding
+``scan_row_q`` at the start of its loop, and a row's release on a configuration write compares
+the row's tributary with ``cfg_trib`` a cycle ahead, so the wrap's comparators stay off it.
+
+A register stage in front of each context's access port was tried as well. It made every
+context access one cycle longer, and ``tx_skew`` then underran on line 1, so it was left out.
+Each context instead takes the bridge's access fields into its own flops when ``reg_valid``
+arrives. It reads them only from the next cycle on, and the bridge holds them until the access
+ends, so no access takes longer. The counts of a counter flush are likewise taken from the
+pending counters in every cycle and kept only when the flush reaches the port, rather than
+loaded by the issue decision that waits on the same counts.
+
+None of these changes a cycle at any port, and the 12 bench runs and both throughput figures
+are unchanged (rx 414.59 and tx 418.70 Gb/s).
 
 Bank arbitration
 ----------------
