@@ -29,3 +29,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 26,16d22d7,odtu_top,placement,-255.8,-93.0,-10.3,"trial global route: 20,000 or more edges (10,000 each way) at the tenth extra iteration, total overflow 54,140 or more, in and above the tx band",not routed,115347,127230,enable and line status after the row select; worst u_tx_store.assigned_q to done_q; axi_clk +33 ps
 34,892a388,odtu_slice,global route (try 1),-136.0,-19.5,-3.1,"about 44,000 (not converging)",not routed,,63588,clock gate enables to -151 ps before repair; 7320 hold buffers; overflow in the strips beside the staging pairs
 34,434b391 with 82bd810,odtu_slice,global route (try 7),-48.8,-5.9,-4.0,0,detailed route running,,63996,pairs a fifth across on the core's edges; 320 gates; hold margin 3 ps (3543 hold buffers); clock nets without NDR; detailed route peak 8.4 GB with jemalloc
+44,452904d,odtu_top,placement,-258.9,-194.3,-9.4,not routed,not routed,115776,131418,"tx store marks a cycle after the check, scanner mask register, context access fields and flush counts in own flops; worst fab_tx_trib to beat_same (met in run 26); func -258.9 ps / -71.7 ns; mf_tx_start_q to mark_cleared_q -171 ps; slice views of run 26"
+44,5de4b69,odtu_top,placement,-166.1,-244.4,-10.3,not routed,not routed,115428,131358,"flow mode led by scan_mode into the synchronous resets; func -163.8 ps / -29.9 ns (741 ends), worst fab_tx_trib to beat_same, scanner loop -102 ps; axi_clk +115 ps; slice views of run 26"
