@@ -16,23 +16,23 @@ protocol models in `doc/models.rst` and the review table in `doc/design_review.r
 ## Status
 
 The design is not signed off, and every open item stands in `signoff/pending`. The RTL passes all
-12 bench runs. Both levels were placed from the reworked RTL (slice in run 23, top in run 26,
-pictures above); neither has been routed from it. The slice was last routed to GDS and judged by sign-off from the RTL of
+12 bench runs. Both levels were placed from the reworked RTL (slice in run 23, top in run 44,
+pictures above from runs 23 and 26); neither has been routed from it. The slice was last routed to GDS and judged by sign-off from the RTL of
 commit 64e4b21 (runs 6 and 7), and its detailed route from the RTL of ccb1da6 did not finish
 (run 11). The top has had a placement and a first clock tree, but no global route without
 overflow (runs 20, 21 and 26).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | placed: slice WNS -99.3 ps (`scan_out[2]`, functional -64.4 ps), top WNS -255.8 ps (tx store) | runs 23 and 26 |
-| hold at FF | no violation | placed: slice -8.3 ps, top -10.3 ps | runs 23 and 26 |
-| AXI4-Lite clock | 2.0 ns | met after placement with 33 ps to spare (`u_axi_slave.s_axi_rdata`) | run 26 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | placed: slice WNS -99.3 ps (`scan_out[2]`, functional -64.4 ps), top WNS -166.1 ps in the flow's own mode (`scan_mode` into the resets) and -163.8 ps in `func` (`fab_tx_trib` into the tx store's row compares) | runs 23 and 44 |
+| hold at FF | no violation | placed: slice -8.3 ps, top -10.3 ps | runs 23 and 44 |
+| AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 63,588 synthesized, `RETRY_DEPTH` 4 | run 23 |
-| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 127,230 synthesized | run 26 |
+| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 131,358 synthesized | run 44 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 49.4% placed on the resized core | run 23 |
 | top channels | at most 8 um | 7.83 um between slices | runs 2 and 20 |
-| SLVT share | at most 32% | slice 8.1%, top 11.1% placed | runs 23 and 26 |
+| SLVT share | at most 32% | slice 8.1%, top 10.5% placed | runs 23 and 44 |
 | static IR drop | 1% slice, 2% top | not measured | |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
@@ -50,8 +50,8 @@ the flow through placement at both levels with scan swap and stitching, the slic
 report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-placed timing of both levels (the top's tx store misses by about 260 ps and its contexts by up
-to 145 ps, the slice's rx staging by 65 ps), mutant scores under the bars, bench time, the top's
+placed timing of both levels (the top's fabric tributary compare in the tx store misses by about
+165 ps and its tx credit scanner by about 100 ps, the slice's rx staging by 65 ps), mutant scores under the bars, bench time, the top's
 global route (overflow in and above the tx store band and beside the rx context SRAM at density
 0.60, run 26), the top's clock tree depth (about 900 ps to its registers), the slice's detailed
 route memory (28 to 30 GB), and a routed layout and full sign-off of both levels from the
