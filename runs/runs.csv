@@ -32,3 +32,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 35,434b391 with 82bd810,odtu_slice,routed and signed off (FAIL: slack),-37.9,-2.0,-10.8,0,0,11976,63992,"output setup -47.0 ps at scan_out[3]; hold -5.8 ps SS and -6.6 ps TT at input ports; power 33.9 mW; IR 0.94% VSS; utilization 54.3%"
 40,00ba1ea,odtu_slice,bench,,,,not routed,not routed,,,"tx restart and retry order fixed; 12 runs pass, 138 s in sign-off at -j 2; tx_skew and tx_starve pass at phase delays 0 to 600 (tx_skew failed from 100, tx_starve at 100); tx_gbps 418.84"
 40,00ba1ea,odtu_top,bench,,,,not routed,not routed,,,"12 runs pass, 145 s in sign-off at -j 2; bench_tx_gbps 418.84, bench_rx_gbps 414.59"
+44,452904d,odtu_top,placement,-258.9,-194.3,-9.4,not routed,not routed,115776,131418,"tx store marks a cycle after the check, scanner mask register, context access fields and flush counts in own flops; worst fab_tx_trib to beat_same (met in run 26); func -258.9 ps / -71.7 ns; mf_tx_start_q to mark_cleared_q -171 ps; slice views of run 26"
+44,5de4b69,odtu_top,placement,-166.1,-244.4,-10.3,not routed,not routed,115428,131358,"flow mode led by scan_mode into the synchronous resets; func -163.8 ps / -29.9 ns (741 ends), worst fab_tx_trib to beat_same, scanner loop -102 ps; axi_clk +115 ps; slice views of run 26"

@@ -260,6 +260,20 @@ module odtu_tx_store
   logic [3:0]      slice_written;
   logic [3:0]      slice_open;
 
+  // Done marks of the previous check, applied to done_q in this cycle
+  logic [3:0]           mark_valid_q;
+  logic [3:0][6:0]      mark_row_q;
+  logic [3:0]           mark_cleared_q;
+  logic [3:0]           mark_live;
+  logic [3:0][ROWS-1:0] mark_onehot;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      mark_live[b] = mark_valid_q[b] & ~mark_cleared_q[b];
+      mark_onehot[b] = row_decode(mark_row_q[b]) & {ROWS{mark_live[b]}};
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic       assigned;
@@ -282,6 +296,8 @@ module odtu_tx_store
         slice_done[i] = slice_done[i] | (done_q[r] & {4{req_onehot_q[i][r]}});
         slice_written[i] = slice_written[i] | (req_onehot_q[i][r] & written_q[r]);
       end
+      for (int b = 0; b < 4; b++)
+        slice_done[i][b] = slice_done[i][b] | (mark_live[b] & (mark_row_q[b] == req_row_q[i]));
 
       // A line without tx timing freezes the rows of every tributary in its LINES mask, and so
       // does a line back but not yet restarted, so that the other lines cannot lap the words it
@@ -297,23 +313,21 @@ module odtu_tx_store
   logic [3:0]           access_underrun;
   logic [3:0][6:0]      access_row;
   logic [3:0][6:0]      access_trib;
-  logic [3:0][ROWS-1:0] access_mark;
+  logic [3:0]           access_mark;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [1:0]      slice;
-      logic [ROWS-1:0] select;
-      logic            here;
+      logic [1:0] slice;
+      logic       here;
 
       slice = bank_slice[b];
       access_row[b] = req_row_q[slice];
       access_trib[b] = req_trib_q[slice];
-      select = row_decode(access_row[b]);
 
       here = slice_here[slice] & ~slice_done[slice][b];
       access_hit[b] = bank_valid[b] & here & slice_written[slice];
       access_underrun[b] = bank_valid[b] & slice_open[slice] & req_consume_q[slice];
-      access_mark[b] = select & {ROWS{bank_valid[b] & here & (slice_written[slice] | req_consume_q[slice])}};
+      access_mark[b] = bank_valid[b] & here & (slice_written[slice] | req_consume_q[slice]);
     end
   end
 
@@ -411,7 +425,7 @@ module odtu_tx_store
     for (int b = 0; b < 4; b++) begin
       logic [ROWS-1:0] done_bank;
       for (int r = 0; r < ROWS; r++)
-        done_bank[r] = done_q[r][b];
+        done_bank[r] = done_q[r][b] | mark_onehot[b][r];
       target_done[b] = |(target & done_bank);
     end
     target_head = (|(target & first_q & lap_zero)) ? head_words(beat_trib_q[1:0]) : 4'd0;
@@ -519,25 +533,30 @@ module odtu_tx_store
   // 76 cycles for its credit at full load, and the one-row region at row 127 underran.
   // Every class has its own pickers, and the class chooses among their results. Choosing the
   // request vector first put the class's 128-row OR in front of the pickers.
-  logic [ROWS-1:0]      scan_after;
+  // The rows after the last pick are held in scan_after_q, which always equals the rows above
+  // scan_row_q. Decoded from scan_row_q, the seven row bits fanned out to all 128 rows at the
+  // start of the scanner's loop.
+  logic [ROWS-1:0]      scan_after_q;
   logic [3:0]           after_any;
   logic [3:0][6:0]      after_row;
   logic [3:0][ROWS-1:0] after_onehot;
+  logic [3:0][ROWS-1:0] after_above;
   logic [3:0]           first_any;
   logic [3:0][6:0]      first_row;
   logic [3:0][ROWS-1:0] first_onehot;
+  logic [3:0][ROWS-1:0] first_above;
   logic [ROWS-1:0]      pick_onehot;
-
-  assign scan_after = ~rows_below(scan_row_q) & ~row_decode(scan_row_q);
+  logic [ROWS-1:0]      pick_above;
 
   for (genvar c = 0; c < 4; c++) begin : g_class
     odtu_arb_pick #(
       .WIDTH (ROWS)
     ) u_pick_after (
-      .request (class_request[c] & scan_after),
+      .request (class_request[c] & scan_after_q),
       .any     (after_any[c]),
       .index   (after_row[c]),
-      .onehot  (after_onehot[c])
+      .onehot  (after_onehot[c]),
+      .above   (after_above[c])
     );
 
     odtu_arb_pick #(
@@ -546,7 +565,8 @@ module odtu_tx_store
       .request (class_request[c]),
       .any     (first_any[c]),
       .index   (first_row[c]),
-      .onehot  (first_onehot[c])
+      .onehot  (first_onehot[c]),
+      .above   (first_above[c])
     );
   end
 
@@ -554,14 +574,17 @@ module odtu_tx_store
     pick_any = 1'b0;
     pick_row = '0;
     pick_onehot = '0;
+    pick_above = '0;
     for (int c = 0; c < 4; c++) begin
       pick_any = pick_any | (class_use[c] & first_any[c]);
       if (after_any[c]) begin
         pick_row = pick_row | (after_row[c] & {7{class_use[c]}});
         pick_onehot = pick_onehot | (after_onehot[c] & {ROWS{class_use[c]}});
+        pick_above = pick_above | (after_above[c] & {ROWS{class_use[c]}});
       end else begin
         pick_row = pick_row | (first_row[c] & {7{class_use[c]}});
         pick_onehot = pick_onehot | (first_onehot[c] & {ROWS{class_use[c]}});
+        pick_above = pick_above | (first_above[c] & {ROWS{class_use[c]}});
       end
     end
   end
@@ -571,7 +594,8 @@ module odtu_tx_store
   logic [ROWS-1:0] fresh_clear;
   logic [ROWS-1:0] init_clear;
 
-  // The scanner stops while a wrap waits for the comparators, so that nothing is picked twice.
+  // A wrap is held back in a cycle with a configuration write, and the scanner stops meanwhile,
+  // so that nothing is picked twice.
   assign scan_go = fab_ready & ~(scan_valid_q & scan_wrap_q & cfg_valid_q);
   assign scan_clear = scan_mask_q & {ROWS{~scan_wrap_q & ~scan_init_q & ~scan_fresh_q}};
   assign fresh_clear = scan_mask_q & {ROWS{scan_fresh_q}};
@@ -593,6 +617,8 @@ module odtu_tx_store
       scan_wrap_q <= scan_wrap;
       scan_fresh_q <= ~scan_init & ~scan_wrap & ~scan_returned;
       scan_row_q <= pick_row;
+      // With no pick, pick_row is 0 and the rows above it are all but row 0
+      scan_after_q <= pick_above | ({ROWS{~pick_any}} & ~ROWS'(1));
     end
   end
 
@@ -610,28 +636,24 @@ module odtu_tx_store
   assign wrap_act = scan_valid_q & scan_wrap_q & ~cfg_valid_q & scan_missed;
   assign retire_wrap_act = scan_valid_q & scan_wrap_q & ~cfg_valid_q & scan_rwrap;
 
-  // Tributary comparators, shared by configuration and pointer wraps
-  logic [6:0]      compare_trib;
-  logic [ROWS-1:0] same_trib;
-
-  logic [6:0]      wrap_trib;
-
+  // Rows of the wrapping tributary
   // A wrap compares only while scan_valid_q is set, when scan_mask_q is the scanned row's
   // one-hot, so its tributary is read by AND-OR over that mask instead of through scan_row_q.
+  logic [6:0]      wrap_trib;
+  logic [ROWS-1:0] same_trib;
+
   always_comb begin
     wrap_trib = '0;
     for (int r = 0; r < ROWS; r++)
       wrap_trib = wrap_trib | (trib_q[r] & {7{scan_mask_q[r]}});
-  end
-
-  assign compare_trib = cfg_valid_q ? cfg_trib_q : wrap_trib;
-
-  always_comb begin
     for (int r = 0; r < ROWS; r++)
-      same_trib[r] = assigned_q[r] & (trib_q[r] == compare_trib);
+      same_trib[r] = assigned_q[r] & (trib_q[r] == wrap_trib);
     wrap_follow = first_q & same_trib & {ROWS{wrap_act}};
     retire_follow = first_q & same_trib & {ROWS{retire_wrap_act}};
   end
+
+  // Rows of the configured tributary, set below
+  logic [ROWS-1:0] config_same_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -658,7 +680,9 @@ module odtu_tx_store
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      empty[r] = assigned_q[r] & rnext_q[r] & (&done_q[r]) & ~target[r];
+      empty[r] = assigned_q[r] & rnext_q[r] &
+                 (&(done_q[r] | {mark_onehot[3][r], mark_onehot[2][r], mark_onehot[1][r], mark_onehot[0][r]})) &
+                 ~target[r];
       // A tributary restarts once, at the first start of any line of its mask
       restart_row[r] = assigned_q[r] & (~enable_q | ((|(lines_q[r] & pending_q)) &
                                                    (|(lines_q[r] & line_mf_start)) & ~recent_q[r]));
@@ -669,7 +693,53 @@ module odtu_tx_store
     step_follow = {step[ROWS-2:0], step[ROWS-1]};
     wrap_row = scan_mask_q & {ROWS{wrap_act}};
     assign_row = region_q & {ROWS{cfg_valid_q & cfg_enable_q}};
-    release_row = same_trib & {ROWS{cfg_valid_q}} & ~assign_row;
+    release_row = config_same_q & {ROWS{cfg_valid_q}} & ~assign_row;
+  end
+
+  // Rows of the configured tributary
+  // They are compared on cfg_trib as it arrives, with the row updates of that cycle applied,
+  // so config_same_q holds them in the cycle of cfg_valid_q. Shared with the wraps, the
+  // comparators put the scanned row's tributary in front of every row's release.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (assign_row[r])
+        config_same_q[r] <= cfg_trib_q == cfg_trib;
+      else if (release_row[r])
+        config_same_q[r] <= 1'b0;
+      else
+        config_same_q[r] <= assigned_q[r] & (trib_q[r] == cfg_trib);
+    end
+  end
+
+  // Done marks
+  // A read or consume marks its word one cycle after the check, so that the check's decision no
+  // longer fans out to all 128 rows in its own cycle. Until then the lookups, the beat check and
+  // the retire see the mark through mark_onehot. A mark on a row that is assigned or released in
+  // the check cycle is dropped, since the row has started over. No mark can fall on a row that
+  // restarts in the check cycle, because the lookup finds such a row frozen or the store
+  // disabled, and none on a row that retires then, because that row has all four words marked.
+  // Leaving the restart out keeps the lines' multiframe starts off the marks.
+  logic [ROWS-1:0] clearing;
+  logic [3:0]      slice_cleared;
+
+  always_comb begin
+    clearing = assign_row | release_row;
+    for (int i = 0; i < 4; i++)
+      slice_cleared[i] = |(clearing & req_onehot_q[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mark_valid_q <= '0;
+    else
+      mark_valid_q <= access_mark;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      mark_row_q[b] <= access_row[b];
+      mark_cleared_q[b] <= slice_cleared[bank_slice[b]];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -732,7 +802,7 @@ module odtu_tx_store
             written_q[r] <= 1'b0;
           end else begin
             for (int b = 0; b < 4; b++)
-              if (access_mark[b][r])
+              if (mark_onehot[b][r])
                 done_q[r][b] <= 1'b1;
             if (target[r] && beat_store)
               written_q[r] <= 1'b1;
