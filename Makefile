@@ -68,7 +68,7 @@ SLICE_VIEW_SOURCE ?= 6_final
 slice-views: $(slice_views)/odtu_slice.lef
 
 $(slice_views)/odtu_slice.lef: $(slice_results)/$(SLICE_VIEW_SOURCE).odb flow/lib/views.tcl
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(call orfs,odtu_slice,$(SLICE_CORES)) run CORNERS=$$corner ODTU_TIMING_VIEW=1 \
 	    RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(slice_views) || exit 1; \

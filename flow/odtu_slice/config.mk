@@ -21,6 +21,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(ODTU_VIEWS)/fakeregfile_128x64_SS.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ODTU_VIEWS)/fakeregfile_128x64_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ODTU_VIEWS)/fakeregfile_128x64_FF.lib
+# The typical corner is used only for the slice's timing view, which the top's
+# sign-off reads.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ODTU_VIEWS)/fakeregfile_128x64_TT.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis

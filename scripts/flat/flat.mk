@@ -126,7 +126,7 @@ handoff: slice-views top-views
 	cp $(slice_results)/6_final.spef $(handoff_dir)/odtu_slice/odtu_slice.spef
 	cp $(slice_results)/6_final.sdc $(handoff_dir)/odtu_slice/odtu_slice.flow.sdc
 	cp constraints/odtu_slice.sdc $(handoff_dir)/odtu_slice/odtu_slice.sdc
-	cp $(slice_views)/odtu_slice.lef $(slice_views)/odtu_slice_slow.lib $(slice_views)/odtu_slice_fast.lib $(handoff_dir)/odtu_slice/
+	cp $(slice_views)/odtu_slice.lef $(slice_views)/odtu_slice_slow.lib $(slice_views)/odtu_slice_fast.lib $(slice_views)/odtu_slice_typical.lib $(handoff_dir)/odtu_slice/
 	cp $(top_results)/6_final.gds $(handoff_dir)/odtu_top/odtu_top.gds
 	cp $(top_results)/6_final.v $(handoff_dir)/odtu_top/odtu_top.v
 	cp $(top_results)/6_final.spef $(handoff_dir)/odtu_top/odtu_top.spef
