@@ -18,6 +18,13 @@ TOP_CORES ?= 6
 # line. DFFHQx4 is added because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The detailed router's peak memory fell from 25 to 30 GB to under 11 GB on the
+# slice with jemalloc in place of glibc's allocator (run 34), which lets two
+# routes share the machine. Where the library is missing, glibc's serves.
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+comma := ,
+route_env := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true$(comma)dirty_decay_ms:2000$(comma)muzzy_decay_ms:0)
+
 slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views
@@ -46,8 +53,11 @@ $(ODTU_VIEWS)/fakeregfile_128x64_SS.lib: scripts/views/sram_views.tcl
 # Slice stages
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish slice-views
 
-slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish: slice-%: views
+slice-synth slice-floorplan slice-place slice-cts slice-finish: slice-%: views
 	$(call orfs,odtu_slice,$(SLICE_CORES)) $*
+
+slice-route: views
+	$(route_env) $(call orfs,odtu_slice,$(SLICE_CORES)) route
 
 slice-gp: views
 	$(call orfs,odtu_slice,$(SLICE_CORES)) $(slice_results)/3_3_place_gp.odb
@@ -70,14 +80,37 @@ $(slice_results)/3_place.odb:
 $(slice_results)/6_final.odb:
 	$(MAKE) slice-finish
 
+# Slice ECO
+# The ECO starts from the routed slice and writes the flow variant eco.
+ECO_CORES ?= 4
+slice_eco := $(BUILD)/odtu_slice/results/asap7/odtu_slice/eco
+eco_orfs = $(call orfs,odtu_slice,$(ECO_CORES)) FLOW_VARIANT=eco
+
+.PHONY: slice-eco
+slice-eco: $(slice_eco)/6_final.gds
+
+$(slice_eco)/6_eco.odb: $(slice_results)/6_final.odb flow/lib/eco_place.tcl flow/odtu_slice/config.mk
+	$(eco_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_place.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_results)/6_final
+
+$(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco.odb flow/lib/eco_route.tcl
+	$(route_env) $(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	cp $(slice_results)/6_final.sdc $(slice_eco)/6_1_fill.sdc
+
+$(slice_eco)/6_final.gds: $(slice_eco)/6_1_fill.odb
+	$(eco_orfs) do-6_report do-gds
+
 # Top stages
 .PHONY: top-netlist top-synth top-floorplan top-gp top-place top-cts top-route top-finish
 
 top-netlist: views
 	$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/1_2_yosys.v
 
-top-synth top-floorplan top-place top-cts top-route top-finish: top-%: views slice-views
+top-synth top-floorplan top-place top-cts top-finish: top-%: views slice-views
 	$(call orfs,odtu_top,$(TOP_CORES)) $*
+
+top-route: views slice-views
+	$(route_env) $(call orfs,odtu_top,$(TOP_CORES)) route
 
 top-gp: views slice-views
 	$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/3_3_place_gp.odb

@@ -103,3 +103,13 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/odtu_slice/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
+
+# ECO
+# The ECO on the routed slice times hold at the typical corner as well, since
+# sign-off holds it there and the stages above repair at slow and fast only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ODTU_VIEWS)/fakeregfile_128x64_TT.lib
+export ECO_PORT_BUFFER = BUFx6f_ASAP7_75t_SL
+export ECO_PORT_MARGIN = 20
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_ITERATIONS = 150
