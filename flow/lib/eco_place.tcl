@@ -115,6 +115,10 @@ report_slack "port buffers"
 # route), with or without stored guides and with the source set to placement.
 # Hold is repaired at the typical corner as well, which sign-off times and the
 # flow does not.
+#
+# grt::have_routes loads the stored guides into the router. Without that call
+# the router's database callbacks crashed in addDirtyNet at the first resize.
+utl::info FLW 963 "global routes held before the repair: [grt::have_routes]"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -179,5 +183,4 @@ utl::info FLW 961 "[dict size $changed_insts] cells and [llength $changed_nets] 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
 global_connect
-report_slack "legalized"
-orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+write_db $::env(RESULTS_DIR)/6_eco.odb
