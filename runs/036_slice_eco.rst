@@ -135,13 +135,31 @@ did not move the TT and SS figures. Legalization moved 1,340 cells by at most 12
 global route of the 2,795 unrouted nets had no overflow. The timing read after that global route
 was discarded, because the router's estimate replaced the SPEF of every net.
 
+Detailed route
+--------------
+
+``eco_route.tcl`` was started on the ``6_eco.odb`` of try 11 with jemalloc and 4 threads. It
+stopped about 8 minutes in, during the first iteration, on a pin whose cell the ECO did not
+touch:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [ERROR DRT-1231] Pin u_tx_gmp.cm_cur\[85\]$_DFFE_PP_/SE does not have access point
+   Error: eco_route_run.tcl, 9 DRT-1231
+
+The known cure is to destroy the wires of the nets named by DRT-1231 as well and route again.
+Here the pin is a scan enable, so that net reaches most of the flip-flops. This was not tried.
+
 Not done
 --------
 
-The detailed route, fill, final report and GDS of the ECO (``eco_route.tcl`` and the last two
-rules of ``make slice-eco``) were never run, so its DRC count, its router's run time and its
-sign-off figures are unknown. ``signoff/odtu_slice.toml`` still reads the base variant, and no
-``signoff run`` judged an ECO layout. The next attempt should give the scan_out[3] path and the
-``u_tx_fetch.parked`` fan-out their own edits (buffers placed by hand with ``insert_buffer`` or
-the two isolation buffers after ``scan_slot[1]`` removed) and try useful skew on the early
-txr_rdata registers with ``insert_buffer -load_pins`` on their clock pins.
+No ECO layout was finished, so its DRC count, its fill, final report and GDS (the last two rules
+of ``make slice-eco``, which have never run) and its sign-off figures are unknown.
+``signoff/odtu_slice.toml`` still reads the base variant, and no ``signoff run`` judged an ECO
+layout. The next attempt should first get past DRT-1231, for example by destroying the wires of
+every net on the cells that border the changed ones. It should then give the scan_out[3] path
+and the ``u_tx_fetch.parked`` fan-out their own edits (buffers placed by hand with
+``insert_buffer``, or the two isolation buffers after ``scan_slot[1]`` removed), try useful skew
+on the early txr_rdata registers with ``insert_buffer -load_pins`` on their clock pins, and find
+why hold repair stops on rst_pin_q.

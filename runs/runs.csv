@@ -29,4 +29,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 26,16d22d7,odtu_top,placement,-255.8,-93.0,-10.3,"trial global route: 20,000 or more edges (10,000 each way) at the tenth extra iteration, total overflow 54,140 or more, in and above the tx band",not routed,115347,127230,enable and line status after the row select; worst u_tx_store.assigned_q to done_q; axi_clk +33 ps
 34,892a388,odtu_slice,global route (try 1),-136.0,-19.5,-3.1,"about 44,000 (not converging)",not routed,,63588,clock gate enables to -151 ps before repair; 7320 hold buffers; overflow in the strips beside the staging pairs
 34,434b391 with 82bd810,odtu_slice,global route (try 7),-48.8,-5.9,-4.0,0,detailed route running,,63996,pairs a fifth across on the core's edges; 320 gates; hold margin 3 ps (3543 hold buffers); clock nets without NDR; detailed route peak 8.4 GB with jemalloc
-36,434b391 with f16f9b1,odtu_slice,ECO placement (try 11; detailed route not run),-44.4,-1.48,-8.7,"0 (global route of 2,795 changed nets)",not routed,,,"session timing on the routed slice's SPEF with placement estimates on changed nets: 100 input buffers at their pins, 276 resized and 11 cloned, 135 hold buffers; setup repair without buffer moves (resizer crashes); TT hold -3.7 ps"
+36,434b391 with f16f9b1,odtu_slice,ECO placement (try 11; detailed route stopped with DRT-1231),-44.4,-1.48,-8.7,"0 (global route of 2,795 changed nets)",not routed,,,"session timing on the routed slice's SPEF with placement estimates on changed nets: 100 input buffers at their pins, 276 resized and 11 cloned, 135 hold buffers; setup repair without buffer moves (resizer crashes); TT hold -3.7 ps"

@@ -90,7 +90,7 @@ KLayout, and `rumur` (Debian package) for the protocol models.
 | `make slice-place`, `make top-place` | each level through placement; `make cells` prints the synthesized cell counts |
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
-| `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, new guides, detailed route and fill, then the final report and GDS; run 36 took it through placement only, and sign-off still reads the base layout |
+| `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, new guides, detailed route and fill, then the final report and GDS; in run 36 its placement half ran and its detailed route stopped with DRT-1231, so sign-off still reads the base layout |
 | `make slice-report REPORT_SOURCE=6_final` | slack, area and Vt mix of a saved stage at both corners |
 | `make check`, `make pictures` | the own floorplan and scan check of the placed levels, and the placement pictures |
 | `make scan-sim`, `make xcheck`, `make targets-check` | the own checks, one verdict line each: a scan shift simulation through every chain of both levels' latest placed or routed database, a four-state simulation of both levels' RTL in which no control output may be unknown after reset, and the targets that sign-off does not measure (slice utilization, top channels, SLVT share, SRAM count, and the IR drops of both levels added per rail); `CHECK_SLICE_RESULTS` and `CHECK_TOP_RESULTS` may name another build's results; the top's shift simulation takes about 50 minutes, so these run outside CI |
