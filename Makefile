@@ -80,6 +80,26 @@ $(slice_results)/3_place.odb:
 $(slice_results)/6_final.odb:
 	$(MAKE) slice-finish
 
+# Slice ECO
+# The ECO starts from the routed slice and writes the flow variant eco.
+ECO_CORES ?= 4
+slice_eco := $(BUILD)/odtu_slice/results/asap7/odtu_slice/eco
+eco_orfs = $(call orfs,odtu_slice,$(ECO_CORES)) FLOW_VARIANT=eco
+
+.PHONY: slice-eco
+slice-eco: $(slice_eco)/6_final.gds
+
+$(slice_eco)/6_eco.odb: $(slice_results)/6_final.odb flow/lib/eco_place.tcl flow/odtu_slice/config.mk
+	$(eco_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_place.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_results)/6_final
+
+$(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco.odb flow/lib/eco_route.tcl
+	$(route_env) $(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	cp $(slice_results)/6_final.sdc $(slice_eco)/6_1_fill.sdc
+
+$(slice_eco)/6_final.gds: $(slice_eco)/6_1_fill.odb
+	$(eco_orfs) do-6_report do-gds
+
 # Top stages
 .PHONY: top-netlist top-synth top-floorplan top-gp top-place top-cts top-route top-finish
 

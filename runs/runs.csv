@@ -34,3 +34,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 40,00ba1ea,odtu_top,bench,,,,not routed,not routed,,,"12 runs pass, 145 s in sign-off at -j 2; bench_tx_gbps 418.84, bench_rx_gbps 414.59"
 44,452904d,odtu_top,placement,-258.9,-194.3,-9.4,not routed,not routed,115776,131418,"tx store marks a cycle after the check, scanner mask register, context access fields and flush counts in own flops; worst fab_tx_trib to beat_same (met in run 26); func -258.9 ps / -71.7 ns; mf_tx_start_q to mark_cleared_q -171 ps; slice views of run 26"
 44,5de4b69,odtu_top,placement,-166.1,-244.4,-10.3,not routed,not routed,115428,131358,"flow mode led by scan_mode into the synchronous resets; func -163.8 ps / -29.9 ns (741 ends), worst fab_tx_trib to beat_same, scanner loop -102 ps; axi_clk +115 ps; slice views of run 26"
+36,434b391 with f16f9b1,odtu_slice,ECO placement (try 11; detailed route stopped with DRT-1231),-44.4,-1.48,-8.7,"0 (global route of 2,795 changed nets)",not routed,,,"session timing on the routed slice's SPEF with placement estimates on changed nets: 100 input buffers at their pins, 276 resized and 11 cloned, 135 hold buffers; setup repair without buffer moves (resizer crashes); TT hold -3.7 ps"
