@@ -108,9 +108,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
 
 # ECO
-# The ECO on the routed slice times hold at the typical corner as well, since
-# sign-off holds it there and the stages above repair at slow and fast only.
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ODTU_VIEWS)/fakeregfile_128x64_TT.lib
+# The ECO on the routed slice times hold at the typical corner as well
+# (TYPICAL_LIB_FILES above), since sign-off holds it there and the stages above
+# repair at slow and fast only.
 export ECO_PORT_BUFFER = BUFx6f_ASAP7_75t_SL
 export ECO_PORT_MARGIN = 20
 export ECO_SETUP_MARGIN = 5
