@@ -22,17 +22,15 @@ foreach kind {min max} {
 set insertion [expr {($tree_path(min) + $tree_path(max)) / 2.0}]
 utl::info FLW 961 [format "slice insertion delay %.1f ps (%.1f to %.1f)" $insertion $tree_path(min) $tree_path(max)]
 
+# Midway between the early and late arrival, as the registers' mean is taken
 proc pin_arrival {pin_name} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set found [::clock_arrival::edges $vertex rise max]
-  dict for {key time} $found {
-    lassign $key clock corner
-    if {$clock eq "clk" && $corner eq "slow"} {
-      return [expr {$time * 1e12}]
-    }
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $found clk slow]} {
+    utl::error FLW 962 "no slow clk arrival at $pin_name ([dict keys $found])"
   }
-  utl::error FLW 962 "no slow clk arrival at $pin_name ([dict keys $found])"
+  return [expr {[dict get $found clk slow] * 1e12}]
 }
 
 proc add_clock_buffer {block master name input_net output_net x y} {
