@@ -34,9 +34,9 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 	  $$(echo "$$end - $$start" | bc)
 
 # Two failures of the RTL that depend on where in the frame an event falls: line 1 breaks when
-# framer 0 stops 150 cycles later in tx_skew, and a running neighbour underruns when starving
-# starts 100 cycles later in tx_starve. They are listed in signoff/pending.
-BENCH_KNOWN := tx_skew:150 tx_starve:100
+# framer 0 stops 150 cycles later in tx_skew, and a running tributary underruns when starving
+# starts 50 cycles later in tx_starve. They are listed in signoff/pending.
+BENCH_KNOWN := tx_skew:150 tx_starve:50
 
 .PHONY: bench-known
 

@@ -1893,6 +1893,10 @@ module odtu_tb;
       rx_resync_ok[t] = 1;
     end
     reg_write(A_RX_STALL_LIMIT, 32'hFFFF);
+
+    // Started 20 cycles after the limit write, the stall fills bank 0's list of slice 2 to all
+    // 32 entries before its head moves, so the drain also covers a list that wrapped while full
+    wait_cycles(20);
     rx_ready_on = 0;
     wait_cycles(1500);
     rx_ready_on = 1;
@@ -1964,6 +1968,20 @@ module odtu_tb;
     slot_trib[0][13] = 27;
     slot_trib[0][17] = 5;
     slot_trib[0][18] = filler;
+
+    // Tributary 33 grows to five slots: 0, 1 and 8 of line 3, and 17 and 18 of line 2 instead of
+    // 10. The starved slots of the four slices then cover slot positions 0, 1, 8, 9, 13, 17 and
+    // 18, with two neighbours in one slice. Its fifth row comes from the one-slot tributary that
+    // gives up slot 18.
+    filler = slot_trib[2][17];
+    slot_trib[2][10] = filler;
+    filler = slot_trib[2][18];
+    trib_used[filler] = 0;
+    trib_rows_rx[filler] = 0;
+    slot_trib[2][17] = 33;
+    slot_trib[2][18] = 33;
+    slot_trib[3][8] = 33;
+    trib_rows_rx[33] = 0;
     plan_complete(0);
     for (int t = 0; t < TRIBS; t++)
       if (trib_used[t]) begin
@@ -1982,7 +2000,10 @@ module odtu_tb;
       late_before[i] = reg_late[starved[i]];
     end
 
-    wait_cycles(phase_delay);
+    // Starving starts 150 cycles after the check window. The phase decides which ring entries
+    // hold parked words when the fabric resumes, and a start 50 cycles later makes a running
+    // tributary of line 1 underrun once (bench-known).
+    wait_cycles(150 + phase_delay);
     foreach (starved[i]) begin
       tx_zero_ok[starved[i]] = 1;
       tx_resync_ok[starved[i]] = 1;
@@ -1992,6 +2013,13 @@ module odtu_tb;
     progress_mark();
     wait_cycles(2 * MF_CYCLES);
     progress_check("while starving");
+
+    // Every row that the fabric wrote before the hold has been read or consumed by now, and a
+    // row that empties without a fabric write returns no credit, so the fabric holds them all
+    foreach (starved[i])
+      if (tx_credit[starved[i]] != trib_rows_tx[starved[i]])
+        fail($sformatf("starved trib %0d: the fabric holds %0d credits for %0d rows", starved[i],
+                       tx_credit[starved[i]], trib_rows_tx[starved[i]]));
     foreach (starved[i])
       tx_source_hold[starved[i]] = 0;
     wait_cycles(4000);
@@ -2020,6 +2048,15 @@ module odtu_tb;
         fail($sformatf("slice %0d TX_UNDERRUN_COUNT = %0d, line %0d carried %0d zero words", n, value[15:0], n,
                        tx_zero_line[n]));
     end
+
+    // A consume counts for the tributary that the slot names, so the running ones count nothing
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && t != starved[0] && t != starved[1]) begin
+        tx_counters_read(t);
+        if (reg_underruns[t] != tx_zero_count[t])
+          fail($sformatf("trib %0d: TX_TRIB_UNDERRUNS %0d, the lines carried %0d zero words", t,
+                         reg_underruns[t], tx_zero_count[t]));
+      end
   endtask
 
   // Line 2 loses lock for more than a multiframe. Tributary 40 spans lines 0 and 2.
