@@ -124,7 +124,7 @@ last column names the testbench run (``+test=NAME``) or sign-off run that covers
      - high
      - A row that empties without a fabric write returns no credit, and the tributary's fabric
        write pointer moves past it.
-     - ``tx_starve``: credits never exceed rows
+     - ``tx_starve``: credits never exceed rows, and equal them at the end of starving
    * - S3
      - When a lost line returns in mid-multiframe, its slice resumes a tributary at a different
        position from the other slices of that tributary, so rows mix words of two laps.

@@ -29,3 +29,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 26,16d22d7,odtu_top,placement,-255.8,-93.0,-10.3,"trial global route: 20,000 or more edges (10,000 each way) at the tenth extra iteration, total overflow 54,140 or more, in and above the tx band",not routed,115347,127230,enable and line status after the row select; worst u_tx_store.assigned_q to done_q; axi_clk +33 ps
 34,892a388,odtu_slice,global route (try 1),-136.0,-19.5,-3.1,"about 44,000 (not converging)",not routed,,63588,clock gate enables to -151 ps before repair; 7320 hold buffers; overflow in the strips beside the staging pairs
 34,434b391 with 82bd810,odtu_slice,global route (try 7),-48.8,-5.9,-4.0,0,detailed route running,,63996,pairs a fifth across on the core's edges; 320 gates; hold margin 3 ps (3543 hold buffers); clock nets without NDR; detailed route peak 8.4 GB with jemalloc
+42,58cc30b,odtu_slice,bench and mutants,,,,not routed,not routed,,,"bench passes, 1,518,634 cycles (was 1,516,584); mutants 28 of 30 and 17 of 20 (were 25 and 16), 4,529 s at -j 1"
+42,d54ed12,odtu_top,mutants,,,,not routed,not routed,,,"run 30's bench on main's RTL: mutants 19 of 30 and 14 of 20, 8,146 s at -j 2; not rerun with the bench of 58cc30b, whose bench check passes at the top"

@@ -37,9 +37,9 @@ overflow (runs 20, 21 and 26).
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.70 Gb/s (workload) | bench at a7b2029, run 22 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 119 s together in sign-off at the top, 111 s at the slice; two frame-phase cases fail outside them | run 30 |
+| testbench | 12 runs pass, under 40 s together | 12 pass; 119 s together in sign-off at the top, 111 s at the slice (run 30; 1,518,634 cycles in all after run 42, 0.1% more); two frame-phase cases fail outside them | runs 30 and 42 |
 | coverage | 90% of lines and branches | top 98.9% and 97.8%, slice 99.7% and 99.4% | run 22 |
-| mutants | 26 of 30 and 14 of 20 | slice 25 and 16, top 19 and 13 | run 30 (bench of 3544dde) |
+| mutants | 26 of 30 and 14 of 20 | slice 28 and 17 (bench of 58cc30b); top 19 and 14 with the bench of run 30, not rerun with the new bench | run 42 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
@@ -51,7 +51,7 @@ report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
 placed timing of both levels (the top's tx store misses by about 260 ps and its contexts by up
-to 145 ps, the slice's rx staging by 65 ps), mutant scores under the bars, bench time, the top's
+to 145 ps, the slice's rx staging by 65 ps), the top's mutant score over all modules under its bar, bench time, the top's
 global route (overflow in and above the tx store band and beside the rx context SRAM at density
 0.60, run 26), the top's clock tree depth (about 900 ps to its registers), the slice's detailed
 route memory (28 to 30 GB), and a routed layout and full sign-off of both levels from the
@@ -59,9 +59,9 @@ current RTL. The RTL is not frozen.
 
 Two tx failures depend on where in the frame an event falls (run 30). When framer 0 stops 150
 cycles later in `tx_skew`, the tributaries of line 1 underrun and repeat old blocks from the tx
-multiframe start at which line 0's tributaries restart. When starving starts 100 cycles later in
-`tx_starve`, a one-slot tributary beside the starved slots underruns once. The 12 runs keep the
-phases that pass, and `make -f tb/bench.mk bench-known` repeats both.
+multiframe start at which line 0's tributaries restart. When starving starts 50 cycles later in
+`tx_starve`, tributary 5 on line 1, which has no starved slot, underruns once (run 42). The 12
+runs keep the phases that pass, and `make -f tb/bench.mk bench-known` repeats both.
 
 Known weaknesses that no run shows yet:
 
@@ -86,7 +86,7 @@ KLayout, and `rumur` (Debian package) for the protocol models.
 | `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (55 minutes in a clean-clone trial of b23c02d, most of it the top's mutants) |
 | `make model` | both protocol models (about 3 minutes, outside CI) |
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
-| `make -f tb/bench.mk bench-known` | two cases outside the 12 runs that fail on the current RTL: `tx_skew` with framer 0 stopped 150 cycles later, and `tx_starve` with starving started 100 cycles later (run 30) |
+| `make -f tb/bench.mk bench-known` | two cases outside the 12 runs that fail on the current RTL: `tx_skew` with framer 0 stopped 150 cycles later, and `tx_starve` with starving started 50 cycles later (runs 30 and 42) |
 | `make slice-place`, `make top-place` | each level through placement; `make cells` prints the synthesized cell counts |
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
