@@ -40,7 +40,7 @@ overflow (runs 20, 21 and 26).
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
 | testbench | 12 runs pass, under 40 s together | 12 pass; 145 s together in sign-off at the top, 138 s at the slice (-j 2, shared machine); the two frame-phase cases outside them pass | run 40 |
 | coverage | 90% of lines and branches | top 98.9% and 97.8%, slice 99.7% and 99.4% | run 22 |
-| mutants | 26 of 30 and 14 of 20 | slice 25 and 16, top 19 and 13 | run 30 (bench of 3544dde) |
+| mutants | 26 of 30 and 14 of 20 | slice 28 and 17 (bench of 58cc30b); top 19 and 14 with the bench of run 30, not rerun with the new bench | run 42 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
