@@ -34,8 +34,9 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 	  $$(echo "$$end - $$start" | bc)
 
 # Frame phases outside the 12 runs: framer 0 stopped 150 cycles later in tx_skew, and starving
-# started 50 cycles later in tx_starve (with the starving of run 42). The first failed until run 40. BENCH_KNOWN may be set on the
-# command line to sweep other phases (TEST:DELAY pairs).
+# started 50 cycles later in tx_starve (with the starving of run 42). Both failed on the RTL
+# before run 40. BENCH_KNOWN may be set on the command line to sweep other phases (TEST:DELAY
+# pairs).
 BENCH_KNOWN ?= tx_skew:150 tx_starve:50
 
 .PHONY: bench-known

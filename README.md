@@ -61,7 +61,9 @@ current RTL. The RTL is not frozen.
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
 read waits for its own bank's turn. `make -f tb/bench.mk bench-known` repeats both cases, and
-the phases 0, 50, 100, 150, 200, 300 and 600 pass in both runs.
+the phases 0, 50, 100, 150, 200, 300 and 600 pass in both runs. With the wider starving of run 42,
+`tx_starve` failed at +50, 200, 400 and 550 on the RTL before those fixes, and passes at all of
+them on the merged RTL of fc68285.
 
 Known weaknesses that no run shows yet:
 
@@ -94,7 +96,7 @@ under 11 GB on the slice.
 | `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (55 minutes in a clean-clone trial of b23c02d, most of it the top's mutants) |
 | `make model` | both protocol models (about 3 minutes, outside CI) |
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
-| `make -f tb/bench.mk bench-known` | two frame phases outside the 12 runs, `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 100 cycles later, which failed until run 40; `BENCH_KNOWN="tx_skew:300 tx_starve:50"` runs other phases |
+| `make -f tb/bench.mk bench-known` | two frame phases outside the 12 runs, `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 50 cycles later (with the starving of run 42), both failing on the RTL before run 40; `BENCH_KNOWN="tx_skew:300 tx_starve:200"` runs other phases |
 | `make slice-place`, `make top-place` | each level through placement; `make cells` prints the synthesized cell counts |
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
