@@ -37,3 +37,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 36,434b391 with f16f9b1,odtu_slice,ECO placement (try 11; detailed route stopped with DRT-1231),-44.4,-1.48,-8.7,"0 (global route of 2,795 changed nets)",not routed,,,"session timing on the routed slice's SPEF with placement estimates on changed nets: 100 input buffers at their pins, 276 resized and 11 cloned, 135 hold buffers; setup repair without buffer moves (resizer crashes); TT hold -3.7 ps"
 42,58cc30b,odtu_slice,bench and mutants,,,,not routed,not routed,,,"bench passes, 1,518,634 cycles (was 1,516,584); mutants 28 of 30 and 17 of 20 (were 25 and 16), 4,529 s at -j 1"
 42,d54ed12,odtu_top,mutants,,,,not routed,not routed,,,"run 30's bench on main's RTL: mutants 19 of 30 and 14 of 20, 8,146 s at -j 2; not rerun with the bench of 58cc30b, whose bench check passes at the top"
+37,16d22d7 with 3a4f44a,odtu_top,clock tree (first pass),-387.4,-1660.7,-11.7,not run,not routed,117093,127230,"region 140 um at density 0.48; slices on the macro tree: clk 430 to 900 ps; 62 of 265 clock gates miss their enable (worst -614 ps); 11,789 hold buffers"
+37,5b1a046 with 877bc97,odtu_top,global route (second pass),-386.4,-731.0,3.0,"123 at the 20th extra iteration (2,857 at the 5th)",not routed,117093,131689,"slice clock trunks, pins within 8 ps of their target; top registers 773 to 874 ps; late-enable groups without clock gates; 7,147 hold buffers"
