@@ -304,8 +304,9 @@ if {[dict exists $target channel]} {
 }
 
 # Scan chains, traced from each scan input
+# The top's axi_clk passes a chain of about 40 delay buffers ahead of its tree.
 proc clock_root {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 128} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""

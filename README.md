@@ -8,7 +8,7 @@ ODU tributaries by GMP into the 80 tributary slots of an ODUC4 and back. One sli
 the tributary contexts, the Cm computation, the 512-bit fabric interface and the AXI4-Lite
 registers. The block has 34 SRAM macros.
 
-<img src="runs/pictures/odtu_slice_place.png" alt="placed slice" width="300"> <img src="runs/pictures/odtu_top_place.png" alt="placed top" width="140">
+<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice" width="300"> <img src="runs/pictures/odtu_top_place.png" alt="placed top" width="140">
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 protocol models in `doc/models.rst` and the review table in `doc/design_review.rst`.
@@ -16,23 +16,26 @@ protocol models in `doc/models.rst` and the review table in `doc/design_review.r
 ## Status
 
 The design is not signed off, and every open item stands in `signoff/pending`. The RTL passes all
-12 bench runs. Both levels were placed from the reworked RTL (slice in run 23, top in run 44,
-pictures above from runs 23 and 26). The slice's tx fetch and generator changed after its
-placement (run 40), so the slice needs a new layout. The slice was last routed to GDS and judged by sign-off from the RTL of
-commit 64e4b21 (runs 6 and 7), and its detailed route from the RTL of ccb1da6 did not finish
-(run 11). The top has had a placement and a first clock tree, but no global route without
-overflow (runs 20, 21 and 26).
+12 bench runs and both frame-phase cases outside them. The slice is routed to GDS from the RTL of
+5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
+(run 38, routed picture above): it misses only timing (setup -61.5 ps at the `txr_rdata` input
+registers, hold -11.5 ps at FF) and the slew limit at 22 pins. The top was placed in a region
+widened to 140 um and got a clock tree with the slices on trunks of their own (run 37, placement
+picture above). Its global route was still reducing its overflow (123 at the 20th extra
+iteration) when this was written, and it has no detailed route, GDS or sign-off yet. The top RTL
+of run 44, which takes its placed WNS to about -166 ps in the narrow region, was merged after
+that placement and has not been laid out. The RTL is not frozen.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | placed: slice WNS -99.3 ps (`scan_out[2]`, functional -64.4 ps), top WNS -166.1 ps in the flow's own mode (`scan_mode` into the resets) and -163.8 ps in `func` (`fab_tx_trib` into the tx store's row compares) | runs 23 and 44 |
-| hold at FF | no violation | placed: slice -8.3 ps, top -10.3 ps | runs 23 and 44 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice routed: WNS -61.5 ps (`txr_rdata` input registers, 294 endpoints), outputs -22.3 ps (`scan_out[3]`); top placed: -386.4 ps in the 140 um region (run 37), -163.8 ps in `func` with the RTL of run 44 in the narrow region | runs 38, 37 and 44 |
+| hold at FF | no violation | slice routed: -11.5 ps (169 endpoints, scan inputs), also -5.6 ps at SS and -7.1 ps at TT; top after the tree: +3.0 ps in the flow | runs 38 and 37 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
-| slice cells | about 25,000 (sign-off ceiling 75,000) | 63,588 synthesized, `RETRY_DEPTH` 4 | run 23 |
-| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 131,358 synthesized | run 44 |
+| slice cells | about 25,000 (sign-off ceiling 75,000) | 65,319 synthesized, `RETRY_DEPTH` 4 | run 38 |
+| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 131,689 synthesized for the layout of run 37; 131,358 for the RTL of run 44 | runs 37 and 44 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
-| slice utilization | 56% after the tree | 49.4% placed on the resized core | run 23 |
-| top channels | at most 8 um | 7.83 um between slices | runs 2 and 20 |
+| slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
+| top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 37 |
 | SLVT share | at most 32% | slice 8.1%, top 10.5% placed | runs 23 and 44 |
 | static IR drop | 1% slice, 2% top | not measured | |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
@@ -45,18 +48,19 @@ overflow (runs 20, 21 and 26).
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
 levels, the bench with its reference model and coverage above 90%, constraints for both modes,
-the flow through placement at both levels with scan swap and stitching, the slice's clock tree
-(its gated branches within 12 ps of the mean before repair, run 10), and the own checks
-(floorplan and scan, scan shift simulation, four-state reset, targets, flat timing and the clock
-report across the levels).
+the flow through placement at both levels with scan swap and stitching, the slice's layout to GDS
+with no DRC violation (every sign-off check but timing, slew and mutants passes, run 38), the
+slice's clock tree and the own checks (floorplan and scan, scan shift simulation, four-state
+reset, targets, flat timing and the clock report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-placed timing of both levels (the top's fabric tributary compare in the tx store misses by about
-165 ps and its tx credit scanner by about 100 ps, the slice's rx staging by 65 ps), mutant scores under the bars, bench time, the top's
-global route (overflow in and above the tx store band and beside the rx context SRAM at density
-0.60, run 26), the top's clock tree depth (about 900 ps to its registers), the slice's detailed
-route memory (28 to 30 GB), and a routed layout and full sign-off of both levels from the
-current RTL. The RTL is not frozen.
+slice's routed timing and slew (run 38, with the scripted ECO of run 36 still stopping in its
+detailed route), the top's placed timing (-386 ps in the wider region, run 37), the slice's and
+the top's mutant scores under their bars, bench time, the top's global route (98 overflowed
+at the 25th extra iteration, at the tx store's east pin edges and rx bank 0's read data pins),
+its detailed route, GDS and sign-off, the top's tree depth (about 790 ps to its registers, since
+its roots wait for the 500 um trunk to slice 3), flat timing and the budget table on final
+netlists, and RTL freeze.
 
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
