@@ -36,14 +36,14 @@ that placement and has not been laid out. The RTL is not frozen.
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 37 |
-| SLVT share | at most 32% | slice 8.1%, top 10.5% placed | runs 23 and 44 |
-| static IR drop | 1% slice, 2% top | not measured | |
+| SLVT share | at most 32% | slice 10.5% routed, top 10.0% after the tree (slice copies counted) | runs 38 and 37 |
+| static IR drop | 1% slice, 2% top | slice 0.97% VSS and 0.92% VDD routed; top not measured | run 38 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 145 s together in sign-off at the top, 138 s at the slice (-j 2, shared machine); the two frame-phase cases outside them pass | run 40 |
-| coverage | 90% of lines and branches | top 98.9% and 97.8%, slice 99.7% and 99.4% | run 22 |
-| mutants | 26 of 30 and 14 of 20 | slice 28 and 17 (bench of 58cc30b); top 19 and 14 with the bench of run 30, not rerun with the new bench | run 42 |
+| testbench | 12 runs pass, under 40 s together | 12 pass; 160 s together in sign-off at the slice (run 38, shared machine); the frame-phase cases outside them pass | runs 38 and 42 |
+| coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 38); top 98.9% and 97.8% | runs 38 and 22 |
+| mutants | 26 of 30 and 14 of 20 | slice 25 and 18 on the merged RTL (28 and 17 on the RTL before run 40); top 19 and 14 with the bench of run 30 on older RTL, not rerun | runs 38 and 42 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
