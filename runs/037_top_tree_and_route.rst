@@ -126,7 +126,10 @@ The register figures of the second pass come from ``estimate_parasitics -placeme
 Not done in this run
 --------------------
 
-Global routing was still iterating at the time of this record, and the detailed route, GDS and
+After its 30 extra iterations global routing still held 98 or so overflowed edges (91 at the
+25th, at the tx store's east pin edges and at rx bank 0's read data pins), took the double
+spacing rule off a clock net (``GRT-0273``, the top's tree is still built with it) and started
+another 30. It was still iterating at the time of this record, and the detailed route, GDS and
 the top's sign-off were not run. Setup after the tree was not repaired or measured. The top RTL
 of run 44 (placed WNS -166 ps in the narrow region) was merged after this placement and has not
 been laid out.
