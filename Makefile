@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 
 # Thread counts are pinned so that a rerun gives the same database.
 SLICE_CORES ?= 6
-TOP_CORES ?= 6
+TOP_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so it is given here on make's command
 # line. DFFHQx4 is added because it has no scan twin.

@@ -33,10 +33,15 @@ namespace eval odtu {
 
   # Store bands of the top
   # Lower edge of bank b's row in the rx or tx band. The bands meet at the core's
-  # mid-height, rx below and tx above, 10.8 um apart.
+  # mid-height, rx below and tx above, 10.8 um apart. Over a macro only M6 runs
+  # across, so the east-west wires of a band cross its two macro columns in the
+  # gaps between banks. With 2.7 um gaps, global routing overflowed on the
+  # macros' rows (run 37), so the gaps are 8.1 um.
+  variable bank_gap 8.1
+
   proc store_bank_y {store bank} {
     set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
-    set pitch [expr {$macro_height + 2.7}]
+    set pitch [expr {$macro_height + $::odtu::bank_gap}]
     set gap 10.8
     set core [[ord::get_db_block] getCoreArea]
     set middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]

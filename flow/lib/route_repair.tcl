@@ -1,11 +1,14 @@
 # After global routing: repair on the router's parasitics
 
 # This replaces the flow's own repair at this stage, which has no limit on setup
-# iterations. Setup repair is held to 200 iterations, as after the tree.
+# iterations. Setup repair is held to ODTU_GRT_SETUP_ITERATIONS, and none runs
+# where that is 0.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup -max_iterations 200
+if {$::env(ODTU_GRT_SETUP_ITERATIONS) > 0} {
+  repair_timing_helper -setup -max_iterations $::env(ODTU_GRT_SETUP_ITERATIONS)
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -106,6 +106,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/odtu_slice/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
+export ODTU_GRT_SETUP_ITERATIONS = 200
 
 # ECO
 # The ECO on the routed slice times hold at the typical corner as well

@@ -29,6 +29,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ODTU_VIEWS)/fakeregfile_128x64_FF
   $(ODTU_VIEWS)/fakeram7_128x64_FF.lib $(SLICE_VIEWS)/odtu_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# The slices' layout goes into the top's GDS, so that the hand-off GDS is whole.
+SLICE_GDS ?= $(ODTU_ROOT)/build/odtu_slice/results/asap7/odtu_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+
 # Synthesis
 export SYNTH_SCRIPT = $(ODTU_FLOW)/lib/synth.tcl
 export SYNTH_ARGS = -noabc
@@ -123,10 +127,17 @@ export SKIP_REPORT_METRICS = 1
 # the platform's figures.
 export PRE_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/odtu_top/route.tcl
 
-# No repair at global routing while the store paths miss by 700 ps or more.
-# Setup repair cannot close paths of that depth, as it showed after the tree,
-# and hold is repaired there.
+# The router stops after its 30 extra rounds with any overflow left, which is
+# judged before the detailed route is started. In run 37 a second round of 30
+# followed the first and ran for over an hour without an end.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# The flow's own repair at global routing is replaced by the hook, which repairs
+# slew, capacitance and hold on the router's parasitics. Setup is left alone
+# there, since its repair after the tree made no gain on the stores' deep paths.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
+export ODTU_GRT_SETUP_ITERATIONS = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(ODTU_FLOW)/odtu_top/final_pre.tcl

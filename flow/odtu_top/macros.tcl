@@ -43,12 +43,31 @@ foreach {store orientation} {rx R0 tx MY} {
   }
 }
 
+# Gaps between banks
+# The gaps carry the bands' east-west wires past the macro columns, so cells are
+# kept out of them by soft blockages over each column's width and halo.
+set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
+set halo $::env(MACRO_ROWS_HALO_X)
+foreach store {rx tx} {
+  foreach inst [odtu::macros fakeregfile_128x64 *${store}_store*g_half*] {
+    set box [$inst getBBox]
+    set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
+    set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
+    set top [ord::dbu_to_microns [$box yMax]]
+    if {$top + $odtu::bank_gap > [odtu::store_bank_y $store 3] + $regfile_height} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $top] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$top + $odtu::bank_gap}]]]
+    $blockage setSoft
+  }
+}
+
 # Contexts just outside the bands, rx below and tx above, each 12 um clear of its band
 set context [[ord::get_db] findMaster fakeram7_128x64]
 set context_width [ord::dbu_to_microns [$context getWidth]]
 set context_height [ord::dbu_to_microns [$context getHeight]]
 set context_x [expr {$region_x0 + ($region_width - $context_width) / 2}]
-set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
 odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x \
   [expr {[odtu::store_bank_y rx 0] - 12.0 - $context_height}] 0 R0
 odtu::place_row [odtu::macros fakeram7_128x64 {*tx*}] $context_x \

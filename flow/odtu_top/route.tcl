@@ -7,4 +7,9 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.15
+
+# Over the slices only M7 is free, and over the SRAMs only M5 to M7, so the top
+# layers are offered nearly whole. At 0.15 the last overflow of run 37 sat on
+# the SRAMs' rows, where M6 is the only horizontal layer.
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.05
