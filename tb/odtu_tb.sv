@@ -1952,7 +1952,7 @@ module odtu_tb;
   endtask
 
   // Two tx tributaries starved for two multiframes while the others run at full rate: trib 33 on
-  // lines 2 and 3, and trib 27 on slots 9 and 13 of line 0
+  // lines 2 and 3, and trib 27 on slots 9, 11 and 13 of line 0
   task automatic run_tx_starve();
     int starved [2];
     int zero_before [2];
@@ -1961,17 +1961,24 @@ module odtu_tb;
     logic [31:0] value;
     workload_plan();
 
-    // Tributary 27 moves to slots 9 and 13 of line 0, so that each starved slot sits next to
-    // running ones (tributary 5 on slot 8, one-slot tributaries on slots 12 and 14)
+    // Tributary 27 moves to slots 9, 11 and 13 of line 0, so that each starved slot sits next to
+    // running ones (tributary 5 on slot 8, one-slot tributaries on slots 10, 12 and 14)
     filler = slot_trib[0][13];
     slot_trib[0][9] = 27;
     slot_trib[0][13] = 27;
     slot_trib[0][17] = 5;
     slot_trib[0][18] = filler;
 
+    // Slot 11 comes from a one-slot tributary. With an odd slot count, each ring entry of a
+    // starved slot meets two banks on alternate laps, so a consume sent to the wrong bank shows.
+    filler = slot_trib[0][11];
+    trib_used[filler] = 0;
+    trib_rows_rx[filler] = 0;
+    slot_trib[0][11] = 27;
+
     // Tributary 33 grows to five slots: 0, 1 and 8 of line 3, and 17 and 18 of line 2 instead of
-    // 10. The starved slots of the four slices then cover slot positions 0, 1, 8, 9, 13, 17 and
-    // 18, with two neighbours in one slice. Its fifth row comes from the one-slot tributary that
+    // 10. The starved slots of the four slices then cover slot positions 0, 1, 8, 9, 11, 13, 17
+    // and 18, with two neighbours in one slice. Its fifth row comes from the one-slot tributary that
     // gives up slot 18.
     filler = slot_trib[2][17];
     slot_trib[2][10] = filler;
@@ -2038,6 +2045,13 @@ module odtu_tb;
       // The stream resumes from the fabric's next beat, which moves it once against the line
       if (tx_resync_count[starved[i]] > 1)
         fail($sformatf("starved trib %0d realigned %0d times", starved[i], tx_resync_count[starved[i]]));
+
+      // At the release the fabric holds every credit, and the row pointer has followed the line
+      // because each row emptied as the line passed it. A late beat can then only meet a row that
+      // one round of the tributary spans, or the row just left while its last consume is on its way.
+      if (reg_late[starved[i]] - late_before[i] > (trib_ts[starved[i]] + 2) / 4 + 2)
+        fail($sformatf("starved trib %0d: %0d late writes after the release, where %0d rows can take one", starved[i],
+                       reg_late[starved[i]] - late_before[i], (trib_ts[starved[i]] + 2) / 4 + 2));
       $display("tx starve: trib %0d sent %0d zero words, %0d late writes, %0d realignments", starved[i],
                tx_zero_count[starved[i]], reg_late[starved[i]] - late_before[i], tx_resync_count[starved[i]]);
     end
