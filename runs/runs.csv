@@ -40,3 +40,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 37,16d22d7 with 3a4f44a,odtu_top,clock tree (first pass),-387.4,-1660.7,-11.7,not run,not routed,117093,127230,"region 140 um at density 0.48; slices on the macro tree: clk 430 to 900 ps; 62 of 265 clock gates miss their enable (worst -614 ps); 11,789 hold buffers"
 37,5b1a046 with 877bc97,odtu_top,global route (second pass),-386.4,-731.0,3.0,"123 at the 20th extra iteration (2,857 at the 5th)",not routed,117093,131689,"slice clock trunks, pins within 8 ps of their target; top registers 773 to 874 ps; late-enable groups without clock gates; 7,147 hold buffers"
 38,5b1a046 with b39cd29,odtu_slice,routed and signed off (FAIL: electrical without a row; open: slack and mutants),-61.5,-5.2,-11.5,0,0,12237,65315,"outputs -22.3 ps; hold -5.6 ps SS and -7.1 ps TT; slew 22 pins over 320 ps at SS; power 34.2 mW; IR 0.97% VSS; utilization 55.5%; mutants 25 of 30"
+50,147ace9,odtu_top,mutants,,,,not routed,not routed,,,"run 42's bench on the RTL of 147ace9: mutants 17 of 30 and 14 of 20, 6,122 s at -j 2"
+50,36e2fc1,odtu_slice,bench and mutants,,,,not routed,not routed,,,"tx_starve gives trib 27 three slots and bounds late writes after the release; bench passes, 1,518,494 cycles; mutants 26 of 30 and 18 of 20 (were 25 and 18), 1,820 s at -j 3"

@@ -43,7 +43,7 @@ that placement and has not been laid out. The RTL is not frozen.
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
 | testbench | 12 runs pass, under 40 s together | 12 pass; 160 s together in sign-off at the slice (run 38, shared machine); the frame-phase cases outside them pass | runs 38 and 42 |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 38); top 98.9% and 97.8% | runs 38 and 22 |
-| mutants | 26 of 30 and 14 of 20 | slice 25 and 18 on the merged RTL (28 and 17 on the RTL before run 40); top 19 and 14 with the bench of run 30 on older RTL, not rerun | runs 38 and 42 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 17 and 14 with the bench of run 42, not rerun with the slice's new check | run 50 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
@@ -55,8 +55,8 @@ reset, targets, flat timing and the clock report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
 slice's routed timing and slew (run 38, with the scripted ECO of run 36 still stopping in its
-detailed route), the top's placed timing (-386 ps in the wider region, run 37), the slice's and
-the top's mutant scores under their bars, bench time, the top's global route (98 overflowed
+detailed route), the top's placed timing (-386 ps in the wider region, run 37), the top's mutant
+score under its bar, bench time, the top's global route (98 overflowed
 at the 25th extra iteration, at the tx store's east pin edges and rx bank 0's read data pins),
 its detailed route, GDS and sign-off, the top's tree depth (about 790 ps to its registers, since
 its roots wait for the 500 um trunk to slice 3), flat timing and the budget table on final
