@@ -92,6 +92,69 @@ foreach port [get_ports -filter "direction == input"] {
 }
 utl::info FLW 960 "[expr {[llength $port_nets] / 2}] input buffers moved to their pins"
 
+# Output registers
+# An output whose setup is short is launched by a register that may sit far
+# from its pin (the last flop of scan chain 3 drives about 160 um to the east
+# edge). Scan flops are on the dont-use list, so no repair resizes them, and
+# each such register is swapped here for the strongest flop of its kind.
+set output_registers {}
+foreach port [all_outputs] {
+  set ends [find_timing_paths -to $port -path_delay max]
+  if {![llength $ends] || [get_property [lindex $ends 0] slack] > $port_margin} {
+    continue
+  }
+  set start [get_property [lindex $ends 0] startpoint]
+  set register [get_cells -quiet -of_objects $start]
+  if {![llength $register]} {
+    continue
+  }
+  set master [get_property $register ref_name]
+  if {![regexp {^SDFHx\d(_ASAP7_75t_\w+)$} $master -> flavor]} {
+    continue
+  }
+  dict set output_registers [get_full_name $register] SDFHx4$flavor
+}
+dict for {name master} $output_registers {
+  replace_cell $name $master
+}
+utl::info FLW 964 "[dict size $output_registers] output registers upsized"
+
+# Slew drivers
+# The detailed route left a few nets over the slew limit at SS (the scan
+# enable of 74 clock gates, one NAND2 with six loads). Each such net's driver
+# takes the strongest cell of its family.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scene slow
+set slew_report [sta::redirect_string_end]
+set slew_drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    dict set slew_drivers [get_full_name $inst] [get_property $inst ref_name]
+  }
+}
+dict for {name master} $slew_drivers {
+  if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> family drive strong flavor]} {
+    continue
+  }
+  set best $master
+  foreach cell [get_lib_cells -quiet ${family}*${flavor}] {
+    set cell_name [get_name $cell]
+    if {[regexp "^$family\(\\d+)$strong$flavor\$" $cell_name -> size] && $size > $drive} {
+      set drive $size
+      set best $cell_name
+    }
+  }
+  if {$best ne $master} {
+    replace_cell $name $best
+    utl::info FLW 965 "slew driver $name: $master to $best"
+  }
+}
+
 # Estimates for the repair
 # The estimator is set up by one estimate of every net, and the SPEF then
 # replaces it, except on the nets of the moved buffers. Reading a SPEF marks
@@ -107,6 +170,9 @@ foreach name $port_nets {
   est::estimate_parasitic_net [sta::find_net $name]
 }
 report_slack "port buffers"
+report_checks -through [get_ports txr_rdata*] -scenes slow -fields {slew cap} -format full_clock_expanded
+report_checks -to [get_ports scan_out*] -scenes slow -fields {slew cap} -format full_clock_expanded
+report_check_types -max_slew -violators -scene slow
 
 # Setup and hold repair
 # Setup repair neither adds nor removes buffers. After the SPEF is read, both
@@ -179,8 +245,5 @@ foreach name $changed_nets {
 }
 utl::info FLW 961 "[dict size $changed_insts] cells and [llength $changed_nets] nets changed"
 
-# Global route
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
 global_connect
 write_db $::env(RESULTS_DIR)/6_eco.odb
