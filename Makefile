@@ -93,7 +93,12 @@ $(slice_eco)/6_eco.odb: $(slice_results)/6_final.odb flow/lib/eco_place.tcl flow
 	$(eco_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_place.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_results)/6_final
 
-$(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco.odb flow/lib/eco_route.tcl
+$(slice_eco)/6_eco_grt.odb: $(slice_eco)/6_eco.odb flow/lib/eco_access.tcl
+	$(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
+
+# The router keeps the design of a pin_access call in memory, so the detailed
+# route that reuses the stored access runs in a session of its own.
+$(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco_grt.odb flow/lib/eco_route.tcl
 	$(route_env) $(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	cp $(slice_results)/6_final.sdc $(slice_eco)/6_1_fill.sdc
 

@@ -2,9 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
-read_db $::env(RESULTS_DIR)/6_eco.odb
+read_db $::env(RESULTS_DIR)/6_eco_grt.odb
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
   -droute_end_iter 64 -verbose 1
 

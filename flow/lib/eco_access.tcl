@@ -1,0 +1,63 @@
+# Pin access and global route after a timing ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+read_db $::env(RESULTS_DIR)/6_eco.odb
+set block [ord::get_db_block]
+
+# Preferred access point of every instance pin
+proc access_points {block} {
+  set points {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set pin_points {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lappend pin_points {*}[$point getPoint] [[$point getLayer] getName]
+      }
+      if {[llength $pin_points]} {
+        dict set points [$inst getName]/[[$iterm getMTerm] getName] $pin_points
+      }
+    }
+  }
+  return $points
+}
+
+# Pin access
+# The detailed router computes pin access afresh, and an untouched cell can
+# get access points away from where its kept wire lands. The router then
+# stops with DRT-1231 on that pin (run 36, on the scan enable of
+# u_tx_gmp.cm_cur[85]). Access is computed here once and stored, each routed
+# net whose pins moved their access is unrouted, and the detailed route
+# reuses the stored access.
+set routed_access [access_points $block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+pin_access
+set fresh_access [access_points $block]
+
+set moved_nets 0
+set moved_pins 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set before [expr {[dict exists $routed_access $name] ? [dict get $routed_access $name] : {}}]
+    set after [expr {[dict exists $fresh_access $name] ? [dict get $fresh_access $name] : {}}]
+    if {$before ne $after} {
+      incr moved_pins
+      set moved 1
+    }
+  }
+  if {$moved} {
+    odb::dbWire_destroy [$net getWire]
+    incr moved_nets
+  }
+}
+utl::info FLW 966 "$moved_pins pins with new access points, $moved_nets routed nets unrouted"
+
+# Global route of every net without wires
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb
