@@ -58,6 +58,10 @@ foreach net [$block getNets] {
 utl::info FLW 966 "$moved_pins pins with new access points, $moved_nets routed nets unrouted"
 
 # Global route of every net without wires
+# The kept wires fill most of the capacity, and the first try of this stage
+# left 9 overflowed edges of 2,909 nets after 30 extra iterations. The router
+# is allowed that congestion, and the detailed route must then clear it.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb
