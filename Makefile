@@ -94,12 +94,20 @@ $(slice_eco)/6_eco.odb: $(slice_results)/6_final.odb flow/lib/eco_place.tcl flow
 	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_results)/6_final
 
 $(slice_eco)/6_eco_grt.odb: $(slice_eco)/6_eco.odb flow/lib/eco_access.tcl
+	rm -f $(slice_eco)/6_eco_stopped_pins.txt
 	$(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
 
-# The router keeps the design of a pin_access call in memory, so the detailed
-# route that reuses the stored access runs in a session of its own.
+# A detailed route that stops with DRT-1231 names its pin, and the rule tries
+# again with that pin's net unrouted, three times at most.
+eco_route_log := $(BUILD)/odtu_slice/logs/asap7/odtu_slice/eco/6_eco_route.log
+
 $(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco_grt.odb flow/lib/eco_route.tcl
-	$(route_env) $(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	for try in 1 2 3; do \
+	  $(route_env) $(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(eco_route_log)); \
+	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then exit 1; fi; \
+	  echo "$$pin" >> $(slice_eco)/6_eco_stopped_pins.txt; \
+	done
 	cp $(slice_results)/6_final.sdc $(slice_eco)/6_1_fill.sdc
 
 $(slice_eco)/6_final.gds: $(slice_eco)/6_1_fill.odb
