@@ -26,9 +26,9 @@ proc access_points {block} {
 # The detailed router computes pin access afresh, and an untouched cell can
 # get access points away from where its kept wire lands. The router then
 # stops with DRT-1231 on that pin (run 36, on the scan enable of
-# u_tx_gmp.cm_cur[85]). Access is computed here once and stored, each routed
-# net whose pins moved their access is unrouted, and the detailed route
-# reuses the stored access.
+# u_tx_gmp.cm_cur[85]). Access is computed here as the router will compute
+# it, and each routed net whose pins moved their access is unrouted. On the
+# unchanged slice of run 38, pin_access gave every pin its stored point.
 set routed_access [access_points $block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 pin_access
