@@ -26,6 +26,11 @@ comma := ,
 route_env := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true$(comma)dirty_decay_ms:2000$(comma)muzzy_decay_ms:0)
 
 slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
+# The routed slice that the top, the slice views, the own checks and the
+# hand-off take. SLICE_LAYOUT_VARIANT=eco gives the slice after its timing
+# ECO, which run 46 found worse in setup at SS than the base (-70.3 ps).
+SLICE_LAYOUT_VARIANT ?= base
+slice_layout := $(BUILD)/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views
 
@@ -67,9 +72,10 @@ SLICE_VIEW_SOURCE ?= 6_final
 
 slice-views: $(slice_views)/odtu_slice.lef
 
-$(slice_views)/odtu_slice.lef: $(slice_results)/$(SLICE_VIEW_SOURCE).odb flow/lib/views.tcl
+$(slice_views)/odtu_slice.lef: $(slice_layout)/$(SLICE_VIEW_SOURCE).odb flow/lib/views.tcl
 	for corner in slow fast typical; do \
 	  $(call orfs,odtu_slice,$(SLICE_CORES)) run CORNERS=$$corner ODTU_TIMING_VIEW=1 \
+	    FLOW_VARIANT=$(SLICE_LAYOUT_VARIANT) \
 	    RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(slice_views) || exit 1; \
 	done
@@ -110,7 +116,7 @@ $(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco_grt.odb flow/lib/eco_route.tcl
 	done
 	cp $(slice_results)/6_final.sdc $(slice_eco)/6_1_fill.sdc
 
-$(slice_eco)/6_final.gds: $(slice_eco)/6_1_fill.odb
+$(slice_eco)/6_final.odb $(slice_eco)/6_final.gds &: $(slice_eco)/6_1_fill.odb
 	$(eco_orfs) do-6_report do-gds
 
 # Top stages

@@ -1,14 +1,18 @@
 include = "signoff/odtu_slice.limits.toml"
 design = "designs/odtu_slice.json"
 
+# The layout is the routed slice of the flow. The slice after its timing ECO
+# (make slice-eco) is judged with
+# -D layout=build/odtu_slice/results/asap7/odtu_slice/eco.
 [vars]
 results = "build/odtu_slice/results/asap7/odtu_slice/base"
+layout = "build/odtu_slice/results/asap7/odtu_slice/base"
 views = "build/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]

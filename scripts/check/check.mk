@@ -3,7 +3,7 @@
 .PHONY: own-checks scan-sim scan-sim-case xcheck xcheck-case targets-check targets-check-case
 
 # The latest database of each level, from this build or from the results folders named here
-CHECK_SLICE_RESULTS ?= $(slice_results)
+CHECK_SLICE_RESULTS ?= $(slice_layout)
 CHECK_TOP_RESULTS ?= $(top_results)
 IR_SLICE_REPORT ?= $(BUILD)/signoff/odtu_slice/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/odtu_top/report.json

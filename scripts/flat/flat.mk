@@ -7,9 +7,9 @@
 # The flow extracts one SPEF a level, because ASAP7 has one set of RC rules.
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_TOP_NETLIST ?= $(top_results)/6_final.v
-FLAT_SLICE_NETLIST ?= $(slice_results)/6_final.v
+FLAT_SLICE_NETLIST ?= $(slice_layout)/6_final.v
 FLAT_TOP_SPEF ?= $(top_results)/6_final.spef
-FLAT_SLICE_SPEF ?= $(slice_results)/6_final.spef
+FLAT_SLICE_SPEF ?= $(slice_layout)/6_final.spef
 FLAT_SLICE_VIEW ?= $(slice_views)/odtu_slice_{corner}.lib
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
@@ -121,10 +121,10 @@ handoff_dir := $(BUILD)/handoff
 
 handoff: slice-views top-views
 	rm -rf $(handoff_dir); mkdir -p $(handoff_dir)/odtu_slice $(handoff_dir)/odtu_top
-	cp $(slice_results)/6_final.gds $(handoff_dir)/odtu_slice/odtu_slice.gds
-	cp $(slice_results)/6_final.v $(handoff_dir)/odtu_slice/odtu_slice.v
-	cp $(slice_results)/6_final.spef $(handoff_dir)/odtu_slice/odtu_slice.spef
-	cp $(slice_results)/6_final.sdc $(handoff_dir)/odtu_slice/odtu_slice.flow.sdc
+	cp $(slice_layout)/6_final.gds $(handoff_dir)/odtu_slice/odtu_slice.gds
+	cp $(slice_layout)/6_final.v $(handoff_dir)/odtu_slice/odtu_slice.v
+	cp $(slice_layout)/6_final.spef $(handoff_dir)/odtu_slice/odtu_slice.spef
+	cp $(slice_layout)/6_final.sdc $(handoff_dir)/odtu_slice/odtu_slice.flow.sdc
 	cp constraints/odtu_slice.sdc $(handoff_dir)/odtu_slice/odtu_slice.sdc
 	cp $(slice_views)/odtu_slice.lef $(slice_views)/odtu_slice_slow.lib $(slice_views)/odtu_slice_fast.lib $(slice_views)/odtu_slice_typical.lib $(handoff_dir)/odtu_slice/
 	cp $(top_results)/6_final.gds $(handoff_dir)/odtu_top/odtu_top.gds
