@@ -40,3 +40,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 37,16d22d7 with 3a4f44a,odtu_top,clock tree (first pass),-387.4,-1660.7,-11.7,not run,not routed,117093,127230,"region 140 um at density 0.48; slices on the macro tree: clk 430 to 900 ps; 62 of 265 clock gates miss their enable (worst -614 ps); 11,789 hold buffers"
 37,5b1a046 with 877bc97,odtu_top,global route (second pass),-386.4,-731.0,3.0,"123 at the 20th extra iteration (2,857 at the 5th)",not routed,117093,131689,"slice clock trunks, pins within 8 ps of their target; top registers 773 to 874 ps; late-enable groups without clock gates; 7,147 hold buffers"
 38,5b1a046 with b39cd29,odtu_slice,routed and signed off (FAIL: electrical without a row; open: slack and mutants),-61.5,-5.2,-11.5,0,0,12237,65315,"outputs -22.3 ps; hold -5.6 ps SS and -7.1 ps TT; slew 22 pins over 320 ps at SS; power 34.2 mW; IR 0.97% VSS; utilization 55.5%; mutants 25 of 30"
+46,5b1a046 with 09051b1,odtu_slice,ECO routed (flow variant eco; sign-off without bench coverage mutants gatesim rtl),-70.3,-6.48,-2.7,9 overflowed edges before detailed route,0,12321,65315,"not adopted: setup worse inside the tx fetch logic (parked[60]); outputs +8.8 ps; hold -9.0 ps SS and -1.8 ps TT (7 endpoints, txr_rdata); slew 21 pins, worst 376 ps; IR 0.97% VSS; 203 input buffers moved, 574 hold buffers; detailed route 0 violations on its third try"

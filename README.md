@@ -54,8 +54,8 @@ slice's clock tree and the own checks (floorplan and scan, scan shift simulation
 reset, targets, flat timing and the clock report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-slice's routed timing and slew (run 38, with the scripted ECO of run 36 still stopping in its
-detailed route), the top's placed timing (-386 ps in the wider region, run 37), the slice's and
+slice's routed timing and slew (run 38; the scripted ECO routes clean since run 46, but gives
+-70.3 ps of setup inside the tx fetch logic, so it is not used), the top's placed timing (-386 ps in the wider region, run 37), the slice's and
 the top's mutant scores under their bars, bench time, the top's global route (98 overflowed
 at the 25th extra iteration, at the tx store's east pin edges and rx bank 0's read data pins),
 its detailed route, GDS and sign-off, the top's tree depth (about 790 ps to its registers, since
@@ -104,7 +104,7 @@ under 11 GB on the slice.
 | `make slice-place`, `make top-place` | each level through placement; `make cells` prints the synthesized cell counts |
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
-| `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, new guides, detailed route and fill, then the final report and GDS; in run 36 its placement half ran and its detailed route stopped with DRT-1231, so sign-off still reads the base layout |
+| `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, short outputs' registers and slew drivers upsized, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, unrouting of nets whose pins got new access points, global and detailed route (tried again on a DRT-1231 pin), fill, final report and GDS; in run 46 it reached GDS with no DRC violation, but its setup at SS was worse than the base, so the project reads the base layout (`SLICE_LAYOUT_VARIANT`) |
 | `make slice-report REPORT_SOURCE=6_final` | slack, area and Vt mix of a saved stage at both corners |
 | `make check`, `make pictures` | the own floorplan and scan check of the placed levels, and the placement pictures |
 | `make scan-sim`, `make xcheck`, `make targets-check` | the own checks, one verdict line each: a scan shift simulation through every chain of both levels' latest placed or routed database, a four-state simulation of both levels' RTL in which no control output may be unknown after reset, and the targets that sign-off does not measure (slice utilization, top channels, SLVT share, SRAM count, and the IR drops of both levels added per rail); `CHECK_SLICE_RESULTS` and `CHECK_TOP_RESULTS` may name another build's results; the top's shift simulation takes about 50 minutes, so these run outside CI |
