@@ -34,10 +34,11 @@ namespace eval odtu {
   # Store bands of the top
   # Lower edge of bank b's row in the rx or tx band. The bands meet at the core's
   # mid-height, rx below and tx above, 10.8 um apart. Over a macro only M6 runs
-  # across, so the east-west wires of a band cross its two macro columns in the
-  # gaps between banks. With 2.7 um gaps, global routing overflowed on the
-  # macros' rows (run 37), so the gaps are 8.1 um.
-  variable bank_gap 8.1
+  # across, so most east-west wires of a band cross its two macro columns in the
+  # gaps between banks. With gaps of 2.7 um (run 37) and 8.1 um (run 45) global
+  # routing overflowed over the tx store's west column, by one or two tracks in
+  # most of its rows, so the gaps are 16.2 um.
+  variable bank_gap 16.2
 
   proc store_bank_y {store bank} {
     set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
