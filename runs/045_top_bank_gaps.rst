@@ -66,7 +66,20 @@ about 512 data bits across each column. The cure is therefore more crossing room
 The overflow in most of the column's rows was one or two tracks, which the 8.1 um gaps did not
 cover.
 
-Next
-----
+Gaps of 16.2 um
+---------------
 
-Gaps of 16.2 um (variant ``gap``) add about a thousand horizontal tracks across each band.
+Gaps twice as wide (flow variant ``gap``, same synthesis) should have added about a thousand
+horizontal tracks across each band. Placement read -375.4 ps (TNS -429.8 ns), since the taller
+bands spread the row logic further, and the tree added 7,889 hold buffers. The global route was
+worse again, and we stopped it after its fifth extra iteration:
+
+.. code-block:: text
+
+   congestion-5.rpt   10,574 edges (4,128 horizontal, 6,446 vertical), total overflow 17,284
+
+The horizontal overflow was still over the tx band's west column, but only over its macros, one
+or two tracks in every row of each macro, while the gaps between them had 20 or more tracks free.
+Our reading, not checked net by net, is that wires ending on the macros' own pins cross them by the shortest way. The vertical
+overflow had moved onto the slices' east halves (x = 140 to 200 um, y = 340 to 440 um), where
+only M7 is free. Wider gaps do not help, so run 47 tries the column layout of the plan.

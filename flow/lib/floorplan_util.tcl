@@ -31,14 +31,14 @@ namespace eval odtu {
     }
   }
 
-  # Store bands of the top
-  # Lower edge of bank b's row in the rx or tx band. The bands meet at the core's
-  # mid-height, rx below and tx above, 10.8 um apart. Over a macro only M6 runs
-  # across, so most east-west wires of a band cross its two macro columns in the
-  # gaps between banks. With gaps of 2.7 um (run 37) and 8.1 um (run 45) global
-  # routing overflowed over the tx store's west column, by one or two tracks in
-  # most of its rows, so the gaps are 16.2 um.
-  variable bank_gap 16.2
+  # Store SRAMs of the top
+  # Lower edge of bank b, whose two halves stand one above the other in the
+  # store's column (columns), or side by side in row b of a band of four (bands,
+  # rx below mid-height and tx above, 10.8 um apart). Over a macro only M6 runs
+  # across, and east-west wires also cross in the gaps between macros, which
+  # carry no cells. Bands with gaps of 2.7, 8.1 and 16.2 um overflowed global
+  # routing over their macro columns (runs 37 and 45).
+  variable bank_gap 8.1
 
   proc store_bank_y {store bank} {
     set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
@@ -46,6 +46,10 @@ namespace eval odtu {
     set gap 10.8
     set core [[ord::get_db_block] getCoreArea]
     set middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+    if {$::env(ODTU_STORE_LAYOUT) eq "columns"} {
+      set column [expr {8 * $macro_height + 7 * $::odtu::bank_gap}]
+      return [expr {$middle - $column / 2 + 2 * $bank * $pitch}]
+    }
     if {$store eq "rx"} {
       return [expr {$middle - $gap / 2 - $macro_height + ($bank - 3) * $pitch}]
     }

@@ -65,6 +65,11 @@ export ODTU_SLICE_CHANNEL = 7.83
 export FOOTPRINT_TCL = $(ODTU_FLOW)/odtu_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(ODTU_ROOT)/scripts/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ODTU_FLOW)/odtu_top/macros.tcl
+# Each store's eight SRAMs stand in one column at mid-height, rx west with its
+# pins towards the slices and tx east with its pins towards the fabric. The
+# bands of four rows with two columns each, which gathered the row logic more
+# tightly, put twice the crossing wires over half the column height (run 45).
+export ODTU_STORE_LAYOUT ?= columns
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(ODTU_FLOW)/odtu_top/pdn.tcl

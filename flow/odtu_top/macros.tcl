@@ -16,47 +16,68 @@ set slice_pitch [expr {$slice_height + $::env(ODTU_SLICE_CHANNEL)}]
 set slice_x [expr {$core_x0 + $::env(ODTU_SLICE_STRIP)}]
 odtu::place_column [odtu::macros odtu_slice u_slice*] $slice_x $core_y0 $slice_pitch R0
 
-# Store bands
+# Store SRAMs
 # A store looks its 128 rows up and updates them every cycle, and spread over the
 # region's full height those paths missed by 720 ps (run 24), mostly in buffered
-# wire. Each store's banks are therefore packed into a band of four rows, rx just
-# below mid-height and tx just above, so that its row logic gathers around them.
-# Bank b is row b of its band, its two halves in two columns. rx macros face west
-# towards the slices and tx macros face east towards the fabric.
+# wire. Each store's SRAMs are therefore kept together at mid-height, in one
+# column (ODTU_STORE_LAYOUT columns) or in a band of four rows with the halves of
+# a bank side by side (bands). rx macros face west towards the slices and tx
+# macros face east towards the fabric.
 set region_x0 [expr {$slice_x + $slice_width + $::env(ODTU_SLICE_CHANNEL)}]
 set region_width [expr {$core_x1 - $region_x0}]
 set regfile [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width [ord::dbu_to_microns [$regfile getWidth]]
 set columns [list [expr {$region_x0 + 0.22 * $region_width}] [expr {$region_x0 + 0.58 * $region_width}]]
 
-foreach {store orientation} {rx R0 tx MY} {
-  set index 0
-  foreach inst [odtu::macros fakeregfile_128x64 *${store}*] {
-    set bank [expr {$index / 2}]
-    set x [lindex $columns [expr {$index % 2}]]
+set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
+if {$::env(ODTU_STORE_LAYOUT) eq "columns"} {
+  # rx a quarter of the way across the region and tx three quarters
+  foreach {store orientation fraction} {rx R0 0.25 tx MY 0.75} {
+    set x [expr {$region_x0 + $fraction * $region_width}]
     if {$orientation eq "MY"} {
-      set x [expr {2 * $region_x0 + $region_width - $x - $macro_width}]
+      set x [expr {$x - $macro_width}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x [odtu::store_bank_y $store $bank]] \
-      -orientation $orientation
-    incr index
+    set index 0
+    foreach inst [odtu::macros fakeregfile_128x64 *${store}*] {
+      set y [expr {[odtu::store_bank_y $store [expr {$index / 2}]]
+        + ($index % 2) * ($regfile_height + $odtu::bank_gap)}]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+      incr index
+    }
+  }
+} else {
+  foreach {store orientation} {rx R0 tx MY} {
+    set index 0
+    foreach inst [odtu::macros fakeregfile_128x64 *${store}*] {
+      set bank [expr {$index / 2}]
+      set x [lindex $columns [expr {$index % 2}]]
+      if {$orientation eq "MY"} {
+        set x [expr {2 * $region_x0 + $region_width - $x - $macro_width}]
+      }
+      place_macro -macro_name [$inst getName] -location [list $x [odtu::store_bank_y $store $bank]] \
+        -orientation $orientation
+      incr index
+    }
   }
 }
 
 # Gaps between banks
 # The gaps carry the bands' east-west wires past the macro columns, so cells are
 # kept out of them by soft blockages over each column's width and halo.
-set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
 set halo $::env(MACRO_ROWS_HALO_X)
 foreach store {rx tx} {
+  set store_top 0
+  foreach inst [odtu::macros fakeregfile_128x64 *${store}_store*g_half*] {
+    set store_top [expr {max($store_top, [[$inst getBBox] yMax])}]
+  }
   foreach inst [odtu::macros fakeregfile_128x64 *${store}_store*g_half*] {
     set box [$inst getBBox]
+    if {[$box yMax] == $store_top} {
+      continue
+    }
     set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
     set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
     set top [ord::dbu_to_microns [$box yMax]]
-    if {$top + $odtu::bank_gap > [odtu::store_bank_y $store 3] + $regfile_height} {
-      continue
-    }
     set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $top] \
       [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$top + $odtu::bank_gap}]]]
     $blockage setSoft
@@ -68,10 +89,16 @@ set context [[ord::get_db] findMaster fakeram7_128x64]
 set context_width [ord::dbu_to_microns [$context getWidth]]
 set context_height [ord::dbu_to_microns [$context getHeight]]
 set context_x [expr {$region_x0 + ($region_width - $context_width) / 2}]
-odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x \
-  [expr {[odtu::store_bank_y rx 0] - 12.0 - $context_height}] 0 R0
-odtu::place_row [odtu::macros fakeram7_128x64 {*tx*}] $context_x \
-  [expr {[odtu::store_bank_y tx 3] + $regfile_height + 12.0}] 0 R0
+if {$::env(ODTU_STORE_LAYOUT) eq "columns"} {
+  set middle [expr {([odtu::store_bank_y rx 0] + [odtu::store_bank_y rx 3] + 2 * $regfile_height + $odtu::bank_gap) / 2}]
+  odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x [expr {$middle - 6.0 - $context_height}] 0 R0
+  odtu::place_row [odtu::macros fakeram7_128x64 {*tx*}] $context_x [expr {$middle + 6.0}] 0 R0
+} else {
+  odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x \
+    [expr {[odtu::store_bank_y rx 0] - 12.0 - $context_height}] 0 R0
+  odtu::place_row [odtu::macros fakeram7_128x64 {*tx*}] $context_x \
+    [expr {[odtu::store_bank_y tx 3] + $regfile_height + 12.0}] 0 R0
+}
 
 # Channels between the slices
 # The placer spilled top cells up to 170 um west into these channels, far from the

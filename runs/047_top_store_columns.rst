@@ -1,0 +1,73 @@
+Run 47: one SRAM column a store at the top
+==========================================
+
+Run 45 found the top's global-route overflow over the store macros, where M6 is the only
+horizontal layer, and wider gaps between the banks did not move it. In a band of four rows each
+store has two macro columns, so about 512 data bits cross each column within half the height
+that one column of eight would give them. This run goes back to the plan's layout, one column of
+eight ``fakeregfile_128x64`` a store: rx a quarter of the way across the region with its pins
+west, tx three quarters across with its pins east, both centred at mid-height with 8.1 um gaps
+(soft blockages), and the two context SRAMs between the columns, 6 um either side of the middle.
+Bank b's halves stand one above the other, and the fabric pins of bank b face its lower half.
+
+The run used run 45's synthesis (136,506 cells) as the flow variant ``cols`` with
+``ODTU_STORE_LAYOUT=columns``, at 8 threads, then a trial global route of the placed database
+(``global_route -congestion_iterations 10 -allow_congestion`` after the committed layer
+capacities, no clock tree and no hold buffers).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 45, bands, 8.1 um gaps
+     - Run 45, bands, 16.2 um gaps
+     - Run 47, columns
+   * - global placement
+     - reverted to overflow 0.193
+     - reverted to overflow 0.158
+     - reverted to overflow 0.163
+   * - HPWL after global placement
+     - 2.88 m
+     - 2.68 m
+     - 2.58 m
+   * - placed WNS / TNS at SS (placement parasitics)
+     - -301.9 ps / -190.4 ns
+     - -375.4 ps / -429.8 ns
+     - -382.2 ps / -367.4 ns
+   * - overflowed edges at the 5th extra iteration
+     - 4,356 (after the tree)
+     - 10,574 (after the tree)
+     - 3,016 (trial, no tree)
+   * - at the 10th
+     - 2,099 (after the tree)
+     - not run
+     - 1,493 (trial, no tree), total overflow 1,961
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             2404692        820343           34.11%             4 /  0 / 978
+   M6             2010453        444957           22.13%             3 /  0 / 900
+   Total         13292795       5286507           39.77%             9 /  7 / 1961
+   [INFO GRT-0018] Total wirelength: 3440058 um
+   [INFO GRT-0303] Global routing runtime = 00:18:43
+
+The columns shortened the wire and the route, but the overflow has only moved. Nearly all of
+it is horizontal, on M4 and M6, between x = 200 and 240 um and y = 120 and 240 um, that is along
+the pin side and over the lower half of the rx column (x = 214.6 to 223.0 um), beside slices 0
+and 1. The worst placed paths are now the rx store's ``push_row_q`` and ``cleared_q``. The trial
+has no tree and no hold buffers, which added about 7,600 cells in run 45, so its figures are
+better than a full global route would give.
+
+Not done
+--------
+
+Neither the tree nor the flow's own global route was run on this placement, so nothing here is
+routed. Which nets cross the rx column's lower half was not measured. The next step is to count
+the nets over each macro from the guides and see whether they are the rx read data on their way
+to the fabric, the tx read data on their way to the slices, or the store's row logic, before
+choosing between moving the columns apart, facing the rx macros east, or spreading the banks
+towards their slices as the plan first had them.

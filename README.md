@@ -19,23 +19,23 @@ The design is not signed off, and every open item stands in `signoff/pending`. T
 12 bench runs and both frame-phase cases outside them. The slice is routed to GDS from the RTL of
 5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
 (run 38, routed picture above): it misses only timing (setup -61.5 ps at the `txr_rdata` input
-registers, hold -11.5 ps at FF) and the slew limit at 22 pins. The top was placed in a region
-widened to 140 um and got a clock tree with the slices on trunks of their own (run 37, placement
-picture above). Its global route was still reducing its overflow (123 at the 20th extra
-iteration) when this was written, and it has no detailed route, GDS or sign-off yet. The top RTL
-of run 44, which takes its placed WNS to about -166 ps in the narrow region, was merged after
-that placement and has not been laid out. The RTL is not frozen.
+registers, hold -11.5 ps at FF) and the slew limit at 22 pins. Its scripted ECO now routes clean
+(run 46) but is worse in setup, so it is not used. The top, synthesized from main's RTL (136,506
+cells), does not yet route: in store bands its global route overflowed over the SRAM columns,
+where only M6 crosses (runs 37 and 45), and with one SRAM column a store (run 47, placement
+picture above) a trial global route still left 1,493 overflowed edges along the rx column. The
+top has no detailed route, GDS or sign-off yet. The RTL is not frozen.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice routed: WNS -61.5 ps (`txr_rdata` input registers, 294 endpoints), outputs -22.3 ps (`scan_out[3]`); top placed: -386.4 ps in the 140 um region (run 37), -163.8 ps in `func` with the RTL of run 44 in the narrow region | runs 38, 37 and 44 |
-| hold at FF | no violation | slice routed: -11.5 ps (169 endpoints, scan inputs), also -5.6 ps at SS and -7.1 ps at TT; top after the tree: +3.0 ps in the flow | runs 38 and 37 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice routed: WNS -61.5 ps (`txr_rdata` input registers, 294 endpoints), outputs -22.3 ps (`scan_out[3]`); top placed: -382.2 ps (`u_rx_store.push_row_q`, run 47), -369.8 ps after the tree in run 45's bands | runs 38, 45 and 47 |
+| hold at FF | no violation | slice routed: -11.5 ps (169 endpoints, scan inputs), also -5.6 ps at SS and -7.1 ps at TT; top after the tree: +3.0 ps in the flow (7,598 hold buffers) | runs 38 and 45 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,319 synthesized, `RETRY_DEPTH` 4 | run 38 |
-| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 131,689 synthesized for the layout of run 37; 131,358 for the RTL of run 44 | runs 37 and 44 |
+| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from the RTL of 5de4b69 | run 45 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
-| top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 37 |
+| top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
 | SLVT share | at most 32% | slice 10.5% routed, top 10.0% after the tree (slice copies counted) | runs 38 and 37 |
 | static IR drop | 1% slice, 2% top | slice 0.97% VSS and 0.92% VDD routed; top not measured | run 38 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
@@ -55,12 +55,11 @@ reset, targets, flat timing and the clock report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
 slice's routed timing and slew (run 38; the scripted ECO routes clean since run 46, but gives
--70.3 ps of setup inside the tx fetch logic, so it is not used), the top's placed timing (-386 ps in the wider region, run 37), the top's
-mutant score under its bar, bench time, the top's global route (98 overflowed
-at the 25th extra iteration, at the tx store's east pin edges and rx bank 0's read data pins),
-its detailed route, GDS and sign-off, the top's tree depth (about 790 ps to its registers, since
-its roots wait for the 500 um trunk to slice 3), flat timing and the budget table on final
-netlists, and RTL freeze.
+-70.3 ps of setup inside the tx fetch logic, so it is not used), the top's placed timing (about
+-380 ps, runs 45 and 47), the top's mutant score under its bar, bench time, the top's global
+route (overflow over the SRAM columns, runs 45 and 47), its detailed route, GDS and sign-off, the
+top's tree depth (about 800 ps to its registers, since its roots wait for the 500 um trunk to
+slice 3), flat timing and the budget table on final netlists, and RTL freeze.
 
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
