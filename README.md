@@ -96,7 +96,7 @@ under 11 GB on the slice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (41 minutes in a clean-clone trial of a24389b with an empty HOME, 9 of 9 steps passed, most of it the top's mutants) |
+| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (38 minutes in a clean-clone trial of ec9aacb with an empty HOME, 9 of 9 steps passed, most of it the top's mutants) |
 | `make model` | both protocol models (about 3 minutes, outside CI) |
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
 | `make -f tb/bench.mk bench-known` | two frame phases outside the 12 runs, `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 50 cycles later (with the starving of run 42), both failing on the RTL before run 40; `BENCH_KNOWN="tx_skew:300 tx_starve:200"` runs other phases |
