@@ -288,3 +288,8 @@ clean-slice:
 
 clean-top:
 	rm -rf $(BUILD)/odtu_top
+
+# Trial global route of the top's placement, to judge a floorplan before its tree
+.PHONY: top-trial-route
+top-trial-route: $(top_results)/3_place.odb
+	$(call orfs,odtu_top,$(TOP_CORES)) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/trial_route.tcl RUN_LOG_NAME_STEM=trial_route

@@ -11,9 +11,9 @@ west, tx three quarters across with its pins east, both centred at mid-height wi
 Bank b's halves stand one above the other, and the fabric pins of bank b face its lower half.
 
 The run used run 45's synthesis (136,506 cells) as the flow variant ``cols`` with
-``ODTU_STORE_LAYOUT=columns``, at 8 threads, then a trial global route of the placed database
-(``global_route -congestion_iterations 10 -allow_congestion`` after the committed layer
-capacities, no clock tree and no hold buffers).
+``ODTU_STORE_LAYOUT=columns``, at 8 threads, then a trial global route of the placed database (``make top-trial-route``, which runs
+``global_route -congestion_iterations 10 -allow_congestion`` after the committed layer
+capacities, with no clock tree and no hold buffers).
 
 Results
 -------
@@ -62,12 +62,39 @@ and 1. The worst placed paths are now the rx store's ``push_row_q`` and ``cleare
 has no tree and no hold buffers, which added about 7,600 cells in run 45, so its figures are
 better than a full global route would give.
 
+What crosses the rx column
+--------------------------
+
+``scripts/check/column_crossings.tcl`` counted, on the placed database, the signal nets whose
+pins lie on both sides of the rx column (x = 214.6 to 223.0 um), at any height. Of 4,672 such
+nets, 3,020 are nets of the resizer's buffers, 1,056 other synthesized nets, and 494 the rx SRAMs'
+read data on their way to the fabric. By the middle of their span they crowd the column's lower half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - 40 to 120
+     - 120 to 260
+     - 260 to 340
+     - 340 to 460
+     - 460 to 540
+   * - nets crossing, per 20 um
+     - 91 to 171
+     - 233 to 384
+     - 123 to 210
+     - 38 to 97
+     - 111 to 302
+
+A 20 um stretch over a macro carries 35 routing rows of 8 horizontal tracks (280), so the
+crossings at 120 to 260 um exceed it, as the route showed, while the column's upper half has
+tracks to spare. The rows at 460 to 540 um lie above the column.
+
 Not done
 --------
 
 Neither the tree nor the flow's own global route was run on this placement, so nothing here is
-routed. Which nets cross the rx column's lower half was not measured. The next step is to count
-the nets over each macro from the guides and see whether they are the rx read data on their way
-to the fabric, the tx read data on their way to the slices, or the store's row logic, before
-choosing between moving the columns apart, facing the rx macros east, or spreading the banks
-towards their slices as the plan first had them.
+routed. The tree of this placement was started for the next session. The next step is to give
+the crossing traffic more height where it peaks: split each column with a wide gap at 120 to
+260 um, or spread each bank towards its slice as the plan first had it, and judge each at a trial
+global route (``make top-trial-route``) before the tree.
