@@ -1658,7 +1658,15 @@ module odtu_tb;
     rx_delay[3] = 268;
     tx_delay[3] = 268;
     wait_rx_mf(1);
-    wait_cycles(1000);
+
+    // The first late multiframe: 130 cycles after line 0 started it, line 3 has not, so the skew
+    // is already above the limit and the rx alarm must not wait for the late start
+    wait_cycles(130);
+    reg_read(A_STATUS, value);
+    if (!value[10])
+      fail($sformatf("no rx skew alarm %0d cycles into a multiframe that line 3 has not started: STATUS %h",
+                     cycle - rx_mf_cycle, value));
+    wait_cycles(870);
     reg_expect(A_STATUS, 32'hC00, 32'hC00, "skew alarms with line 3 300 cycles late");
     progress_check("skew");
     reg_expect(A_IRQ_STATUS, 32'h300, 32'h300, "skew interrupts with line 3 300 cycles late");
