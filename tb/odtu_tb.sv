@@ -2439,9 +2439,11 @@ module odtu_tb;
       if (trib_used[t])
         plan_cm(t, 910);
 
-    // Two Cm values with bit 6 set, which no other plan uses
+    // Cm values with bit 6 set, which no other plan uses, one in each slice's JC
+    plan_cm(52, 880);
     plan_cm(57, 880);
     plan_cm(63, 851);
+    plan_cm(70, 851);
 
     // Steps of one and two, some of them with a bad CRC-6
     for (int k = 4; k < MF_MAX; k++) begin
