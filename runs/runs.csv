@@ -43,3 +43,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 46,5b1a046 with 09051b1,odtu_slice,ECO routed (flow variant eco; sign-off without bench coverage mutants gatesim rtl),-70.3,-6.48,-2.7,9 overflowed edges before detailed route,0,12321,65315,"not adopted: setup worse inside the tx fetch logic (parked[60]); outputs +8.8 ps; hold -9.0 ps SS and -1.8 ps TT (7 endpoints, txr_rdata); slew 21 pins, worst 376 ps; IR 0.97% VSS; 203 input buffers moved, 574 hold buffers; detailed route 0 violations on its third try"
 50,147ace9,odtu_top,mutants,,,,not routed,not routed,,,"run 42's bench on the RTL of 147ace9: mutants 17 of 30 and 14 of 20, 6,122 s at -j 2"
 50,36e2fc1,odtu_slice,bench and mutants,,,,not routed,not routed,,,"tx_starve gives trib 27 three slots and bounds late writes after the release; bench passes, 1,518,494 cycles; mutants 26 of 30 and 18 of 20 (were 25 and 18), 1,820 s at -j 3"
+52,f2bf469,odtu_top,mutants,,,,not routed,not routed,,,"run 50's bench on the RTL of f2bf469: mutants 17 of 30 and 14 of 20, the survivors of run 50, 3,205 s at -j 4"
+52,2448295,odtu_top,bench,,,,not routed,not routed,,,"skew reads the rx alarm early in the first late multiframe and jc_errors sends Cm with bit 6 set through every slice; bench passes at both levels, 1,518,510 cycles; mutant 19 caught in a single-mutant run, full mutant check not rerun"
