@@ -50,6 +50,12 @@ namespace eval odtu {
       set column [expr {8 * $macro_height + 7 * $::odtu::bank_gap}]
       return [expr {$middle - $column / 2 + 2 * $bank * $pitch}]
     }
+    if {$::env(ODTU_STORE_LAYOUT) eq "spread"} {
+      set slice [[ord::get_db] findMaster odtu_slice]
+      set slice_pitch [expr {[ord::dbu_to_microns [$slice getHeight]] + $::env(ODTU_SLICE_CHANNEL)}]
+      set slice_middle [expr {[ord::dbu_to_microns [$core yMin]] + ($bank + 0.5) * $slice_pitch}]
+      return [expr {$slice_middle - $macro_height - $::odtu::bank_gap / 2}]
+    }
     if {$store eq "rx"} {
       return [expr {$middle - $gap / 2 - $macro_height + ($bank - 3) * $pitch}]
     }

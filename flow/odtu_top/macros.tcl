@@ -21,7 +21,8 @@ odtu::place_column [odtu::macros odtu_slice u_slice*] $slice_x $core_y0 $slice_p
 # region's full height those paths missed by 720 ps (run 24), mostly in buffered
 # wire. Each store's SRAMs are therefore kept together at mid-height, in one
 # column (ODTU_STORE_LAYOUT columns) or in a band of four rows with the halves of
-# a bank side by side (bands). rx macros face west towards the slices and tx
+# a bank side by side (bands). The layout spread puts each bank's pair beside its
+# slice, as the plan first had it. rx macros face west towards the slices and tx
 # macros face east towards the fabric.
 set region_x0 [expr {$slice_x + $slice_width + $::env(ODTU_SLICE_CHANNEL)}]
 set region_width [expr {$core_x1 - $region_x0}]
@@ -30,7 +31,7 @@ set macro_width [ord::dbu_to_microns [$regfile getWidth]]
 set columns [list [expr {$region_x0 + 0.22 * $region_width}] [expr {$region_x0 + 0.58 * $region_width}]]
 
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
-if {$::env(ODTU_STORE_LAYOUT) eq "columns"} {
+if {$::env(ODTU_STORE_LAYOUT) in {columns spread}} {
   # rx a quarter of the way across the region and tx three quarters
   foreach {store orientation fraction} {rx R0 0.25 tx MY 0.75} {
     set x [expr {$region_x0 + $fraction * $region_width}]
@@ -89,7 +90,7 @@ set context [[ord::get_db] findMaster fakeram7_128x64]
 set context_width [ord::dbu_to_microns [$context getWidth]]
 set context_height [ord::dbu_to_microns [$context getHeight]]
 set context_x [expr {$region_x0 + ($region_width - $context_width) / 2}]
-if {$::env(ODTU_STORE_LAYOUT) eq "columns"} {
+if {$::env(ODTU_STORE_LAYOUT) in {columns spread}} {
   set middle [expr {([odtu::store_bank_y rx 0] + [odtu::store_bank_y rx 3] + 2 * $regfile_height + $odtu::bank_gap) / 2}]
   odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x [expr {$middle - 6.0 - $context_height}] 0 R0
   odtu::place_row [odtu::macros fakeram7_128x64 {*tx*}] $context_x [expr {$middle + 6.0}] 0 R0
