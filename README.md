@@ -41,9 +41,9 @@ top has no detailed route, GDS or sign-off yet. The RTL is not frozen.
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 160 s together in sign-off at the slice (run 38, shared machine); the frame-phase cases outside them pass | runs 38 and 42 |
+| testbench | 12 runs pass, under 40 s together | 12 pass; 163 s together in sign-off at the top and 144 s at the slice (run 52, shared machine); the frame-phase cases outside them pass | runs 42 and 52 |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 38); top 98.9% and 97.8% | runs 38 and 22 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 17 and 14 with the bench of run 42, not rerun with the slice's new check | run 50 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 17 and 14 on the bench of f2bf469 (run 52), whose later `jc_errors` check catches one more top survivor in a single-mutant run, not rerun in full | runs 50 and 52 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
@@ -104,6 +104,7 @@ under 11 GB on the slice.
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
 | `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, short outputs' registers and slew drivers upsized, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, unrouting of nets whose pins got new access points, global and detailed route (tried again on a DRT-1231 pin), fill, final report and GDS; in run 46 it reached GDS with no DRC violation, but its setup at SS was worse than the base, so the project reads the base layout (`SLICE_LAYOUT_VARIANT`) |
+| `make top-trial-route` | a trial global route of the top's placement without its tree, 10 extra iterations, to judge a floorplan (about 20 minutes); `scripts/check/column_crossings.tcl` counts the nets across an SRAM column |
 | `make slice-report REPORT_SOURCE=6_final` | slack, area and Vt mix of a saved stage at both corners |
 | `make check`, `make pictures` | the own floorplan and scan check of the placed levels, and the placement pictures |
 | `make scan-sim`, `make xcheck`, `make targets-check` | the own checks, one verdict line each: a scan shift simulation through every chain of both levels' latest placed or routed database, a four-state simulation of both levels' RTL in which no control output may be unknown after reset, and the targets that sign-off does not measure (slice utilization, top channels, SLVT share, SRAM count, and the IR drops of both levels added per rail); `CHECK_SLICE_RESULTS` and `CHECK_TOP_RESULTS` may name another build's results; the top's shift simulation takes about 50 minutes, so these run outside CI |
