@@ -97,4 +97,5 @@ Neither the tree nor the flow's own global route was run on this placement, so n
 routed. The tree of this placement was started for the next session. The next step is to give
 the crossing traffic more height where it peaks: split each column with a wide gap at 120 to
 260 um, or spread each bank towards its slice as the plan first had it, and judge each at a trial
-global route (``make top-trial-route``) before the tree.
+global route (``make top-trial-route``) before the tree. Run 48 tried the second of these and
+lost 780 ps of setup.
