@@ -48,4 +48,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 47,6b3bb51 with columns layout,odtu_top,placement and trial global route (no tree),-382.2,-367.4,,"1,493 after 10 extra iterations (3,016 at the 5th), trial without tree",not routed,117232,136506,"flow variant cols: one SRAM column a store at mid-height; HPWL 2.58 m; overflow on M4 and M6 along the rx column's lower half"
 52,f2bf469,odtu_top,mutants,,,,not routed,not routed,,,"run 50's bench on the RTL of f2bf469: mutants 17 of 30 and 14 of 20, the survivors of run 50, 3,205 s at -j 4"
 52,2448295,odtu_top,bench,,,,not routed,not routed,,,"skew reads the rx alarm early in the first late multiframe and jc_errors sends Cm with bit 6 set through every slice; bench passes at both levels, 1,518,510 cycles; mutant 19 caught in a single-mutant run, full mutant check not rerun"
-48,b815d99,odtu_top,placement and trial global route (stopped after the 5th extra iteration),-1164.9,-1434.6,,"20,000 or more at the 5th extra iteration (total overflow 52,212), trial without tree",not routed,,136506,"flow variant spread: each store bank's pair beside its slice; row logic spread over the full height (u_rx_store.awaited_q)"
+48,b815d99,odtu_top,placement and trial global route (stopped after the 5th extra iteration),-1164.9,-1434.6,,"20,000 or more at the 5th extra iteration (total overflow 52,212), trial without tree",not routed,119110,136506,"flow variant spread: each store bank's pair beside its slice; row logic spread over the full height (u_rx_store.awaited_q)"
