@@ -90,11 +90,19 @@ A 20 um stretch over a macro carries 35 routing rows of 8 horizontal tracks (280
 crossings at 120 to 260 um exceed it, as the route showed, while the column's upper half has
 tracks to spare. The rows at 460 to 540 um lie above the column.
 
+The tree and the flow's global route
+------------------------------------
+
+The tree of this placement then took 25 minutes and added 6,359 hold buffers (7,598 in run 45),
+with the top's registers at 725.5 ps against 774.7 ps in the bands. The flow's own global route
+after it gave 3,129 overflowed edges at the 5th extra iteration and 1,864 at the 10th (1,823 of
+them horizontal), against 4,356 and 2,099 for run 45's bands after their tree. It was still
+running when this was written and was not judged further.
+
 Not done
 --------
 
-Neither the tree nor the flow's own global route was run on this placement, so nothing here is
-routed. The tree of this placement was started for the next session. The next step is to give
+Nothing here is detailed-routed. The next step is to give
 the crossing traffic more height where it peaks: split each column with a wide gap at 120 to
 260 um, or spread each bank towards its slice as the plan first had it, and judge each at a trial
 global route (``make top-trial-route``) before the tree. Run 48 tried the second of these and

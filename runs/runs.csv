@@ -45,7 +45,7 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 50,36e2fc1,odtu_slice,bench and mutants,,,,not routed,not routed,,,"tx_starve gives trib 27 three slots and bounds late writes after the release; bench passes, 1,518,494 cycles; mutants 26 of 30 and 18 of 20 (were 25 and 18), 1,820 s at -j 3"
 45,6b3bb51 with 89fbeb1,odtu_top,global route (stopped after the 15th extra iteration),-369.8,,3.0,"1,683 at the 15th extra iteration (4,356 at the 5th, 2,099 at the 10th)",not routed,117712,136506,"store bands with 8.1 um gaps kept free of cells; placed -301.9 ps / -190.4 ns; 7,598 hold buffers; top registers 783 to 817 ps (10th to 90th percentile); overflow over the tx band's west column, where only M6 crosses; hold in the flow's own figure"
 45,6b3bb51 with f2bf469,odtu_top,global route (stopped after the 5th extra iteration),-375.4,-429.8,3.0,"10,574 at the 5th extra iteration",not routed,117410,136506,"flow variant gap: bands with 16.2 um gaps; placed figures; 7,889 hold buffers; overflow over the tx column's macros and over the slices' east halves"
-47,6b3bb51 with columns layout,odtu_top,placement and trial global route (no tree),-382.2,-367.4,,"1,493 after 10 extra iterations (3,016 at the 5th), trial without tree",not routed,117232,136506,"flow variant cols: one SRAM column a store at mid-height; HPWL 2.58 m; overflow on M4 and M6 along the rx column's lower half"
+47,6b3bb51 with columns layout,odtu_top,placement and trial global route (no tree),-382.2,-367.4,,"1,493 after 10 extra iterations (3,016 at the 5th) in the trial without tree; 1,864 at the 10th (3,129 at the 5th) in the flow's global route after the tree",not routed,117232,136506,"flow variant cols: one SRAM column a store at mid-height; HPWL 2.58 m; overflow on M4 and M6 along the rx column's lower half; tree: 6,359 hold buffers, top registers at 725.5 ps"
 52,f2bf469,odtu_top,mutants,,,,not routed,not routed,,,"run 50's bench on the RTL of f2bf469: mutants 17 of 30 and 14 of 20, the survivors of run 50, 3,205 s at -j 4"
 52,2448295,odtu_top,bench,,,,not routed,not routed,,,"skew reads the rx alarm early in the first late multiframe and jc_errors sends Cm with bit 6 set through every slice; bench passes at both levels, 1,518,510 cycles; mutant 19 caught in a single-mutant run, full mutant check not rerun"
 48,b815d99,odtu_top,placement and trial global route (stopped after the 5th extra iteration),-1164.9,-1434.6,,"20,000 or more at the 5th extra iteration (total overflow 52,212), trial without tree",not routed,119110,136506,"flow variant spread: each store bank's pair beside its slice; row logic spread over the full height (u_rx_store.awaited_q)"

@@ -42,8 +42,8 @@ top has no detailed route, GDS or sign-off yet. The RTL is not frozen.
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
 | testbench | 12 runs pass, under 40 s together | 12 pass; 163 s together in sign-off at the top and 144 s at the slice (run 52, shared machine); the frame-phase cases outside them pass | runs 42 and 52 |
-| coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 38); top 98.9% and 97.8% | runs 38 and 22 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 17 and 14 on the bench of f2bf469 (run 52), whose later `jc_errors` check catches one more top survivor in a single-mutant run, not rerun in full | runs 50 and 52 |
+| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.1% and 98.2% | CI trial of b815d99 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 18 and 14 in the clean-clone CI trial of b815d99 (17 and 14 in run 52 before its `jc_errors` check) | runs 50 and 52, CI trial |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
@@ -96,7 +96,7 @@ under 11 GB on the slice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (38 minutes in a clean-clone trial of ec9aacb with an empty HOME, 9 of 9 steps passed, most of it the top's mutants) |
+| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (33 minutes in a clean-clone trial of b815d99 with an empty HOME, 9 of 9 steps passed, most of it the top's mutants) |
 | `make model` | both protocol models (about 3 minutes, outside CI) |
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
 | `make -f tb/bench.mk bench-known` | two frame phases outside the 12 runs, `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 50 cycles later (with the starving of run 42), both failing on the RTL before run 40; `BENCH_KNOWN="tx_skew:300 tx_starve:200"` runs other phases |
