@@ -17,7 +17,7 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 19,bdb16c9,odtu_top,synthesis,,,,not placed,not placed,,113529,per-module count and logic rework of the stores (run 19); 119872 at ccb1da6; unplaced STA of the netlist only
 20,ccb1da6 with 9e46c83,odtu_top,placement,-795.7,-2200.5,-12.2,"trial global route still overflowing after 6 extra iterations (12,634 or more edges at the fifth)",not routed,131057,119872,density 0.60; cells gathered at slices 1 to 3; placed slice views
 20,7b0b859,odtu_top,placement,-917.1,-2555.0,-12.5,"trial global route: 3,309 edges at the fifth extra iteration, 2,754 at the tenth, around the rx context",not routed,131216,119872,density 0.45 and clock and scan pins east of the slices; placed slice views
-21,299c325,odtu_top,clock tree,-955.3,-3151.1,-165.3,not routed,not routed,,119872,slice views from its tree; clk mean 907 ps at SS; axi_clk chain leaves 11.4 ps; hold repair stopped at -137 ps (TNS -114 ns) after 2,306 buffers; worst of both corners
+21,299c325,odtu_top,clock tree,-955.3,-3151.1,-165.3,not routed,not routed,,119872,"slice views from its tree; clk mean 907 ps at SS; axi_clk chain leaves 11.4 ps; hold repair stopped at -137 ps (TNS -114 ns) after 2,306 buffers; worst of both corners"
 21,3515b26 (reverted in da38d17),odtu_top,placement,-881.6,-2467.0,-14.8,"trial global route: 11,974 or more edges at the fifth extra iteration, around the moved rx context",not routed,131230,119872,contexts in the gap between banks 1 and 2; placed slice views
 23,16018f5,odtu_top,placement,-579.2,-1078.3,-10.9,not routed,not routed,131974,125324,store rework of run 17 placed; 285.12 x 626.4 um die; worst ends u_tx_store.done_q
 23,892a388,odtu_slice,placement,-99.3,-11.3,-8.3,not routed,not routed,10899,63588,resized core 162.432 x 135.81 um; floorplan check 49.4%; worst scan_out[2]; functional -64.4 ps at u_rx_stage.state
