@@ -561,14 +561,14 @@ full height::
 
        west                                                            east
        +----+------------+---+-------------------------------------------+
-       |    | u_slice3   |   |              tx context                   |
-       |    |            |   |   +----------------------------------+    |
-       | l  +------------+   |   | tx band: banks 3 .. 0, pins east |    |
-       | i  | u_slice2   |   |   +----------------------------------+ f  |
-       | n  +------------+   |   +----------------------------------+ a  |
-       | e  | u_slice1   |   |   | rx band: banks 3 .. 0, pins west | b  |
-       |    +------------+   |   +----------------------------------+    |
-       |    | u_slice0   |   |              rx context                   |
+       |    | u_slice3   |   |                                           |
+       |    |            |   |   [] [] [] [] [] [] [] []  tx row,        |
+       | l  +------------+   |   banks 0 .. 3 west to east, pins east  f |
+       | i  | u_slice2   |   |              tx context                 a |
+       | n  +------------+   |              rx context                 b |
+       | e  | u_slice1   |   |   [] [] [] [] [] [] [] []  rx row,        |
+       |    +------------+   |   banks 0 .. 3 west to east, pins west    |
+       |    | u_slice0   |   |                                           |
        +----+------------+---+-------------------------------------------+
                                         south edge: AXI4-Lite
 
@@ -598,15 +598,25 @@ because the four slices take about 63% of it.
 
 Each store keeps its row state in flip-flops and looks a row up and updates all 128 rows in
 one cycle, so its cells must stay within a short distance of each other and of its banks. The
-16 store macros therefore sit in two bands at mid-height, the rx store's just below the middle
-and the tx store's just above it, with 10.8 um between them. A band has four rows, bank 0 at
-the south, and each row holds the two halves of its bank side by side, at 22% and 58% of the
-region's width. The rx macros face west towards the slices and the tx macros face east towards
-the fabric. The rx context sits 12 um below the rx band and the tx context 12 um above the tx
-band. The fabric data pins of bank b lie on the east edge at the height of bank b's row, and
-each direction's fabric controls at the middle of its band. AXI4-Lite is on the south edge.
-The channel rows between the slices are cut back to the slices' east edge, so that the top's
-cells stay in its region.
+16 store macros therefore stand in two rows across the region, eight macros side by side in
+each, with 8.1 um gaps. Bank b's two halves are the (2b+1)-th and (2b+2)-th macros from the west.
+The rx row's centre lies at 38% of the core height and the tx row's at 62%, and the two contexts
+sit between them, 6 um either side of the middle. The rx macros face west and the tx macros face
+east. A macro blocks M1 to M4, so a row stands in the way of north-south wires only, which still
+have M5 and M7 over it, while the traffic from the slices to the fabric passes above and below
+it on every layer. The gaps carry the macros' pin wires and hold no cells. The fabric data pins
+of bank b lie on the east edge in a 28 um window about its store's row, bank 0 lowest, and each
+direction's fabric controls at the row's centre. AXI4-Lite is on the south edge. The channel
+rows between the slices are cut back to the slices' east edge, so that the top's cells stay in
+its region.
+
+Two earlier arrangements failed in global routing. In bands of four rows, each holding the two
+halves of a bank side by side, and in one column of eight a store, the macros formed walls up to
+325 um high across the slices' east-west traffic, with only M6 crossing them. The bands' route
+kept 1,683 overflowed edges after 15 extra iterations (run 45) and the column's trial route
+1,493 after 10 (run 47). The rows' trial route ended with none, and the placed WNS at SS went
+from -382 ps (column) to -186 ps, since a row spans 124 um where the column spanned 325 um
+(run 55).
 
 The region is 140 um wide, which makes the die 320.76 x 577.8 um. At 98 um, both trial global
 routes of the banded floorplan overflowed, by 3,309 edges with the cells spread at a density of
@@ -618,12 +628,11 @@ and the placement density is 0.48 there.
 
 With the banks at the heights of the slices instead (the first floorplan), each store's cells
 spread over 300 um or more of the region's height, and a row lookup and update crossed that
-span twice. The worst store path then lost about 900 ps to buffers and wire (run 24). In the
-bands the farthest slice is about 220 um from its store, which the slice-to-top port budget
+span twice. The worst store path then lost about 900 ps to buffers and wire (run 24). With the
+rows the farthest slice is about 250 um from its store's row, which the slice-to-top port budget
 absorbs, since every slice port is registered on both sides except the arbiter's requests.
-The request from slice 0 or 3 to the arbiter is then the longest wire of the loop, about
-230 um. The vertical buses (4 x 128 bits each way) run on M5 and M7 over the region and the
-bands, since the macros block only M1 to M4.
+The request from slice 0 or 3 to the arbiter is then the longest wire of the loop. The vertical buses (4 x 128 bits each way) run on M5 and M7 over the region and the
+rows, since the macros block only M1 to M4.
 
 Slices route M1 to M6 and the top to M7, and M8 and M9 carry only power. The top's grid is fed at
 bump sites on M9 (VDD and VSS alternating on a 40 um pitch) and steps down through M7 to the

@@ -50,6 +50,9 @@ namespace eval odtu {
       set column [expr {8 * $macro_height + 7 * $::odtu::bank_gap}]
       return [expr {$middle - $column / 2 + 2 * $bank * $pitch}]
     }
+    if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+      return [store_row_y $store]
+    }
     if {$::env(ODTU_STORE_LAYOUT) eq "spread"} {
       set slice [[ord::get_db] findMaster odtu_slice]
       set slice_pitch [expr {[ord::dbu_to_microns [$slice getHeight]] + $::env(ODTU_SLICE_CHANNEL)}]
@@ -60,6 +63,30 @@ namespace eval odtu {
       return [expr {$middle - $gap / 2 - $macro_height + ($bank - 3) * $pitch}]
     }
     return [expr {$middle + $gap / 2 + $bank * $pitch}]
+  }
+
+  # Layout rows: each store's eight SRAMs side by side in one row across the
+  # region, so that they stand in the way of north-south wires only, which
+  # have M5 and M7 over a macro, while the east-west traffic from the slices
+  # to the fabric passes above and below the row on every layer. The row's
+  # centre lies at a fraction of the core height, ODTU_STORE_ROWS giving rx
+  # then tx.
+  proc store_row_y {store} {
+    set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
+    set core [[ord::get_db_block] getCoreArea]
+    set y0 [ord::dbu_to_microns [$core yMin]]
+    set height [ord::dbu_to_microns [$core dy]]
+    set fraction [lindex $::env(ODTU_STORE_ROWS) [expr {$store eq "rx" ? 0 : 1}]]
+    return [expr {$y0 + $fraction * $height - $macro_height / 2}]
+  }
+
+  # Lower left x of macro index (bank 2 * b and 2 * b + 1) in a row centred in
+  # the region from x0 to x1
+  proc store_row_x {index x0 x1} {
+    set macro_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
+    set pitch [expr {$macro_width + $::odtu::bank_gap}]
+    set row [expr {8 * $macro_width + 7 * $::odtu::bank_gap}]
+    return [expr {$x0 + ($x1 - $x0 - $row) / 2 + $index * $pitch}]
   }
 
 }

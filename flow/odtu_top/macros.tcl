@@ -1,4 +1,4 @@
-# Slices on the west edge, then the rx and tx store bands at mid-height
+# Slices on the west edge, then the rx and tx store rows and the contexts
 
 source $::env(ODTU_FLOW)/lib/floorplan_util.tcl
 
@@ -19,10 +19,11 @@ odtu::place_column [odtu::macros odtu_slice u_slice*] $slice_x $core_y0 $slice_p
 # Store SRAMs
 # A store looks its 128 rows up and updates them every cycle, and spread over the
 # region's full height those paths missed by 720 ps (run 24), mostly in buffered
-# wire. Each store's SRAMs are therefore kept together at mid-height, in one
-# column (ODTU_STORE_LAYOUT columns) or in a band of four rows with the halves of
-# a bank side by side (bands). The layout spread puts each bank's pair beside its
-# slice, as the plan first had it. rx macros face west towards the slices and tx
+# wire. Each store's SRAMs are therefore kept together, in one row across the
+# region (ODTU_STORE_LAYOUT rows, the default), one column at mid-height
+# (columns) or a band of four rows with the halves of a bank side by side
+# (bands). The layout spread puts each bank's pair beside its slice, as the plan
+# first had it. rx macros face west towards the slices and tx
 # macros face east towards the fabric.
 set region_x0 [expr {$slice_x + $slice_width + $::env(ODTU_SLICE_CHANNEL)}]
 set region_width [expr {$core_x1 - $region_x0}]
@@ -31,7 +32,18 @@ set macro_width [ord::dbu_to_microns [$regfile getWidth]]
 set columns [list [expr {$region_x0 + 0.22 * $region_width}] [expr {$region_x0 + 0.58 * $region_width}]]
 
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
-if {$::env(ODTU_STORE_LAYOUT) in {columns spread}} {
+if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+  # Banks 0 to 3 from west to east, a bank's halves side by side
+  foreach {store orientation} {rx R0 tx MY} {
+    set index 0
+    foreach inst [odtu::macros fakeregfile_128x64 *${store}*] {
+      set x [odtu::store_row_x $index $region_x0 $core_x1]
+      place_macro -macro_name [$inst getName] -location [list $x [odtu::store_row_y $store]] \
+        -orientation $orientation
+      incr index
+    }
+  }
+} elseif {$::env(ODTU_STORE_LAYOUT) in {columns spread}} {
   # rx a quarter of the way across the region and tx three quarters
   foreach {store orientation fraction} {rx R0 0.25 tx MY 0.75} {
     set x [expr {$region_x0 + $fraction * $region_width}]
@@ -66,6 +78,22 @@ if {$::env(ODTU_STORE_LAYOUT) in {columns spread}} {
 # The gaps carry the bands' east-west wires past the macro columns, so cells are
 # kept out of them by soft blockages over each column's width and halo.
 set halo $::env(MACRO_ROWS_HALO_X)
+if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+  # In a row the gaps carry the macros' pin wires north and south.
+  foreach store {rx tx} {
+    set boxes {}
+    foreach inst [odtu::macros fakeregfile_128x64 *${store}_store*g_half*] {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+      set blockage [odb::dbBlockage_create $block [lindex $left 2] [lindex $left 1] \
+        [lindex $right 0] [lindex $left 3]]
+      $blockage setSoft
+    }
+  }
+} else {
 foreach store {rx tx} {
   set store_top 0
   foreach inst [odtu::macros fakeregfile_128x64 *${store}_store*g_half*] {
@@ -84,13 +112,19 @@ foreach store {rx tx} {
     $blockage setSoft
   }
 }
+}
 
 # Contexts just outside the bands, rx below and tx above, each 12 um clear of its band
 set context [[ord::get_db] findMaster fakeram7_128x64]
 set context_width [ord::dbu_to_microns [$context getWidth]]
 set context_height [ord::dbu_to_microns [$context getHeight]]
 set context_x [expr {$region_x0 + ($region_width - $context_width) / 2}]
-if {$::env(ODTU_STORE_LAYOUT) in {columns spread}} {
+if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+  # Between the rows, at mid-height
+  set middle [expr {([odtu::store_row_y rx] + [odtu::store_row_y tx] + $regfile_height) / 2}]
+  odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x [expr {$middle - 6.0 - $context_height}] 0 R0
+  odtu::place_row [odtu::macros fakeram7_128x64 {*tx*}] $context_x [expr {$middle + 6.0}] 0 R0
+} elseif {$::env(ODTU_STORE_LAYOUT) in {columns spread}} {
   set middle [expr {([odtu::store_bank_y rx 0] + [odtu::store_bank_y rx 3] + 2 * $regfile_height + $odtu::bank_gap) / 2}]
   odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x [expr {$middle - 6.0 - $context_height}] 0 R0
   odtu::place_row [odtu::macros fakeram7_128x64 {*tx*}] $context_x [expr {$middle + 6.0}] 0 R0

@@ -45,6 +45,15 @@ for {set bank 0} {$bank < 4} {incr bank} {
     lappend rx_bits "fab_rx_data\[$bit\]"
     lappend tx_bits "fab_tx_data\[$bit\]"
   }
+  if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+    # The banks stand side by side, so their words take 28 um each, in bank
+    # order from south to north, about the row's centre.
+    foreach store {rx tx} {
+      set low_y [expr {[odtu::store_row_y $store] + $bank_height / 2 + ($bank - 2) * 28.0}]
+      set_io_pin_constraint -region right:$low_y-[expr {$low_y + 28.0}] -pin_names [set ${store}_bits]
+    }
+    continue
+  }
   set rx_y [odtu::store_bank_y rx $bank]
   set tx_y [odtu::store_bank_y tx $bank]
   set_io_pin_constraint -region right:$rx_y-[expr {$rx_y + $bank_height}] -pin_names $rx_bits
