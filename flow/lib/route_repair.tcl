@@ -2,14 +2,18 @@
 
 # This replaces the flow's own repair at this stage, which has no limit on setup
 # iterations. Setup repair is held to ODTU_GRT_SETUP_ITERATIONS, and none runs
-# where that is 0.
+# where that is 0. Hold repair is held to ODTU_GRT_HOLD_ITERATIONS where it is set.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
 if {$::env(ODTU_GRT_SETUP_ITERATIONS) > 0} {
   repair_timing_helper -setup -max_iterations $::env(ODTU_GRT_SETUP_ITERATIONS)
 }
-repair_timing_helper -hold
+if {[info exists ::env(ODTU_GRT_HOLD_ITERATIONS)]} {
+  repair_timing_helper -hold -max_iterations $::env(ODTU_GRT_HOLD_ITERATIONS)
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

@@ -148,6 +148,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
 export ODTU_GRT_SETUP_ITERATIONS = 0
+# In run 55 the hold repair here took the TNS from -3.69 to -0.29 ns in about
+# 480 passes and then added a buffer a pass for over 300 more with no gain,
+# while u_tx_store.lines_q[251]/SI stayed at -26.3 ps, so it stops at 500.
+export ODTU_GRT_HOLD_ITERATIONS = 500
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(ODTU_FLOW)/odtu_top/final_pre.tcl
