@@ -264,6 +264,12 @@ module odtu_rx_store
   logic [3:0]      slice_given;
   logic [3:0]      slice_unquiet;
   logic [3:0][ROWS-1:0] slice_onehot;
+  logic [3:0]      slice_assigned;
+  logic [3:0]      slice_armed;
+  logic [3:0]      slice_region;
+  logic [3:0]      slice_same;
+  logic [3:0][3:0] slice_lines;
+  logic [ROWS-1:0] same_trib;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -279,6 +285,10 @@ module odtu_rx_store
       lines = '0;
       slice_full[i] = '0;
       slice_given[i] = 1'b0;
+      slice_assigned[i] = 1'b0;
+      slice_armed[i] = 1'b0;
+      slice_region[i] = 1'b0;
+      slice_same[i] = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         settled = settled | (req_onehot_q[i][r] & assigned_q[r] & ~quiet[r]);
         recent = recent | (req_onehot_q[i][r] & recent_q[r]);
@@ -286,7 +296,12 @@ module odtu_rx_store
         lines = lines | (lines_q[r] & {4{req_onehot_q[i][r]}});
         slice_full[i] = slice_full[i] | (full_q[r] & {4{req_onehot_q[i][r]}});
         slice_given[i] = slice_given[i] | (req_onehot_q[i][r] & given_q[r]);
+        slice_assigned[i] = slice_assigned[i] | (req_onehot_q[i][r] & assigned_q[r]);
+        slice_armed[i] = slice_armed[i] | (req_onehot_q[i][r] & armed_q[r]);
+        slice_region[i] = slice_region[i] | (req_onehot_q[i][r] & region_q[r]);
+        slice_same[i] = slice_same[i] | (req_onehot_q[i][r] & same_trib[r]);
       end
+      slice_lines[i] = lines;
       down = |(lines & (~line_lock | pending_q));
       slice_unquiet[i] = enable_q & settled;
       slice_accept[i] = slice_unquiet[i] & ~down & ~(recent & wait_q[i]);
@@ -441,15 +456,19 @@ module odtu_rx_store
 
   assign push_mask = push_onehot_q & {ROWS{push_valid_q}};
 
+  // enable is applied to the pick's result only, since it fans out to every row. The picked row
+  // is taken whatever the enable, and push_valid_q alone qualifies it.
+  logic candidate_any;
+
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic ready;
       logic chain;
       logic prior;
       prior = queued_q[(r + ROWS - 1) % ROWS] | push_mask[(r + ROWS - 1) % ROWS];
-      ready = enable_q & assigned_q[r] & (complete[r] | aged[r]);
+      ready = assigned_q[r] & (complete[r] | aged[r]);
       chain = ~first_q[r] & prior;
-      readable[r] = assigned_q[r] & (complete[r] | aged[r]) & next_q[r];
+      readable[r] = ready & next_q[r];
       candidate[r] = ready & ~queued_q[r] & ~push_mask[r] & (next_q[r] | chain);
     end
   end
@@ -458,10 +477,12 @@ module odtu_rx_store
     .WIDTH (ROWS)
   ) u_pick (
     .request (candidate),
-    .any     (pick_any),
+    .any     (candidate_any),
     .index   (pick_row),
     .onehot  (pick_onehot)
   );
+
+  assign pick_any = enable_q & candidate_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -594,7 +615,6 @@ module odtu_rx_store
   // row that is the last of its region, since it may wrap. A search waits for a cycle in which
   // neither needs them, and a newer refusal replaces a waiting one.
   logic [6:0]      compare_trib_q;
-  logic [ROWS-1:0] same_trib;
   logic [6:0]      sel_trib_next;
   logic            wrap_next;
   logic            hunt_any;
@@ -683,13 +703,18 @@ module odtu_rx_store
     clearing = assign_row | release_row | restart_row;
   end
 
-  // The cleared rows are read by AND-OR over each slice's decoded row, off the multiplexer
-  // selects that req_row_q would otherwise drive.
+  // Whether each slice's row is cleared is made from that row's own flags, gathered in the
+  // lookup, with the enable, configuration and line starts applied after the gather, to keep
+  // their fanout to every row off this path. It equals clearing at the slice's row.
   logic [3:0] slice_cleared;
 
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      slice_cleared[i] = |(clearing & slice_onehot[i]);
+    for (int i = 0; i < 4; i++) begin
+      logic restart;
+
+      restart = slice_assigned[i] & (~enable_q | (first_start & (|(slice_lines[i] & pending_q) | slice_armed[i])));
+      slice_cleared[i] = (cfg_valid_q & ((cfg_enable_q & slice_region[i]) | slice_same[i])) | restart;
+    end
   end
 
   always_ff @(posedge clk) begin
