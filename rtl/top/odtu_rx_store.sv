@@ -444,8 +444,7 @@ module odtu_rx_store
   logic            queue_pop;
   logic            head_valid;
   logic [6:0]      head_row;
-
-  logic [ROWS-1:0] readable;
+  logic [ROWS-1:0] head_onehot;
 
   // A ready row is queued once its predecessor in the region is queued, so that the rows of
   // one tributary follow each other through the queue. The first row waits to be the next row.
@@ -468,7 +467,6 @@ module odtu_rx_store
       prior = queued_q[(r + ROWS - 1) % ROWS] | push_mask[(r + ROWS - 1) % ROWS];
       ready = assigned_q[r] & (complete[r] | aged[r]);
       chain = ~first_q[r] & prior;
-      readable[r] = ready & next_q[r];
       candidate[r] = ready & ~queued_q[r] & ~push_mask[r] & (next_q[r] | chain);
     end
   end
@@ -510,6 +508,7 @@ module odtu_rx_store
     .pop        (queue_pop),
     .head_valid (head_valid),
     .head_data  (head_row),
+    .head_onehot (head_onehot),
     .full       (queue_full)
   );
 
@@ -560,12 +559,12 @@ module odtu_rx_store
   logic            sel_valid_q;
   logic [6:0]      sel_row_q;
   logic [ROWS-1:0] sel_onehot_q;
+  logic            sel_ready_q;
   logic            sel_ready;
   logic            sel_complete;
   logic [3:0]      sel_missing;
   logic [6:0]      sel_trib_q;
   logic            sel_last_q;
-  logic [ROWS-1:0] sel_open;
   logic            act_read;
   logic            act_discard;
   logic            act;
@@ -573,11 +572,10 @@ module odtu_rx_store
   logic [1:0]      used_q;
   logic            hold_valid_q;
 
-  // enable is applied after the row select, since it fans out to every row and arrives late.
-  assign sel_open = readable & queued_q;
-
+  // The selected row's readiness comes from a register, loaded a cycle ahead (below), so that
+  // the read decision no longer waits on a lookup over every row. enable is applied after it.
   always_comb begin
-    sel_ready = enable_q & |(sel_open & sel_onehot_q);
+    sel_ready = enable_q & sel_ready_q;
     sel_missing = ~full_q[sel_row_q];
     sel_complete = sel_missing == 4'd0;
   end
@@ -602,7 +600,7 @@ module odtu_rx_store
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       sel_row_q <= head_row;
-      sel_onehot_q <= row_decode(head_row);
+      sel_onehot_q <= head_onehot;
       sel_trib_q <= trib_q[head_row];
       sel_last_q <= last_q[head_row];
     end
@@ -827,6 +825,54 @@ module odtu_rx_store
         end
       end
     end
+  end
+
+  // Readiness of the selected row, a cycle ahead
+  // A row is ready to read when it is assigned, next, queued, and complete or aged. Each row's
+  // readiness in the next cycle is made for both outcomes of this cycle's read, from the same
+  // terms as the row update above, and the read decision only picks the result at the end: the
+  // selected row's if it stays, else the queue head's. A clear always empties queued_q, and a
+  // write refused by an empty row cannot age it in the next cycle, so neither appears here.
+  logic [ROWS-1:0] ready_stay;
+  logic [ROWS-1:0] ready_acted;
+  logic [ROWS-1:0] follow_on;
+  logic            ready_next;
+
+  always_comb begin
+    if (sel_last_q)
+      follow_on = first_q & same_trib;
+    else
+      follow_on = {sel_onehot_q[ROWS-2:0], sel_onehot_q[ROWS-1]};
+    for (int r = 0; r < ROWS; r++) begin
+      logic [3:0] full_next;
+      logic       held;
+      logic       aged_next;
+      logic       filled;
+
+      for (int b = 0; b < 4; b++)
+        full_next[b] = full_q[r][b] | write_onehot[b][r];
+      held = ~clearing[r] & ~dropped[r] & assigned_q[r] & (queued_q[r] | (push_mask[r] & queue_push));
+      aged_next = (partial[r] | awaited_q[r]) & (age_q[r][1] | (tick & age_q[r][0]));
+      filled = (&full_next) | (aged_next & (|full_next | awaited_q[r] | hunted[r]));
+      ready_stay[r] = held & filled & next_q[r];
+      ready_acted[r] = held & filled & ~sel_onehot_q[r] & (next_q[r] | follow_on[r]);
+    end
+  end
+
+  always_comb begin
+    if (!queue_pop)
+      ready_next = |(ready_stay & sel_onehot_q);
+    else if (act)
+      ready_next = |(ready_acted & head_onehot);
+    else
+      ready_next = |(ready_stay & head_onehot);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sel_ready_q <= 1'b0;
+    else
+      sel_ready_q <= ready_next;
   end
 
   always_ff @(posedge clk) begin
