@@ -3,7 +3,7 @@
 // flops. A granted write is checked and written to its bank SRAM in the cycle after the grant.
 // Rows that are complete, or partly written for too long, join a queue in the order they become
 // ready, and the rows of one tributary in stream order. The queue head is read from all four
-// banks into a two-entry output buffer, or dropped while the fabric has stalled past its limit.
+// banks into a three-entry output buffer, or dropped while the fabric has stalled past its limit.
 module odtu_rx_store
   import odtu_pkg::*;
 (
@@ -902,7 +902,6 @@ module odtu_rx_store
   end
 
   // Landing of the read row
-  // The SRAM keeps its output while it is not read, so a landed row can wait there for room.
   logic       land_valid_q;
   logic [3:0] land_fill_q;
   logic [6:0] land_trib_q;
@@ -913,39 +912,43 @@ module odtu_rx_store
       land_data[128*b +: 128] = read_data[b] | {128{land_fill_q[b]}};
   end
 
-  // Output buffer: fab registers and one spare entry
-  logic         spare_valid_q;
-  logic [511:0] spare_data_q;
-  logic [6:0]   spare_trib_q;
-  logic         accept;
-  logic         land_move;
-  logic         load_out;
-  logic         load_spare;
-  logic         out_from_spare;
+  // Output buffer: fab registers and two spare entries
+  // A landed row moves on in the cycle after its read, to the fab registers when they are free
+  // and no spare row is older, else to the next spare entry. That entry is written whatever
+  // fab_ready says, which then reaches only the fab registers and the spare count and pointer.
+  // used_q allows three rows in all, so a landed row always finds its entry free.
+  logic [1:0][511:0] spare_data_q;
+  logic [1:0][6:0]   spare_trib_q;
+  logic [1:0]        spare_count_q;
+  logic              spare_head_q;
+  logic              spare_tail;
+  logic              spare_any;
+  logic              accept;
+  logic              load_out;
+  logic              spare_take;
+  logic              spare_keep;
 
   assign accept = fab_valid & fab_ready;
-  assign out_from_spare = spare_valid_q;
   assign load_out = ~fab_valid | accept;
-  assign land_move = land_valid_q & (~fab_valid | ~spare_valid_q | accept);
-  assign load_spare = land_move & fab_valid & ~(accept & ~spare_valid_q);
+  assign spare_any = spare_count_q != 2'd0;
+  assign spare_tail = spare_head_q ^ spare_count_q[0];
+  assign spare_take = load_out & spare_any;
+  assign spare_keep = land_valid_q & ~(load_out & ~spare_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid_q <= 1'b0;
       fab_valid <= 1'b0;
-      spare_valid_q <= 1'b0;
+      spare_count_q <= '0;
+      spare_head_q <= 1'b0;
       used_q <= '0;
     end else begin
-      if (act_read)
-        land_valid_q <= 1'b1;
-      else if (land_move)
-        land_valid_q <= 1'b0;
+      land_valid_q <= act_read;
       if (load_out)
-        fab_valid <= spare_valid_q | land_move;
-      if (load_spare)
-        spare_valid_q <= 1'b1;
-      else if (accept)
-        spare_valid_q <= 1'b0;
+        fab_valid <= spare_any | land_valid_q;
+      spare_count_q <= spare_count_q - {1'b0, spare_take} + {1'b0, spare_keep};
+      if (spare_take)
+        spare_head_q <= ~spare_head_q;
       used_q <= used_q + {1'b0, act_read} - {1'b0, accept};
     end
   end
@@ -955,17 +958,18 @@ module odtu_rx_store
       land_fill_q <= sel_complete ? 4'd0 : sel_missing;
       land_trib_q <= sel_trib_q;
     end
-    if (load_out && out_from_spare) begin
-      fab_data <= spare_data_q;
-      fab_trib <= spare_trib_q;
+    if (load_out && spare_any) begin
+      fab_data <= spare_data_q[spare_head_q];
+      fab_trib <= spare_trib_q[spare_head_q];
     end else if (load_out) begin
       fab_data <= land_data;
       fab_trib <= land_trib_q;
     end
-    if (load_spare) begin
-      spare_data_q <= land_data;
-      spare_trib_q <= land_trib_q;
-    end
+    for (int k = 0; k < 2; k++)
+      if (land_valid_q && spare_tail == 1'(k)) begin
+        spare_data_q[k] <= land_data;
+        spare_trib_q[k] <= land_trib_q;
+      end
   end
 
   // Late words waiting to be counted, one per bank
