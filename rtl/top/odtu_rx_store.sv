@@ -94,12 +94,14 @@ module odtu_rx_store
   // every row.
   logic [3:0][6:0]      req_row_q;
   logic [3:0][ROWS-1:0] req_onehot_q;
+  logic [3:0][1:0]      req_bank_q;
   logic [3:0][1:0]      req_lap_q;
   logic [3:0][6:0]      req_trib_q;
   logic [3:0][127:0]    req_data_q;
 
   always_ff @(posedge clk) begin
     req_row_q <= req_row;
+    req_bank_q <= req_bank;
     req_lap_q <= req_lap;
     req_trib_q <= req_trib;
     req_data_q <= req_data;
@@ -314,7 +316,6 @@ module odtu_rx_store
   logic [3:0]           write_ok;
   logic [3:0]           write_refuse;
   logic [3:0]           write_late;
-  logic [3:0]           write_empty;
   logic [3:0]           late_count;
   logic [3:0][6:0]      write_row;
   logic [3:0][127:0]    write_data;
@@ -336,7 +337,6 @@ module odtu_rx_store
       lap_diff = slice_lap_diff[slice];
       accept = slice_accept[slice];
       word_full = slice_full[slice][b];
-      write_empty[b] = slice_full[slice] == 4'd0;
 
       // A word one lap behind lost its row to fill, a stall discard or a restart, and is
       // dropped and counted. The staging age limit keeps words from being later than that.
@@ -371,17 +371,18 @@ module odtu_rx_store
   // so it is marked and then completed with fill after RX_FILL_LIMIT like a partial row.
   logic [ROWS-1:0] refused_empty;
 
-  // The rows are decoded per slice from the request registers, and the banks' results only
-  // pick among the four, to keep the decoder off the late refusal.
+  // Refusals are made per slice from its own grant and the bank it asked for, since a slice
+  // has one request a cycle. They equal the banks' refusals without waiting on the banks' pick
+  // of slices. The rows are decoded per slice from the request registers.
   always_comb begin
     refused_empty = '0;
     for (int i = 0; i < 4; i++) begin
-      logic hit;
+      logic word_full;
 
-      hit = 1'b0;
-      for (int b = 0; b < 4; b++)
-        hit = hit | (write_refuse[b] & write_empty[b] & (bank_slice[b] == 2'(i)));
-      refused_empty = refused_empty | (slice_onehot[i] & {ROWS{hit}});
+      word_full = slice_full[i][req_bank_q[i]];
+      refuse_next[i] = grant[i] & slice_accept[i] & (slice_lap_diff[i] != 2'd3) &
+                       ~((slice_lap_diff[i] == 2'd0) & ~word_full);
+      refused_empty = refused_empty | (slice_onehot[i] & {ROWS{refuse_next[i] & (slice_full[i] == 4'd0)}});
     end
   end
 
@@ -392,22 +393,11 @@ module odtu_rx_store
   logic [6:0] hunt_trib;
 
   always_comb begin
-    hunt_found = 1'b0;
+    hunt_found = |refuse_next;
     hunt_trib = '0;
     for (int b = 3; b >= 0; b--)
-      if (write_refuse[b]) begin
-        hunt_found = 1'b1;
+      if (write_refuse[b])
         hunt_trib = req_trib_q[bank_slice[b]];
-      end
-  end
-
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      refuse_next[i] = 1'b0;
-      for (int b = 0; b < 4; b++)
-        refuse_next[i] = refuse_next[i] | (write_refuse[b] & (bank_slice[b] == 2'(i)));
-    end
   end
 
   always_ff @(posedge clk) begin
