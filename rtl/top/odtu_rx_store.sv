@@ -564,10 +564,16 @@ module odtu_rx_store
 
   // The selected row's readiness comes from a register, loaded a cycle ahead (below), so that
   // the read decision no longer waits on a lookup over every row. enable is applied after it.
+  // The selected row's written flags are gathered over its one-hot, as the lookups are.
   always_comb begin
+    logic [3:0] written;
+
+    written = '0;
+    for (int r = 0; r < ROWS; r++)
+      written = written | (full_q[r] & {4{sel_onehot_q[r]}});
     sel_ready = enable_q & sel_ready_q;
-    sel_missing = ~full_q[sel_row_q];
-    sel_complete = sel_missing == 4'd0;
+    sel_missing = ~written;
+    sel_complete = &written;
   end
 
   // A configuration write takes the tributary comparators, so the row waits a cycle.
