@@ -49,3 +49,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 52,f2bf469,odtu_top,mutants,,,,not routed,not routed,,,"run 50's bench on the RTL of f2bf469: mutants 17 of 30 and 14 of 20, the survivors of run 50, 3,205 s at -j 4"
 52,2448295,odtu_top,bench,,,,not routed,not routed,,,"skew reads the rx alarm early in the first late multiframe and jc_errors sends Cm with bit 6 set through every slice; bench passes at both levels, 1,518,510 cycles; mutant 19 caught in a single-mutant run, full mutant check not rerun"
 48,b815d99,odtu_top,placement and trial global route (stopped after the 5th extra iteration),-1164.9,-1434.6,,"20,000 or more at the 5th extra iteration (total overflow 52,212), trial without tree",not routed,119110,136506,"flow variant spread: each store bank's pair beside its slice; row logic spread over the full height (u_rx_store.awaited_q)"
+56,10e5c65,odtu_top,synthesis,,,,not placed,not placed,,141770,"rx store: enable after the gathers, readiness a cycle ahead, second spare entry, refusals per slice; tx scanned row one-hot; from run 55's placed groups (func -185.6 ps / -107.6 ns); unplaced worst fab_tx_trib to beat_same 839 ps, in the stores sel_ready_q 578 ps; 12 bench runs pass, port outputs hashed equal to 66c5b1c"
