@@ -50,3 +50,6 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 52,2448295,odtu_top,bench,,,,not routed,not routed,,,"skew reads the rx alarm early in the first late multiframe and jc_errors sends Cm with bit 6 set through every slice; bench passes at both levels, 1,518,510 cycles; mutant 19 caught in a single-mutant run, full mutant check not rerun"
 48,b815d99,odtu_top,placement and trial global route (stopped after the 5th extra iteration),-1164.9,-1434.6,,"20,000 or more at the 5th extra iteration (total overflow 52,212), trial without tree",not routed,119110,136506,"flow variant spread: each store bank's pair beside its slice; row logic spread over the full height (u_rx_store.awaited_q)"
 56,10e5c65,odtu_top,synthesis,,,,not placed,not placed,,141770,"rx store: enable after the gathers, readiness a cycle ahead, second spare entry, refusals per slice; tx scanned row one-hot; from run 55's placed groups (func -185.6 ps / -107.6 ns); unplaced worst fab_tx_trib to beat_same 839 ps, in the stores sel_ready_q 578 ps; 12 bench runs pass, port outputs hashed equal to 66c5b1c"
+55,66c5b1c (rowsA: rows at 33% and 67%),odtu_top,placement and trial global route (no tree),-244.2,-130.6,,0 after 10 extra iterations (113 at the 5th; 1 at the 10th),not routed,116312,136506,"flow variant rowsA: each store's SRAMs in one row; run 45's synthesis; trial wire length 2.79 m"
+55,66c5b1c (rowsB: rows at 38% and 62%),odtu_top,placement and trial global route (no tree),-185.6,-134.6,,0 (5 at the 5th extra iteration),not routed,116461,136506,"flow variant rowsB, now the default; worst u_rx_store.cleared_q; trial wire length 2.87 m in 5 min 38 s"
+55,dde3aac,odtu_top,tree and global route,-232.7,-554.8,,0 after 4 extra iterations,not routed,,136506,"flow variant rowsB: 6,468 hold buffers at the tree, 984 and 128 slew buffers after global routing; hold at SS -26.3 ps (u_tx_store.lines_q[251]/SI); wire length 2.94 m"
