@@ -1677,8 +1677,9 @@ module odtu_tb;
     counters_clean("skew");
   endtask
 
-  // A tributary moved to a new region in traffic, then a core reset in mid traffic while it
-  // restarts, credits afterwards, and the moved tributary running from its new region
+  // A tributary moved to a new region in traffic, framer 3 left as the only tx reference, then a
+  // core reset in mid traffic, credits afterwards, and the moved tributary running from its new
+  // region
   task automatic run_core_reset();
     logic [31:0] value;
     logic [1:0] resp;
@@ -1756,8 +1757,25 @@ module odtu_tb;
     tx_source_hold[moved] = 0;
     run_checked(1000, "trib 33 re-enabled");
 
+    // Framers 0 to 2 stop, so framer 3 is the tx reference and line 3 must still count its OMFI
+    // in every frame. The reset below restarts the stopped lines.
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && trib_lines[t][2:0] != 0) begin
+        tx_zero_ok[t] = 1;
+        tx_resync_ok[t] = 1;
+        progress_skip[t] = 1;
+      end
+    tx_stop[0] = 1;
+    tx_stop[1] = 1;
+    tx_stop[2] = 1;
+    wait_cycles(3 * 1163);
+    reg_expect(A_STATUS, 32'h0000_03F0, 32'h0000_0380, "framers 0 to 2 stopped");
+    run_checked(2 * 1163, "framers 0 to 2 stopped");
+
     // Reset for 40 cycles; accesses in the middle are refused
     core_reset_expected();
+    for (int n = 0; n < LINES; n++)
+      tx_stop[n] = 0;
     @(posedge clk);
     rst_n <= 0;
     wait_cycles(12);
@@ -1782,7 +1800,8 @@ module odtu_tb;
     wait_lock(3 * MF_CYCLES);
     wait_fresh_traffic(6 * MF_CYCLES);
     wait_cycles(3000);
-    progress_skip[moved] = 0;
+    for (int t = 0; t < TRIBS; t++)
+      progress_skip[t] = 0;
     strict_on();
     run_checked(MF_CYCLES / 2, "after core reset");
   endtask
