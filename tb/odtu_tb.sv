@@ -2158,6 +2158,10 @@ module odtu_tb;
     progress_check("line 2 down");
     reg_expect(slice_addr(2, S_STATUS), 32'h3, 32'h0, "slice 2 locks while line 2 is down");
     reg_expect(A_STATUS, 32'h4, 32'h0, "line 2 lock while it is down");
+
+    // Line 2 comes back at a multiframe start of the other lines, so that it relocks about
+    // 3,200 cycles into the multiframe, after the rx window has opened
+    wait_rx_mf(1);
     rx_down[2] = 0;
     rx_omfi_bad[2] = 0;
     waited = 0;
