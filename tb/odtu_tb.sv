@@ -1471,19 +1471,22 @@ module odtu_tb;
   endfunction
 
   // Cm changes every multiframe on tributaries whose last slot is slot 1 or slot 20, and by one on
-  // every other slot. In tx the limits of the first four are moved each multiframe, once late in
-  // frame 19.
+  // every other slot. In tx the limits of those four and of one-slot tributaries 20 (slice 0) and
+  // 36 (slice 2) are moved each multiframe, once late in frame 19, so that every slice sends a
+  // step of minus one in its JC bytes.
   task automatic run_cm_change();
     int changing [4];
+    int tx_changing [6];
     int tx_steps [5];
     int cm;
-    int programmed [4][16];
+    int programmed [6][16];
     int programmed_count;
     logic [31:0] value;
     int frame;
     int next;
     bit seen;
     changing = '{10, 11, 12, 13};
+    tx_changing = '{10, 11, 12, 13, 20, 36};
     tx_steps = '{-1, 2, 13, -2, 1};
     plan_reset();
     plan_slot(10, 1, 0);
@@ -1539,8 +1542,10 @@ module odtu_tb;
           default: cm += 1;
         endcase
       end
-      trib_cm_min[changing[i]] = 900;
-      trib_cm_max[changing[i]] = 900;
+    end
+    foreach (tx_changing[i]) begin
+      trib_cm_min[tx_changing[i]] = 900;
+      trib_cm_max[tx_changing[i]] = 900;
       programmed[i][0] = 900;
     end
     programmed_count = 1;
@@ -1571,36 +1576,43 @@ module odtu_tb;
       wait_rx_mf_point((k % 2 == 0 ? 20 : 12) * 1163 - 600);
       // Steps of one and two each way, which the JC bytes carry as inversion patterns, and
       // one larger step
-      foreach (changing[i]) begin
+      foreach (tx_changing[i]) begin
         cm = programmed[i][programmed_count - 1] + tx_steps[(i + k) % 5];
-        trib_cm_min[changing[i]] = cm;
-        trib_cm_max[changing[i]] = cm;
+        trib_cm_min[tx_changing[i]] = cm;
+        trib_cm_max[tx_changing[i]] = cm;
         programmed[i][programmed_count] = cm;
-        reg_write(tx_trib_addr(changing[i], T_CM_LIMITS), {6'b0, 10'(cm), 6'b0, 10'(cm)});
+        reg_write(tx_trib_addr(tx_changing[i], T_CM_LIMITS), {6'b0, 10'(cm), 6'b0, 10'(cm)});
       end
       programmed_count++;
       wait_rx_mf(1);
       progress_check($sformatf("cm_change multiframe %0d", k));
-      foreach (changing[i]) begin
+      foreach (tx_changing[i]) begin
         seen = 0;
         for (int j = 0; j < programmed_count; j++)
-          if (programmed[i][j] == tx_cm_last[changing[i]])
+          if (programmed[i][j] == tx_cm_last[tx_changing[i]])
             seen = 1;
         if (!seen)
-          fail($sformatf("trib %0d announces Cm %0d, which was never its limit", changing[i],
-                         tx_cm_last[changing[i]]));
+          fail($sformatf("trib %0d announces Cm %0d, which was never its limit", tx_changing[i],
+                         tx_cm_last[tx_changing[i]]));
       end
     end
     // A limit written in multiframe k is announced in k+2 at the latest, and a tributary whose
     // JC is in frame 19 shows it only at the end of that multiframe.
     wait_tx_traffic();
     wait_rx_mf(1);
-    foreach (changing[i]) begin
-      if (tx_cm_changes[changing[i]] < 2)
-        fail($sformatf("trib %0d: tx Cm changed only %0d times, announces %0d", changing[i],
-                       tx_cm_changes[changing[i]], tx_cm_last[changing[i]]));
-      reg_expect(tx_trib_addr(changing[i], T_TX_CM), 32'h3FF, 32'(programmed[i][programmed_count - 1]),
-                 $sformatf("TX_TRIB_CM[%0d] a multiframe after its last limit", changing[i]));
+    foreach (tx_changing[i]) begin
+      if (tx_cm_changes[tx_changing[i]] < 2)
+        fail($sformatf("trib %0d: tx Cm changed only %0d times, announces %0d", tx_changing[i],
+                       tx_cm_changes[tx_changing[i]], tx_cm_last[tx_changing[i]]));
+      seen = 0;
+      for (int j = 0; j < programmed_count; j++)
+        if (programmed[i][j] == tx_cm_last[tx_changing[i]])
+          seen = 1;
+      if (!seen)
+        fail($sformatf("trib %0d announces Cm %0d at the end, which was never its limit", tx_changing[i],
+                       tx_cm_last[tx_changing[i]]));
+      reg_expect(tx_trib_addr(tx_changing[i], T_TX_CM), 32'h3FF, 32'(programmed[i][programmed_count - 1]),
+                 $sformatf("TX_TRIB_CM[%0d] a multiframe after its last limit", tx_changing[i]));
     end
     counters_clean("cm_change");
   endtask
