@@ -2700,13 +2700,15 @@ module odtu_tb;
     bring_up(1024);
     wait_cycles(3000);
     strict_on();
+    tx_cm_range_on = 1;
 
     // Two spare tributaries enabled in tx with no rows and no lines. With CM_MIN equal to CM_MAX
-    // the limits alone fix the Cm that the engine computes for them.
+    // the limits alone fix the Cm that the engine computes for them. Tributary 59 is swept just
+    // before tributary 60, whose announced Cm must still lie within its own limits.
     reg_write(tx_trib_addr(50, T_CM_LIMITS), {6'b0, 10'h2AA, 6'b0, 10'h2AA});
     config_write(1, 50, 1, 0, 0, 1);
-    reg_write(tx_trib_addr(51, T_CM_LIMITS), {6'b0, 10'h155, 6'b0, 10'h155});
-    config_write(1, 51, 1, 0, 0, 1);
+    reg_write(tx_trib_addr(59, T_CM_LIMITS), {6'b0, 10'h155, 6'b0, 10'h155});
+    config_write(1, 59, 1, 0, 0, 1);
 
     // Every read at the same point of its multiframe, since P is sent once a multiframe
     wait_rx_mf_point(5000);
@@ -2735,7 +2737,7 @@ module odtu_tb;
     wait_tx_traffic();
     counters_clean("wrap");
     reg_expect(tx_trib_addr(50, T_TX_CM), 32'h3FF, 32'h2AA, "TX_TRIB_CM[50] with no rows");
-    reg_expect(tx_trib_addr(51, T_TX_CM), 32'h3FF, 32'h155, "TX_TRIB_CM[51] with no rows");
+    reg_expect(tx_trib_addr(59, T_TX_CM), 32'h3FF, 32'h155, "TX_TRIB_CM[59] with no rows");
     region_expect(1, 50, 32'h101, "with no rows");
   endtask
 
