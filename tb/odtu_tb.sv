@@ -233,6 +233,7 @@ module odtu_tb;
   bit rx_fill_ok [TRIBS];
   bit rx_resync_ok [TRIBS];
   bit rx_expect_valid [TRIBS];
+  int unsigned rx_first_seq [TRIBS];
   int unsigned rx_expect [TRIBS];
   int rx_phase [TRIBS];
   int rx_blocks [TRIBS];
@@ -297,6 +298,7 @@ module odtu_tb;
       end
       if (!rx_expect_valid[trib]) begin
         rx_expect_valid[trib] = 1;
+        rx_first_seq[trib] = seq;
         rx_phase[trib] = int'((seq - w) & 3);
       end else if (seq != rx_expect[trib]) begin
         if (rx_gap_ok[trib] && seq > rx_expect[trib] && (seq - rx_expect[trib]) % 4 == 0) begin
@@ -704,7 +706,9 @@ module odtu_tb;
   endtask
 
   // Calendars, tributaries and enables. Calendars go first, so that a tributary is
-  // enabled only when its slots are in place.
+  // enabled only when its slots are in place. A run may keep one tributary of its plan back.
+  int late_trib = -1;
+
   task automatic configure_body(input int fill_limit);
     int trib;
     for (int n = 0; n < LINES; n++) begin
@@ -712,13 +716,13 @@ module odtu_tb;
       for (int b = 0; b < SLOTS; b++) begin
         /*verilator unroll_disable*/
         trib = slot_trib[n][b];
-        if (trib >= 0)
+        if (trib >= 0 && trib != late_trib)
           calendar_write(n, b, 1);
       end
     end
     reg_write(A_RX_FILL_LIMIT, 32'(fill_limit));
     for (int t = 0; t < TRIBS; t++)
-      if (trib_used[t]) begin
+      if (trib_used[t] && t != late_trib) begin
         trib_write(t, 1, 1, 1);
       end
     reg_write(A_CONTROL, 32'h3);
@@ -2669,6 +2673,7 @@ module odtu_tb;
     logic [31:0] value;
     int position [TRIBS];
     int modulus;
+    int late_mf;
     plan_reset();
     plan_slot(7, 0, 0);
     plan_slot(7, 1, 0);
@@ -2679,11 +2684,13 @@ module odtu_tb;
     plan_slots(16, 0, 8, 5);
     plan_slot(17, 1, 8);
     plan_slot(17, 3, 8);
+    plan_slot(58, 3, 12);
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
       for (int b = 15; b < 20; b++)
         plan_slot(60 + 5 * n + b - 15, n, b);
     end
+    late_trib = 58;
     plan_complete(0);
     for (int t = 0; t < TRIBS; t++)
       if (trib_used[t])
@@ -2710,10 +2717,22 @@ module odtu_tb;
     reg_write(tx_trib_addr(59, T_CM_LIMITS), {6'b0, 10'h155, 6'b0, 10'h155});
     config_write(1, 59, 1, 0, 0, 1);
 
-    // Every read at the same point of its multiframe, since P is sent once a multiframe
+    // Tributary 58 (slot 13 of line 3, its JC in frame 12) is set up in rx 5,000 cycles into a
+    // multiframe. Its calendar entry takes effect at the next multiframe start, so the JC bytes of
+    // this multiframe must not reach it, and its first payload at the fabric comes from the
+    // multiframe after the next.
     wait_rx_mf_point(5000);
+    late_mf = rx_frame[3] / MF_FRAMES;
+    progress_skip[late_trib] = 1;
+    reg_write(slice_addr(3, S_RX_CAL + 8 * 12), {1'b0, 7'(slot_rank[3][12]), 1'b0, 7'(trib_ts[late_trib]), 1'b0,
+                                                   7'(late_trib), 6'b0, slot_last[3][12], 1'b1});
+    reg_write(slice_addr(3, S_RX_CAL + 8 * 12 + 4), {16'h0, 8'(trib_rows_rx[late_trib]), 1'b0,
+                                                       7'(trib_base_rx[late_trib])});
+    trib_write(late_trib, 1, 0, 0);
+
+    // Every read at the same point of its multiframe, since P is sent once a multiframe
     for (int t = 0; t < TRIBS; t++)
-      if (trib_used[t]) begin
+      if (trib_used[t] && t != late_trib) begin
         reg_read(rx_trib_addr(t, T_POS), value);
         position[t] = int'(value[10:0]);
       end
@@ -2723,7 +2742,7 @@ module odtu_tb;
       wait_cycles(5000);
       progress_check($sformatf("wrap multiframe %0d", k));
       for (int t = 0; t < TRIBS; t++)
-        if (trib_used[t]) begin
+        if (trib_used[t] && t != late_trib) begin
           modulus = 16 * trib_rows_rx[t];
           reg_read(rx_trib_addr(t, T_POS), value);
           if (int'(value[10:0]) >= modulus)
@@ -2734,6 +2753,13 @@ module odtu_tb;
           position[t] = int'(value[10:0]);
         end
     end
+    if (!rx_expect_valid[late_trib])
+      fail($sformatf("trib %0d set up in multiframe %0d: no rx data by multiframe %0d", late_trib, late_mf,
+                     rx_frame[3] / MF_FRAMES));
+    else if (rx_first_seq[late_trib] < rx_seq_base[late_trib][late_mf + 2])
+      fail($sformatf("trib %0d set up in multiframe %0d: first rx block %0d, multiframe %0d starts at %0d",
+                     late_trib, late_mf, rx_first_seq[late_trib], late_mf + 2, rx_seq_base[late_trib][late_mf + 2]));
+    progress_skip[late_trib] = 0;
     wait_tx_traffic();
     counters_clean("wrap");
     reg_expect(tx_trib_addr(50, T_TX_CM), 32'h3FF, 32'h2AA, "TX_TRIB_CM[50] with no rows");
