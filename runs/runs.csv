@@ -49,3 +49,6 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 52,f2bf469,odtu_top,mutants,,,,not routed,not routed,,,"run 50's bench on the RTL of f2bf469: mutants 17 of 30 and 14 of 20, the survivors of run 50, 3,205 s at -j 4"
 52,2448295,odtu_top,bench,,,,not routed,not routed,,,"skew reads the rx alarm early in the first late multiframe and jc_errors sends Cm with bit 6 set through every slice; bench passes at both levels, 1,518,510 cycles; mutant 19 caught in a single-mutant run, full mutant check not rerun"
 48,b815d99,odtu_top,placement and trial global route (stopped after the 5th extra iteration),-1164.9,-1434.6,,"20,000 or more at the 5th extra iteration (total overflow 52,212), trial without tree",not routed,119110,136506,"flow variant spread: each store bank's pair beside its slice; row logic spread over the full height (u_rx_store.awaited_q)"
+54,772167e,odtu_top,mutants,,,,not routed,not routed,,,"bench of 772167e before this run's checks: mutants 18 of 30 and 14 of 20, 3,758 s at -j 3"
+54,6305cc9,odtu_top,mutants,,,,not routed,not routed,,,"core_reset, line_loss, cm_change and wrap catch mutants 20, 13, 26, 11 and 9: 23 of 30 and 14 of 20, 2,689 s at -j 4; bench passes at both levels, 1,547,742 cycles"
+54,6305cc9,odtu_slice,mutants,,,,not routed,not routed,,,"shared bench of this run: 26 of 30 and 18 of 20, run 50's survivors, 1,487 s at -j 4"
