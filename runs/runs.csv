@@ -53,3 +53,6 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 55,66c5b1c (rowsA: rows at 33% and 67%),odtu_top,placement and trial global route (no tree),-244.2,-130.6,,0 after 10 extra iterations (113 at the 5th; 1 at the 10th),not routed,116312,136506,"flow variant rowsA: each store's SRAMs in one row; run 45's synthesis; trial wire length 2.79 m"
 55,66c5b1c (rowsB: rows at 38% and 62%),odtu_top,placement and trial global route (no tree),-185.6,-134.6,,0 (5 at the 5th extra iteration),not routed,116461,136506,"flow variant rowsB, now the default; worst u_rx_store.cleared_q; trial wire length 2.87 m in 5 min 38 s"
 55,dde3aac,odtu_top,tree and global route,-232.7,-554.8,,0 after 4 extra iterations,not routed,,136506,"flow variant rowsB: 6,468 hold buffers at the tree, 984 and 128 slew buffers after global routing; hold at SS -26.3 ps (u_tx_store.lines_q[251]/SI); wire length 2.94 m"
+54,772167e,odtu_top,mutants,,,,not routed,not routed,,,"bench of 772167e before this run's checks: mutants 18 of 30 and 14 of 20, 3,758 s at -j 3"
+54,6305cc9,odtu_top,mutants,,,,not routed,not routed,,,"core_reset, line_loss, cm_change and wrap catch mutants 20, 13, 26, 11 and 9: 23 of 30 and 14 of 20, 2,689 s at -j 4; bench passes at both levels, 1,547,742 cycles"
+54,6305cc9,odtu_slice,mutants,,,,not routed,not routed,,,"shared bench of this run: 26 of 30 and 18 of 20, run 50's survivors, 1,487 s at -j 4"

@@ -233,6 +233,7 @@ module odtu_tb;
   bit rx_fill_ok [TRIBS];
   bit rx_resync_ok [TRIBS];
   bit rx_expect_valid [TRIBS];
+  int unsigned rx_first_seq [TRIBS];
   int unsigned rx_expect [TRIBS];
   int rx_phase [TRIBS];
   int rx_blocks [TRIBS];
@@ -297,6 +298,7 @@ module odtu_tb;
       end
       if (!rx_expect_valid[trib]) begin
         rx_expect_valid[trib] = 1;
+        rx_first_seq[trib] = seq;
         rx_phase[trib] = int'((seq - w) & 3);
       end else if (seq != rx_expect[trib]) begin
         if (rx_gap_ok[trib] && seq > rx_expect[trib] && (seq - rx_expect[trib]) % 4 == 0) begin
@@ -704,7 +706,9 @@ module odtu_tb;
   endtask
 
   // Calendars, tributaries and enables. Calendars go first, so that a tributary is
-  // enabled only when its slots are in place.
+  // enabled only when its slots are in place. A run may keep one tributary of its plan back.
+  int late_trib = -1;
+
   task automatic configure_body(input int fill_limit);
     int trib;
     for (int n = 0; n < LINES; n++) begin
@@ -712,13 +716,13 @@ module odtu_tb;
       for (int b = 0; b < SLOTS; b++) begin
         /*verilator unroll_disable*/
         trib = slot_trib[n][b];
-        if (trib >= 0)
+        if (trib >= 0 && trib != late_trib)
           calendar_write(n, b, 1);
       end
     end
     reg_write(A_RX_FILL_LIMIT, 32'(fill_limit));
     for (int t = 0; t < TRIBS; t++)
-      if (trib_used[t]) begin
+      if (trib_used[t] && t != late_trib) begin
         trib_write(t, 1, 1, 1);
       end
     reg_write(A_CONTROL, 32'h3);
@@ -1471,19 +1475,22 @@ module odtu_tb;
   endfunction
 
   // Cm changes every multiframe on tributaries whose last slot is slot 1 or slot 20, and by one on
-  // every other slot. In tx the limits of the first four are moved each multiframe, once late in
-  // frame 19.
+  // every other slot. In tx the limits of those four and of one-slot tributaries 20 (slice 0) and
+  // 36 (slice 2) are moved each multiframe, once late in frame 19, so that every slice sends a
+  // step of minus one in its JC bytes.
   task automatic run_cm_change();
     int changing [4];
+    int tx_changing [6];
     int tx_steps [5];
     int cm;
-    int programmed [4][16];
+    int programmed [6][16];
     int programmed_count;
     logic [31:0] value;
     int frame;
     int next;
     bit seen;
     changing = '{10, 11, 12, 13};
+    tx_changing = '{10, 11, 12, 13, 20, 36};
     tx_steps = '{-1, 2, 13, -2, 1};
     plan_reset();
     plan_slot(10, 1, 0);
@@ -1539,8 +1546,10 @@ module odtu_tb;
           default: cm += 1;
         endcase
       end
-      trib_cm_min[changing[i]] = 900;
-      trib_cm_max[changing[i]] = 900;
+    end
+    foreach (tx_changing[i]) begin
+      trib_cm_min[tx_changing[i]] = 900;
+      trib_cm_max[tx_changing[i]] = 900;
       programmed[i][0] = 900;
     end
     programmed_count = 1;
@@ -1571,36 +1580,43 @@ module odtu_tb;
       wait_rx_mf_point((k % 2 == 0 ? 20 : 12) * 1163 - 600);
       // Steps of one and two each way, which the JC bytes carry as inversion patterns, and
       // one larger step
-      foreach (changing[i]) begin
+      foreach (tx_changing[i]) begin
         cm = programmed[i][programmed_count - 1] + tx_steps[(i + k) % 5];
-        trib_cm_min[changing[i]] = cm;
-        trib_cm_max[changing[i]] = cm;
+        trib_cm_min[tx_changing[i]] = cm;
+        trib_cm_max[tx_changing[i]] = cm;
         programmed[i][programmed_count] = cm;
-        reg_write(tx_trib_addr(changing[i], T_CM_LIMITS), {6'b0, 10'(cm), 6'b0, 10'(cm)});
+        reg_write(tx_trib_addr(tx_changing[i], T_CM_LIMITS), {6'b0, 10'(cm), 6'b0, 10'(cm)});
       end
       programmed_count++;
       wait_rx_mf(1);
       progress_check($sformatf("cm_change multiframe %0d", k));
-      foreach (changing[i]) begin
+      foreach (tx_changing[i]) begin
         seen = 0;
         for (int j = 0; j < programmed_count; j++)
-          if (programmed[i][j] == tx_cm_last[changing[i]])
+          if (programmed[i][j] == tx_cm_last[tx_changing[i]])
             seen = 1;
         if (!seen)
-          fail($sformatf("trib %0d announces Cm %0d, which was never its limit", changing[i],
-                         tx_cm_last[changing[i]]));
+          fail($sformatf("trib %0d announces Cm %0d, which was never its limit", tx_changing[i],
+                         tx_cm_last[tx_changing[i]]));
       end
     end
     // A limit written in multiframe k is announced in k+2 at the latest, and a tributary whose
     // JC is in frame 19 shows it only at the end of that multiframe.
     wait_tx_traffic();
     wait_rx_mf(1);
-    foreach (changing[i]) begin
-      if (tx_cm_changes[changing[i]] < 2)
-        fail($sformatf("trib %0d: tx Cm changed only %0d times, announces %0d", changing[i],
-                       tx_cm_changes[changing[i]], tx_cm_last[changing[i]]));
-      reg_expect(tx_trib_addr(changing[i], T_TX_CM), 32'h3FF, 32'(programmed[i][programmed_count - 1]),
-                 $sformatf("TX_TRIB_CM[%0d] a multiframe after its last limit", changing[i]));
+    foreach (tx_changing[i]) begin
+      if (tx_cm_changes[tx_changing[i]] < 2)
+        fail($sformatf("trib %0d: tx Cm changed only %0d times, announces %0d", tx_changing[i],
+                       tx_cm_changes[tx_changing[i]], tx_cm_last[tx_changing[i]]));
+      seen = 0;
+      for (int j = 0; j < programmed_count; j++)
+        if (programmed[i][j] == tx_cm_last[tx_changing[i]])
+          seen = 1;
+      if (!seen)
+        fail($sformatf("trib %0d announces Cm %0d at the end, which was never its limit", tx_changing[i],
+                       tx_cm_last[tx_changing[i]]));
+      reg_expect(tx_trib_addr(tx_changing[i], T_TX_CM), 32'h3FF, 32'(programmed[i][programmed_count - 1]),
+                 $sformatf("TX_TRIB_CM[%0d] a multiframe after its last limit", tx_changing[i]));
     end
     counters_clean("cm_change");
   endtask
@@ -1677,8 +1693,9 @@ module odtu_tb;
     counters_clean("skew");
   endtask
 
-  // A tributary moved to a new region in traffic, then a core reset in mid traffic while it
-  // restarts, credits afterwards, and the moved tributary running from its new region
+  // A tributary moved to a new region in traffic, framer 3 left as the only tx reference, then a
+  // core reset in mid traffic, credits afterwards, and the moved tributary running from its new
+  // region
   task automatic run_core_reset();
     logic [31:0] value;
     logic [1:0] resp;
@@ -1756,8 +1773,25 @@ module odtu_tb;
     tx_source_hold[moved] = 0;
     run_checked(1000, "trib 33 re-enabled");
 
+    // Framers 0 to 2 stop, so framer 3 is the tx reference and line 3 must still count its OMFI
+    // in every frame. The reset below restarts the stopped lines.
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && trib_lines[t][2:0] != 0) begin
+        tx_zero_ok[t] = 1;
+        tx_resync_ok[t] = 1;
+        progress_skip[t] = 1;
+      end
+    tx_stop[0] = 1;
+    tx_stop[1] = 1;
+    tx_stop[2] = 1;
+    wait_cycles(3 * 1163);
+    reg_expect(A_STATUS, 32'h0000_03F0, 32'h0000_0380, "framers 0 to 2 stopped");
+    run_checked(2 * 1163, "framers 0 to 2 stopped");
+
     // Reset for 40 cycles; accesses in the middle are refused
     core_reset_expected();
+    for (int n = 0; n < LINES; n++)
+      tx_stop[n] = 0;
     @(posedge clk);
     rst_n <= 0;
     wait_cycles(12);
@@ -1782,7 +1816,8 @@ module odtu_tb;
     wait_lock(3 * MF_CYCLES);
     wait_fresh_traffic(6 * MF_CYCLES);
     wait_cycles(3000);
-    progress_skip[moved] = 0;
+    for (int t = 0; t < TRIBS; t++)
+      progress_skip[t] = 0;
     strict_on();
     run_checked(MF_CYCLES / 2, "after core reset");
   endtask
@@ -2139,6 +2174,10 @@ module odtu_tb;
     progress_check("line 2 down");
     reg_expect(slice_addr(2, S_STATUS), 32'h3, 32'h0, "slice 2 locks while line 2 is down");
     reg_expect(A_STATUS, 32'h4, 32'h0, "line 2 lock while it is down");
+
+    // Line 2 comes back at a multiframe start of the other lines, so that it relocks about
+    // 3,200 cycles into the multiframe, after the rx window has opened
+    wait_rx_mf(1);
     rx_down[2] = 0;
     rx_omfi_bad[2] = 0;
     waited = 0;
@@ -2634,6 +2673,7 @@ module odtu_tb;
     logic [31:0] value;
     int position [TRIBS];
     int modulus;
+    int late_mf;
     plan_reset();
     plan_slot(7, 0, 0);
     plan_slot(7, 1, 0);
@@ -2644,11 +2684,13 @@ module odtu_tb;
     plan_slots(16, 0, 8, 5);
     plan_slot(17, 1, 8);
     plan_slot(17, 3, 8);
+    plan_slot(58, 3, 12);
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
       for (int b = 15; b < 20; b++)
         plan_slot(60 + 5 * n + b - 15, n, b);
     end
+    late_trib = 58;
     plan_complete(0);
     for (int t = 0; t < TRIBS; t++)
       if (trib_used[t])
@@ -2665,18 +2707,32 @@ module odtu_tb;
     bring_up(1024);
     wait_cycles(3000);
     strict_on();
+    tx_cm_range_on = 1;
 
     // Two spare tributaries enabled in tx with no rows and no lines. With CM_MIN equal to CM_MAX
-    // the limits alone fix the Cm that the engine computes for them.
+    // the limits alone fix the Cm that the engine computes for them. Tributary 59 is swept just
+    // before tributary 60, whose announced Cm must still lie within its own limits.
     reg_write(tx_trib_addr(50, T_CM_LIMITS), {6'b0, 10'h2AA, 6'b0, 10'h2AA});
     config_write(1, 50, 1, 0, 0, 1);
-    reg_write(tx_trib_addr(51, T_CM_LIMITS), {6'b0, 10'h155, 6'b0, 10'h155});
-    config_write(1, 51, 1, 0, 0, 1);
+    reg_write(tx_trib_addr(59, T_CM_LIMITS), {6'b0, 10'h155, 6'b0, 10'h155});
+    config_write(1, 59, 1, 0, 0, 1);
+
+    // Tributary 58 (slot 13 of line 3, its JC in frame 12) is set up in rx 5,000 cycles into a
+    // multiframe. Its calendar entry takes effect at the next multiframe start, so the JC bytes of
+    // this multiframe must not reach it, and its first payload at the fabric comes from the
+    // multiframe after the next.
+    wait_rx_mf_point(5000);
+    late_mf = rx_frame[3] / MF_FRAMES;
+    progress_skip[late_trib] = 1;
+    reg_write(slice_addr(3, S_RX_CAL + 8 * 12), {1'b0, 7'(slot_rank[3][12]), 1'b0, 7'(trib_ts[late_trib]), 1'b0,
+                                                   7'(late_trib), 6'b0, slot_last[3][12], 1'b1});
+    reg_write(slice_addr(3, S_RX_CAL + 8 * 12 + 4), {16'h0, 8'(trib_rows_rx[late_trib]), 1'b0,
+                                                       7'(trib_base_rx[late_trib])});
+    trib_write(late_trib, 1, 0, 0);
 
     // Every read at the same point of its multiframe, since P is sent once a multiframe
-    wait_rx_mf_point(5000);
     for (int t = 0; t < TRIBS; t++)
-      if (trib_used[t]) begin
+      if (trib_used[t] && t != late_trib) begin
         reg_read(rx_trib_addr(t, T_POS), value);
         position[t] = int'(value[10:0]);
       end
@@ -2686,7 +2742,7 @@ module odtu_tb;
       wait_cycles(5000);
       progress_check($sformatf("wrap multiframe %0d", k));
       for (int t = 0; t < TRIBS; t++)
-        if (trib_used[t]) begin
+        if (trib_used[t] && t != late_trib) begin
           modulus = 16 * trib_rows_rx[t];
           reg_read(rx_trib_addr(t, T_POS), value);
           if (int'(value[10:0]) >= modulus)
@@ -2697,10 +2753,17 @@ module odtu_tb;
           position[t] = int'(value[10:0]);
         end
     end
+    if (!rx_expect_valid[late_trib])
+      fail($sformatf("trib %0d set up in multiframe %0d: no rx data by multiframe %0d", late_trib, late_mf,
+                     rx_frame[3] / MF_FRAMES));
+    else if (rx_first_seq[late_trib] < rx_seq_base[late_trib][late_mf + 2])
+      fail($sformatf("trib %0d set up in multiframe %0d: first rx block %0d, multiframe %0d starts at %0d",
+                     late_trib, late_mf, rx_first_seq[late_trib], late_mf + 2, rx_seq_base[late_trib][late_mf + 2]));
+    progress_skip[late_trib] = 0;
     wait_tx_traffic();
     counters_clean("wrap");
     reg_expect(tx_trib_addr(50, T_TX_CM), 32'h3FF, 32'h2AA, "TX_TRIB_CM[50] with no rows");
-    reg_expect(tx_trib_addr(51, T_TX_CM), 32'h3FF, 32'h155, "TX_TRIB_CM[51] with no rows");
+    reg_expect(tx_trib_addr(59, T_TX_CM), 32'h3FF, 32'h155, "TX_TRIB_CM[59] with no rows");
     region_expect(1, 50, 32'h101, "with no rows");
   endtask
 
