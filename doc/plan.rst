@@ -407,18 +407,9 @@ second access to the word in the next cycle finds it marked and the row empties 
 cycle as before. A mark on a row that the check cycle assigned, released or restarted is
 dropped, as the rx store drops its written flags. No mark can fall on a row that retires in the
 check cycle, since such a row has all four words marked. The credit scanner keeps the rows after
-its last pick in a register of their own, loaded from the pickers, instead of decoding the picked
-row's index at the start of its loop, and a row's release on a configuration write compares
-the row's tributary with ``cfg_trib`` a cycle ahead, so the wrap's comparators stay off it. The
-scanned row is also held one-hot (``scan_held_q``), and the credit's tributary is read over it.
-
-In the rx store the selected row's readiness comes from a register. In every cycle it is made
-for both outcomes of the read, from the same terms as the row update: the selected row's if the
-row stays, and the queue head's if it moves on. The read decision then starts at flip-flops,
-and the queue holds its head one-hot for the lookup. The output buffer has two spare entries
-besides the fab registers, and a landed row always moves on in the next cycle, so its entry is
-written whatever ``fab_rx_ready`` says. Refusals are made per slice, from the slice's own grant
-and the bank it asked for. None of these changes moves a cycle at a port.
+its last pick in a register of their own, loaded from the pickers, instead of decoding
+``scan_row_q`` at the start of its loop, and a row's release on a configuration write compares
+the row's tributary with ``cfg_trib`` a cycle ahead, so the wrap's comparators stay off it.
 
 A register stage in front of each context's access port was tried as well. It made every
 context access one cycle longer, and ``tx_skew`` then underran on line 1, so it was left out.

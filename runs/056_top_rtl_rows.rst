@@ -358,3 +358,10 @@ reworked paths close after placement is open. Not run either: the clock tree, ro
 beyond the bench, the top's mutants, coverage, gate simulation and equivalence,
 ``make -f tb/bench.mk bench-known``, and the slice's bench, since no RTL shared with the slice
 changed.
+
+After placement
+---------------
+
+Run 57 placed this RTL in the row layout and read -391.6 ps at the queue's new ``head_onehot``, against
+-185.6 ps for the RTL before it, so main went back to the RTL of 5de4b69 and these steps stay on
+their branch.

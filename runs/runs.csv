@@ -56,3 +56,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 54,772167e,odtu_top,mutants,,,,not routed,not routed,,,"bench of 772167e before this run's checks: mutants 18 of 30 and 14 of 20, 3,758 s at -j 3"
 54,6305cc9,odtu_top,mutants,,,,not routed,not routed,,,"core_reset, line_loss, cm_change and wrap catch mutants 20, 13, 26, 11 and 9: 23 of 30 and 14 of 20, 2,689 s at -j 4; bench passes at both levels, 1,547,742 cycles"
 54,6305cc9,odtu_slice,mutants,,,,not routed,not routed,,,"shared bench of this run: 26 of 30 and 18 of 20, run 50's survivors, 1,487 s at -j 4"
+57,4dcae5a (run 56's RTL),odtu_top,placement,-391.6,-202.1,,not routed,not routed,117717,141770,"flow variant r56 in the row layout; worst u_rx_store.u_queue.head_onehot[76]; main goes back to the RTL of 5de4b69"

@@ -3,7 +3,7 @@
 // flops. A granted write is checked and written to its bank SRAM in the cycle after the grant.
 // Rows that are complete, or partly written for too long, join a queue in the order they become
 // ready, and the rows of one tributary in stream order. The queue head is read from all four
-// banks into a three-entry output buffer, or dropped while the fabric has stalled past its limit.
+// banks into a two-entry output buffer, or dropped while the fabric has stalled past its limit.
 module odtu_rx_store
   import odtu_pkg::*;
 (
@@ -94,14 +94,12 @@ module odtu_rx_store
   // every row.
   logic [3:0][6:0]      req_row_q;
   logic [3:0][ROWS-1:0] req_onehot_q;
-  logic [3:0][1:0]      req_bank_q;
   logic [3:0][1:0]      req_lap_q;
   logic [3:0][6:0]      req_trib_q;
   logic [3:0][127:0]    req_data_q;
 
   always_ff @(posedge clk) begin
     req_row_q <= req_row;
-    req_bank_q <= req_bank;
     req_lap_q <= req_lap;
     req_trib_q <= req_trib;
     req_data_q <= req_data;
@@ -266,12 +264,6 @@ module odtu_rx_store
   logic [3:0]      slice_given;
   logic [3:0]      slice_unquiet;
   logic [3:0][ROWS-1:0] slice_onehot;
-  logic [3:0]      slice_assigned;
-  logic [3:0]      slice_armed;
-  logic [3:0]      slice_region;
-  logic [3:0]      slice_same;
-  logic [3:0][3:0] slice_lines;
-  logic [ROWS-1:0] same_trib;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -287,10 +279,6 @@ module odtu_rx_store
       lines = '0;
       slice_full[i] = '0;
       slice_given[i] = 1'b0;
-      slice_assigned[i] = 1'b0;
-      slice_armed[i] = 1'b0;
-      slice_region[i] = 1'b0;
-      slice_same[i] = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         settled = settled | (req_onehot_q[i][r] & assigned_q[r] & ~quiet[r]);
         recent = recent | (req_onehot_q[i][r] & recent_q[r]);
@@ -298,12 +286,7 @@ module odtu_rx_store
         lines = lines | (lines_q[r] & {4{req_onehot_q[i][r]}});
         slice_full[i] = slice_full[i] | (full_q[r] & {4{req_onehot_q[i][r]}});
         slice_given[i] = slice_given[i] | (req_onehot_q[i][r] & given_q[r]);
-        slice_assigned[i] = slice_assigned[i] | (req_onehot_q[i][r] & assigned_q[r]);
-        slice_armed[i] = slice_armed[i] | (req_onehot_q[i][r] & armed_q[r]);
-        slice_region[i] = slice_region[i] | (req_onehot_q[i][r] & region_q[r]);
-        slice_same[i] = slice_same[i] | (req_onehot_q[i][r] & same_trib[r]);
       end
-      slice_lines[i] = lines;
       down = |(lines & (~line_lock | pending_q));
       slice_unquiet[i] = enable_q & settled;
       slice_accept[i] = slice_unquiet[i] & ~down & ~(recent & wait_q[i]);
@@ -316,6 +299,7 @@ module odtu_rx_store
   logic [3:0]           write_ok;
   logic [3:0]           write_refuse;
   logic [3:0]           write_late;
+  logic [3:0]           write_empty;
   logic [3:0]           late_count;
   logic [3:0][6:0]      write_row;
   logic [3:0][127:0]    write_data;
@@ -337,6 +321,7 @@ module odtu_rx_store
       lap_diff = slice_lap_diff[slice];
       accept = slice_accept[slice];
       word_full = slice_full[slice][b];
+      write_empty[b] = slice_full[slice] == 4'd0;
 
       // A word one lap behind lost its row to fill, a stall discard or a restart, and is
       // dropped and counted. The staging age limit keeps words from being later than that.
@@ -371,18 +356,17 @@ module odtu_rx_store
   // so it is marked and then completed with fill after RX_FILL_LIMIT like a partial row.
   logic [ROWS-1:0] refused_empty;
 
-  // Refusals are made per slice from its own grant and the bank it asked for, since a slice
-  // has one request a cycle. They equal the banks' refusals without waiting on the banks' pick
-  // of slices. The rows are decoded per slice from the request registers.
+  // The rows are decoded per slice from the request registers, and the banks' results only
+  // pick among the four, to keep the decoder off the late refusal.
   always_comb begin
     refused_empty = '0;
     for (int i = 0; i < 4; i++) begin
-      logic word_full;
+      logic hit;
 
-      word_full = slice_full[i][req_bank_q[i]];
-      refuse_next[i] = grant[i] & slice_accept[i] & (slice_lap_diff[i] != 2'd3) &
-                       ~((slice_lap_diff[i] == 2'd0) & ~word_full);
-      refused_empty = refused_empty | (slice_onehot[i] & {ROWS{refuse_next[i] & (slice_full[i] == 4'd0)}});
+      hit = 1'b0;
+      for (int b = 0; b < 4; b++)
+        hit = hit | (write_refuse[b] & write_empty[b] & (bank_slice[b] == 2'(i)));
+      refused_empty = refused_empty | (slice_onehot[i] & {ROWS{hit}});
     end
   end
 
@@ -393,11 +377,22 @@ module odtu_rx_store
   logic [6:0] hunt_trib;
 
   always_comb begin
-    hunt_found = |refuse_next;
+    hunt_found = 1'b0;
     hunt_trib = '0;
     for (int b = 3; b >= 0; b--)
-      if (write_refuse[b])
+      if (write_refuse[b]) begin
+        hunt_found = 1'b1;
         hunt_trib = req_trib_q[bank_slice[b]];
+      end
+  end
+
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      refuse_next[i] = 1'b0;
+      for (int b = 0; b < 4; b++)
+        refuse_next[i] = refuse_next[i] | (write_refuse[b] & (bank_slice[b] == 2'(i)));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -434,7 +429,8 @@ module odtu_rx_store
   logic            queue_pop;
   logic            head_valid;
   logic [6:0]      head_row;
-  logic [ROWS-1:0] head_onehot;
+
+  logic [ROWS-1:0] readable;
 
   // A ready row is queued once its predecessor in the region is queued, so that the rows of
   // one tributary follow each other through the queue. The first row waits to be the next row.
@@ -445,18 +441,15 @@ module odtu_rx_store
 
   assign push_mask = push_onehot_q & {ROWS{push_valid_q}};
 
-  // enable is applied to the pick's result only, since it fans out to every row. The picked row
-  // is taken whatever the enable, and push_valid_q alone qualifies it.
-  logic candidate_any;
-
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic ready;
       logic chain;
       logic prior;
       prior = queued_q[(r + ROWS - 1) % ROWS] | push_mask[(r + ROWS - 1) % ROWS];
-      ready = assigned_q[r] & (complete[r] | aged[r]);
+      ready = enable_q & assigned_q[r] & (complete[r] | aged[r]);
       chain = ~first_q[r] & prior;
+      readable[r] = assigned_q[r] & (complete[r] | aged[r]) & next_q[r];
       candidate[r] = ready & ~queued_q[r] & ~push_mask[r] & (next_q[r] | chain);
     end
   end
@@ -465,12 +458,10 @@ module odtu_rx_store
     .WIDTH (ROWS)
   ) u_pick (
     .request (candidate),
-    .any     (candidate_any),
+    .any     (pick_any),
     .index   (pick_row),
     .onehot  (pick_onehot)
   );
-
-  assign pick_any = enable_q & candidate_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -498,7 +489,6 @@ module odtu_rx_store
     .pop        (queue_pop),
     .head_valid (head_valid),
     .head_data  (head_row),
-    .head_onehot (head_onehot),
     .full       (queue_full)
   );
 
@@ -549,12 +539,12 @@ module odtu_rx_store
   logic            sel_valid_q;
   logic [6:0]      sel_row_q;
   logic [ROWS-1:0] sel_onehot_q;
-  logic            sel_ready_q;
   logic            sel_ready;
   logic            sel_complete;
   logic [3:0]      sel_missing;
   logic [6:0]      sel_trib_q;
   logic            sel_last_q;
+  logic [ROWS-1:0] sel_open;
   logic            act_read;
   logic            act_discard;
   logic            act;
@@ -562,18 +552,13 @@ module odtu_rx_store
   logic [1:0]      used_q;
   logic            hold_valid_q;
 
-  // The selected row's readiness comes from a register, loaded a cycle ahead (below), so that
-  // the read decision no longer waits on a lookup over every row. enable is applied after it.
-  // The selected row's written flags are gathered over its one-hot, as the lookups are.
-  always_comb begin
-    logic [3:0] written;
+  // enable is applied after the row select, since it fans out to every row and arrives late.
+  assign sel_open = readable & queued_q;
 
-    written = '0;
-    for (int r = 0; r < ROWS; r++)
-      written = written | (full_q[r] & {4{sel_onehot_q[r]}});
-    sel_ready = enable_q & sel_ready_q;
-    sel_missing = ~written;
-    sel_complete = &written;
+  always_comb begin
+    sel_ready = enable_q & |(sel_open & sel_onehot_q);
+    sel_missing = ~full_q[sel_row_q];
+    sel_complete = sel_missing == 4'd0;
   end
 
   // A configuration write takes the tributary comparators, so the row waits a cycle.
@@ -596,7 +581,7 @@ module odtu_rx_store
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       sel_row_q <= head_row;
-      sel_onehot_q <= head_onehot;
+      sel_onehot_q <= row_decode(head_row);
       sel_trib_q <= trib_q[head_row];
       sel_last_q <= last_q[head_row];
     end
@@ -609,6 +594,7 @@ module odtu_rx_store
   // row that is the last of its region, since it may wrap. A search waits for a cycle in which
   // neither needs them, and a newer refusal replaces a waiting one.
   logic [6:0]      compare_trib_q;
+  logic [ROWS-1:0] same_trib;
   logic [6:0]      sel_trib_next;
   logic            wrap_next;
   logic            hunt_any;
@@ -697,18 +683,13 @@ module odtu_rx_store
     clearing = assign_row | release_row | restart_row;
   end
 
-  // Whether each slice's row is cleared is made from that row's own flags, gathered in the
-  // lookup, with the enable, configuration and line starts applied after the gather, to keep
-  // their fanout to every row off this path. It equals clearing at the slice's row.
+  // The cleared rows are read by AND-OR over each slice's decoded row, off the multiplexer
+  // selects that req_row_q would otherwise drive.
   logic [3:0] slice_cleared;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic restart;
-
-      restart = slice_assigned[i] & (~enable_q | (first_start & (|(slice_lines[i] & pending_q) | slice_armed[i])));
-      slice_cleared[i] = (cfg_valid_q & ((cfg_enable_q & slice_region[i]) | slice_same[i])) | restart;
-    end
+    for (int i = 0; i < 4; i++)
+      slice_cleared[i] = |(clearing & slice_onehot[i]);
   end
 
   always_ff @(posedge clk) begin
@@ -823,54 +804,6 @@ module odtu_rx_store
     end
   end
 
-  // Readiness of the selected row, a cycle ahead
-  // A row is ready to read when it is assigned, next, queued, and complete or aged. Each row's
-  // readiness in the next cycle is made for both outcomes of this cycle's read, from the same
-  // terms as the row update above, and the read decision only picks the result at the end: the
-  // selected row's if it stays, else the queue head's. A clear always empties queued_q, and a
-  // write refused by an empty row cannot age it in the next cycle, so neither appears here.
-  logic [ROWS-1:0] ready_stay;
-  logic [ROWS-1:0] ready_acted;
-  logic [ROWS-1:0] follow_on;
-  logic            ready_next;
-
-  always_comb begin
-    if (sel_last_q)
-      follow_on = first_q & same_trib;
-    else
-      follow_on = {sel_onehot_q[ROWS-2:0], sel_onehot_q[ROWS-1]};
-    for (int r = 0; r < ROWS; r++) begin
-      logic [3:0] full_next;
-      logic       held;
-      logic       aged_next;
-      logic       filled;
-
-      for (int b = 0; b < 4; b++)
-        full_next[b] = full_q[r][b] | write_onehot[b][r];
-      held = ~clearing[r] & ~dropped[r] & assigned_q[r] & (queued_q[r] | (push_mask[r] & queue_push));
-      aged_next = (partial[r] | awaited_q[r]) & (age_q[r][1] | (tick & age_q[r][0]));
-      filled = (&full_next) | (aged_next & (|full_next | awaited_q[r] | hunted[r]));
-      ready_stay[r] = held & filled & next_q[r];
-      ready_acted[r] = held & filled & ~sel_onehot_q[r] & (next_q[r] | follow_on[r]);
-    end
-  end
-
-  always_comb begin
-    if (!queue_pop)
-      ready_next = |(ready_stay & sel_onehot_q);
-    else if (act)
-      ready_next = |(ready_acted & head_onehot);
-    else
-      ready_next = |(ready_stay & head_onehot);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      sel_ready_q <= 1'b0;
-    else
-      sel_ready_q <= ready_next;
-  end
-
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
       if (assign_row[r]) begin
@@ -898,6 +831,7 @@ module odtu_rx_store
   end
 
   // Landing of the read row
+  // The SRAM keeps its output while it is not read, so a landed row can wait there for room.
   logic       land_valid_q;
   logic [3:0] land_fill_q;
   logic [6:0] land_trib_q;
@@ -908,43 +842,39 @@ module odtu_rx_store
       land_data[128*b +: 128] = read_data[b] | {128{land_fill_q[b]}};
   end
 
-  // Output buffer: fab registers and two spare entries
-  // A landed row moves on in the cycle after its read, to the fab registers when they are free
-  // and no spare row is older, else to the next spare entry. That entry is written whatever
-  // fab_ready says, which then reaches only the fab registers and the spare count and pointer.
-  // used_q allows three rows in all, so a landed row always finds its entry free.
-  logic [1:0][511:0] spare_data_q;
-  logic [1:0][6:0]   spare_trib_q;
-  logic [1:0]        spare_count_q;
-  logic              spare_head_q;
-  logic              spare_tail;
-  logic              spare_any;
-  logic              accept;
-  logic              load_out;
-  logic              spare_take;
-  logic              spare_keep;
+  // Output buffer: fab registers and one spare entry
+  logic         spare_valid_q;
+  logic [511:0] spare_data_q;
+  logic [6:0]   spare_trib_q;
+  logic         accept;
+  logic         land_move;
+  logic         load_out;
+  logic         load_spare;
+  logic         out_from_spare;
 
   assign accept = fab_valid & fab_ready;
+  assign out_from_spare = spare_valid_q;
   assign load_out = ~fab_valid | accept;
-  assign spare_any = spare_count_q != 2'd0;
-  assign spare_tail = spare_head_q ^ spare_count_q[0];
-  assign spare_take = load_out & spare_any;
-  assign spare_keep = land_valid_q & ~(load_out & ~spare_any);
+  assign land_move = land_valid_q & (~fab_valid | ~spare_valid_q | accept);
+  assign load_spare = land_move & fab_valid & ~(accept & ~spare_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid_q <= 1'b0;
       fab_valid <= 1'b0;
-      spare_count_q <= '0;
-      spare_head_q <= 1'b0;
+      spare_valid_q <= 1'b0;
       used_q <= '0;
     end else begin
-      land_valid_q <= act_read;
+      if (act_read)
+        land_valid_q <= 1'b1;
+      else if (land_move)
+        land_valid_q <= 1'b0;
       if (load_out)
-        fab_valid <= spare_any | land_valid_q;
-      spare_count_q <= spare_count_q - {1'b0, spare_take} + {1'b0, spare_keep};
-      if (spare_take)
-        spare_head_q <= ~spare_head_q;
+        fab_valid <= spare_valid_q | land_move;
+      if (load_spare)
+        spare_valid_q <= 1'b1;
+      else if (accept)
+        spare_valid_q <= 1'b0;
       used_q <= used_q + {1'b0, act_read} - {1'b0, accept};
     end
   end
@@ -954,18 +884,17 @@ module odtu_rx_store
       land_fill_q <= sel_complete ? 4'd0 : sel_missing;
       land_trib_q <= sel_trib_q;
     end
-    if (load_out && spare_any) begin
-      fab_data <= spare_data_q[spare_head_q];
-      fab_trib <= spare_trib_q[spare_head_q];
+    if (load_out && out_from_spare) begin
+      fab_data <= spare_data_q;
+      fab_trib <= spare_trib_q;
     end else if (load_out) begin
       fab_data <= land_data;
       fab_trib <= land_trib_q;
     end
-    for (int k = 0; k < 2; k++)
-      if (land_valid_q && spare_tail == 1'(k)) begin
-        spare_data_q[k] <= land_data;
-        spare_trib_q[k] <= land_trib_q;
-      end
+    if (load_spare) begin
+      spare_data_q <= land_data;
+      spare_trib_q <= land_trib_q;
+    end
   end
 
   // Late words waiting to be counted, one per bank

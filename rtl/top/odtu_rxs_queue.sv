@@ -10,7 +10,6 @@ module odtu_rxs_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic [2**WIDTH-1:0] head_onehot,
   output logic             full
 );
 
@@ -48,20 +47,11 @@ module odtu_rxs_queue #(
     head_move = (do_push && write_q == read_after) ? push_data : entry_after;
   end
 
-  // The head is also held one-hot, for lookups over every row.
-  logic [WIDTH-1:0]       head_next;
-  logic [2**WIDTH-1:0]    head_onehot_q;
-
-  assign head_next = do_pop ? head_move : head_stay;
-
   always_ff @(posedge clk) begin
-    head_q <= head_next;
-    head_onehot_q <= '0;
-    head_onehot_q[head_next] <= 1'b1;
+    head_q <= do_pop ? head_move : head_stay;
   end
 
   assign head_data = head_q;
-  assign head_onehot = head_onehot_q;
   assign full = (count_q == (POINTER_BITS+1)'(DEPTH));
 
   always_ff @(posedge clk) begin

@@ -493,16 +493,13 @@ module odtu_tx_store
   logic            scan_wrap;
   logic            scan_returned;
   logic            pick_any;
+  logic [6:0]      pick_row;
   logic            scan_valid_q;
   logic            scan_init_q;
   logic            scan_wrap_q;
   logic            scan_fresh_q;
+  logic [6:0]      scan_row_q;
   logic [6:0]      scan_trib;
-
-  // The scanned row is also held one-hot in scan_held_q, which fab_ready low does not clear, and
-  // the credit's tributary is read over it. Through a row index the pickers' encoders and the
-  // class choice stood in front of that register.
-  logic [ROWS-1:0] scan_held_q;
 
   logic            wrap_act;
   logic [ROWS-1:0] wrap_follow;
@@ -536,14 +533,16 @@ module odtu_tx_store
   // 76 cycles for its credit at full load, and the one-row region at row 127 underran.
   // Every class has its own pickers, and the class chooses among their results. Choosing the
   // request vector first put the class's 128-row OR in front of the pickers.
-  // The rows after the last pick are held in scan_after_q, loaded from the pickers. Decoded from
-  // the picked row's index, the seven row bits fanned out to all 128 rows at the start of the
-  // scanner's loop.
+  // The rows after the last pick are held in scan_after_q, which always equals the rows above
+  // scan_row_q. Decoded from scan_row_q, the seven row bits fanned out to all 128 rows at the
+  // start of the scanner's loop.
   logic [ROWS-1:0]      scan_after_q;
   logic [3:0]           after_any;
+  logic [3:0][6:0]      after_row;
   logic [3:0][ROWS-1:0] after_onehot;
   logic [3:0][ROWS-1:0] after_above;
   logic [3:0]           first_any;
+  logic [3:0][6:0]      first_row;
   logic [3:0][ROWS-1:0] first_onehot;
   logic [3:0][ROWS-1:0] first_above;
   logic [ROWS-1:0]      pick_onehot;
@@ -555,7 +554,7 @@ module odtu_tx_store
     ) u_pick_after (
       .request (class_request[c] & scan_after_q),
       .any     (after_any[c]),
-      .index   (),
+      .index   (after_row[c]),
       .onehot  (after_onehot[c]),
       .above   (after_above[c])
     );
@@ -565,7 +564,7 @@ module odtu_tx_store
     ) u_pick (
       .request (class_request[c]),
       .any     (first_any[c]),
-      .index   (),
+      .index   (first_row[c]),
       .onehot  (first_onehot[c]),
       .above   (first_above[c])
     );
@@ -573,14 +572,17 @@ module odtu_tx_store
 
   always_comb begin
     pick_any = 1'b0;
+    pick_row = '0;
     pick_onehot = '0;
     pick_above = '0;
     for (int c = 0; c < 4; c++) begin
       pick_any = pick_any | (class_use[c] & first_any[c]);
       if (after_any[c]) begin
+        pick_row = pick_row | (after_row[c] & {7{class_use[c]}});
         pick_onehot = pick_onehot | (after_onehot[c] & {ROWS{class_use[c]}});
         pick_above = pick_above | (after_above[c] & {ROWS{class_use[c]}});
       end else begin
+        pick_row = pick_row | (first_row[c] & {7{class_use[c]}});
         pick_onehot = pick_onehot | (first_onehot[c] & {ROWS{class_use[c]}});
         pick_above = pick_above | (first_above[c] & {ROWS{class_use[c]}});
       end
@@ -614,8 +616,8 @@ module odtu_tx_store
       scan_init_q <= scan_init;
       scan_wrap_q <= scan_wrap;
       scan_fresh_q <= ~scan_init & ~scan_wrap & ~scan_returned;
-      // With no pick the scanner stands at row 0, and the rows above it are all but row 0
-      scan_held_q <= pick_any ? pick_onehot : ROWS'(1);
+      scan_row_q <= pick_row;
+      // With no pick, pick_row is 0 and the rows above it are all but row 0
       scan_after_q <= pick_above | ({ROWS{~pick_any}} & ~ROWS'(1));
     end
   end
@@ -624,9 +626,7 @@ module odtu_tx_store
   logic            scan_rwrap;
 
   always_comb begin
-    scan_trib = '0;
-    for (int r = 0; r < ROWS; r++)
-      scan_trib = scan_trib | (trib_q[r] & {7{scan_held_q[r]}});
+    scan_trib = trib_q[scan_row_q];
     scan_missed = |(scan_mask_q & fnext_q & missed_q);
     scan_rwrap = |(scan_mask_q & rwrap_q);
   end
@@ -638,7 +638,7 @@ module odtu_tx_store
 
   // Rows of the wrapping tributary
   // A wrap compares only while scan_valid_q is set, when scan_mask_q is the scanned row's
-  // one-hot, so its tributary is read by AND-OR over that mask.
+  // one-hot, so its tributary is read by AND-OR over that mask instead of through scan_row_q.
   logic [6:0]      wrap_trib;
   logic [ROWS-1:0] same_trib;
 

@@ -25,8 +25,8 @@ cells), now routes globally: with each store's SRAMs in one row across the regio
 placement picture above) the global route after the tree ends with no overflow, where the bands
 and the column of runs 45 and 47 left 1,683 and 1,493 overflowed edges over their SRAM walls. Its
 setup after the global route reads -232.7 ps at SS. The top has no detailed route, GDS or
-sign-off yet. Run 56 reworked the rx and tx stores' worst paths in the RTL (main's RTL now, 141,770
-cells), which has not been placed. The RTL is not frozen.
+sign-off yet. Run 56 reworked the rx and tx stores' worst paths in the RTL, but
+placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 5de4b69. The RTL is not frozen.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,7 +34,7 @@ cells), which has not been placed. The RTL is not frozen.
 | hold at FF | no violation | slice routed: -11.5 ps (169 endpoints, scan inputs), also -5.6 ps at SS and -7.1 ps at TT; top after the global route: -26.3 ps at SS in the flow (`u_tx_store.lines_q[251]/SI`; 6,468 and 984 hold buffers) | runs 38 and 55 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,319 synthesized, `RETRY_DEPTH` 4 | run 38 |
-| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 141,770 synthesized from main's RTL (run 56); 136,506 from the RTL of 5de4b69, which run 55 laid out | runs 45 and 56 |
+| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from main's RTL (5de4b69), which run 55 laid out; 141,770 for run 56's RTL, which was not kept | runs 45 and 57 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
@@ -58,7 +58,7 @@ reset, targets, flat timing and the clock report across the levels).
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
 slice's routed timing and slew (run 38; the scripted ECO routes clean since run 46, but gives
 -70.3 ps of setup inside the tx fetch logic, so it is not used), the top's timing (-185.6 ps placed,
--232.7 ps after global routing, run 55; run 56's RTL not yet placed), the top's mutant score under
+-232.7 ps after global routing, run 55; run 56's RTL placed worse, run 57), the top's mutant score under
 its bar, bench time, the top's detailed route, GDS and sign-off, the
 top's tree depth (about 800 ps to its registers, since its roots wait for the 500 um trunk to
 slice 3), flat timing and the budget table on final netlists, and RTL freeze.
