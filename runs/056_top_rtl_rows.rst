@@ -363,5 +363,5 @@ After placement
 ---------------
 
 Run 57 placed this RTL in the row layout and read -391.6 ps at the queue's new ``head_onehot``, against
--185.6 ps for the RTL before it, so main went back to the RTL of 5de4b69 and these steps stay on
+-185.6 ps for the RTL before it, so main went back to the RTL of 6b3bb51 and these steps stay on
 their branch.

@@ -10,7 +10,7 @@ the branch at 4dcae5a) and placed it in the row layout of run 55 (flow variant `
    :header-rows: 1
 
    * - Figure at SS, placement parasitics
-     - Run 55 (RTL of 5de4b69)
+     - Run 55 (main's RTL, 6b3bb51)
      - Run 57 (RTL of run 56)
    * - synthesized cells
      - 136,506
@@ -35,7 +35,7 @@ The old worst ends are gone, but the queue's new one-hot head (commit 6ac504f of
 the worst path by 206 ps, and the TNS grew by half. Its 128 head flops are loaded from the
 queue's whole state and then fan out to every row's readiness, so the wire that run 56's
 unplaced timing could not see lands on it. The RTL on main therefore goes back to that of
-5de4b69, which run 55 laid out, and the six steps stay on their branch. The steps that did not
+6b3bb51, which run 55 laid out, and the six steps stay on their branch. The steps that did not
 touch the queue head (the enable after the lookups, the per-slice refusals, the flags over the
 one-hot row and the tx scanner's held row) were not placed one by one, so their own effect after
 placement is not known.

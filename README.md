@@ -20,13 +20,13 @@ The design is not signed off, and every open item stands in `signoff/pending`. T
 5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
 (run 38, routed picture above): it misses only timing (setup -61.5 ps at the `txr_rdata` input
 registers, hold -11.5 ps at FF) and the slew limit at 22 pins. Its scripted ECO now routes clean
-(run 46) but is worse in setup, so it is not used. The top, synthesized from the RTL of 5de4b69 (136,506
+(run 46) but is worse in setup, so it is not used. The top, synthesized from main's RTL (that of 6b3bb51, 136,506
 cells), now routes globally: with each store's SRAMs in one row across the region (run 55,
 placement picture above) the global route after the tree ends with no overflow, where the bands
 and the column of runs 45 and 47 left 1,683 and 1,493 overflowed edges over their SRAM walls. Its
 setup after the global route reads -232.7 ps at SS. The top has no detailed route, GDS or
 sign-off yet. Run 56 reworked the rx and tx stores' worst paths in the RTL, but
-placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 5de4b69. The RTL is not frozen.
+placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 6b3bb51. The RTL is not frozen.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,7 +34,7 @@ placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 5de4b69. The 
 | hold at FF | no violation | slice routed: -11.5 ps (169 endpoints, scan inputs), also -5.6 ps at SS and -7.1 ps at TT; top after the global route: -26.3 ps at SS in the flow (`u_tx_store.lines_q[251]/SI`; 6,468 and 984 hold buffers) | runs 38 and 55 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,319 synthesized, `RETRY_DEPTH` 4 | run 38 |
-| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from main's RTL (5de4b69), which run 55 laid out; 141,770 for run 56's RTL, which was not kept | runs 45 and 57 |
+| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from main's RTL (6b3bb51), which run 55 laid out; 141,770 for run 56's RTL, which was not kept | runs 45 and 57 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
