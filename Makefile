@@ -119,6 +119,45 @@ $(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco_grt.odb flow/lib/eco_route.tcl
 $(slice_eco)/6_final.odb $(slice_eco)/6_final.gds &: $(slice_eco)/6_1_fill.odb
 	$(eco_orfs) do-6_report do-gds
 
+# Slice ECO with little disturbance
+# The variant eco2 starts from the same routed slice. It swaps Vt in place,
+# delays the clock of late input registers and repairs hold, so that few nets
+# are routed again (run 53). Its access, route and finish steps are those of eco.
+slice_eco2 := $(BUILD)/odtu_slice/results/asap7/odtu_slice/eco2
+eco2_orfs = $(call orfs,odtu_slice,$(ECO_CORES)) FLOW_VARIANT=eco2
+eco2_route_log := $(BUILD)/odtu_slice/logs/asap7/odtu_slice/eco2/6_eco_route.log
+ECO2_HOLD_MARGIN ?= 3
+ECO2_TRIM_HOLD_MARGIN ?= 3
+
+.PHONY: slice-eco2
+slice-eco2: $(slice_eco2)/6_final.gds
+
+$(slice_eco2)/6_eco.odb: $(slice_results)/6_final.odb flow/lib/eco_skew.tcl flow/odtu_slice/config.mk
+	$(eco2_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_skew.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_results)/6_final ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN)
+
+$(slice_eco2)/6_eco_grt.odb: $(slice_eco2)/6_eco.odb flow/lib/eco_access.tcl
+	rm -f $(slice_eco2)/6_eco_stopped_pins.txt
+	$(eco2_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
+
+$(slice_eco2)/6_eco_routed.odb: $(slice_eco2)/6_eco_grt.odb flow/lib/eco_route.tcl
+	for try in 1 2 3; do \
+	  $(route_env) $(eco2_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	    ECO_ROUTE_OUTPUT=6_eco_routed.odb && break; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(eco2_route_log)); \
+	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then exit 1; fi; \
+	  echo "$$pin" >> $(slice_eco2)/6_eco_stopped_pins.txt; \
+	done
+
+# Vt swaps on the routed ECO, timed on its own extraction
+$(slice_eco2)/6_1_fill.odb: $(slice_eco2)/6_eco_routed.odb flow/lib/eco_trim.tcl
+	$(eco2_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_trim.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_trim ECO_HOLD_MARGIN=$(ECO2_TRIM_HOLD_MARGIN)
+	cp $(slice_results)/6_final.sdc $(slice_eco2)/6_1_fill.sdc
+
+$(slice_eco2)/6_final.odb $(slice_eco2)/6_final.gds &: $(slice_eco2)/6_1_fill.odb
+	$(eco2_orfs) do-6_report do-gds
+
 # Top stages
 .PHONY: top-netlist top-synth top-floorplan top-gp top-place top-cts top-route top-finish
 

@@ -41,4 +41,8 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set output 6_1_fill.odb
+if {[info exists ::env(ECO_ROUTE_OUTPUT)]} {
+  set output $::env(ECO_ROUTE_OUTPUT)
+}
+write_db $::env(RESULTS_DIR)/$output

@@ -117,3 +117,14 @@ export ECO_PORT_MARGIN = 20
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_ITERATIONS = 150
+# The ECO of variant eco2 (eco_skew.tcl) delays the clock of each input
+# register with less setup than ECO_SKEW_MARGIN (ps) at SS by stages of
+# ECO_SKEW_CELL, and its hold repair may add at most ECO_HOLD_BUFFER_PERCENT
+# of the cells as buffers. After the route, eco_trim.tcl holds each delayed
+# port register within ECO_PORT_SKEW (ps) after the mean, and slows a cell on
+# a short hold path only where its setup slack at SS stays above ECO_TRIM_SPARE (ps).
+export ECO_SKEW_CELL = BUFx2_ASAP7_75t_R
+export ECO_SKEW_MARGIN = 10
+export ECO_HOLD_BUFFER_PERCENT = 0.5
+export ECO_PORT_SKEW = 45
+export ECO_TRIM_SPARE = 40
