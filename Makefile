@@ -150,7 +150,10 @@ $(slice_eco2)/6_eco_routed.odb: $(slice_eco2)/6_eco_grt.odb flow/lib/eco_route.t
 	done
 
 # Vt swaps on the routed ECO, timed on its own extraction
-$(slice_eco2)/6_1_fill.odb: $(slice_eco2)/6_eco_routed.odb flow/lib/eco_trim.tcl
+$(slice_eco2)/6_eco_routed.spef: $(slice_eco2)/6_eco_routed.odb flow/lib/eco_extract.tcl
+	$(eco2_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
+
+$(slice_eco2)/6_1_fill.odb: $(slice_eco2)/6_eco_routed.spef flow/lib/eco_trim.tcl
 	$(eco2_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_trim.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_trim ECO_HOLD_MARGIN=$(ECO2_TRIM_HOLD_MARGIN)
 	cp $(slice_results)/6_final.sdc $(slice_eco2)/6_1_fill.sdc

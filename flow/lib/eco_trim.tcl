@@ -4,15 +4,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_eco_routed.odb
-set block [ord::get_db_block]
 
-# Extraction with the flow's rules
-# The layer and via resistances are set first, as the final report does.
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics of eco_extract.tcl
 set spef $::env(RESULTS_DIR)/6_eco_routed.spef
-write_spef $spef
 proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
