@@ -49,3 +49,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 52,f2bf469,odtu_top,mutants,,,,not routed,not routed,,,"run 50's bench on the RTL of f2bf469: mutants 17 of 30 and 14 of 20, the survivors of run 50, 3,205 s at -j 4"
 52,2448295,odtu_top,bench,,,,not routed,not routed,,,"skew reads the rx alarm early in the first late multiframe and jc_errors sends Cm with bit 6 set through every slice; bench passes at both levels, 1,518,510 cycles; mutant 19 caught in a single-mutant run, full mutant check not rerun"
 48,b815d99,odtu_top,placement and trial global route (stopped after the 5th extra iteration),-1164.9,-1434.6,,"20,000 or more at the 5th extra iteration (total overflow 52,212), trial without tree",not routed,119110,136506,"flow variant spread: each store bank's pair beside its slice; row logic spread over the full height (u_rx_store.awaited_q)"
+53,5b1a046 with f39edaa,odtu_slice,ECO routed (flow variant eco2; sign-off without bench coverage mutants gatesim rtl),-14.0,-0.125,-0.3,2 overflowed edges before detailed route,0,12178,65315,"not adopted: setup still misses at 10 txr_rdata inputs and 15 tx fetch paths (scan_slot[4] to parked, -9.2 ps); outputs -2.1 ps (scan_out[3]); hold met at SS and TT; slew met (318 ps); port register skew 45.2 ps; 890 SLVT swaps, 44 clock delay stages, 65 scan-input stages, 139 hold buffers; detailed route 0 violations on its third try"
