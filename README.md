@@ -20,7 +20,11 @@ The design is not signed off, and every open item stands in `signoff/pending`. T
 5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
 (run 38, routed picture above): it misses only timing (setup -61.5 ps at the `txr_rdata` input
 registers, hold -11.5 ps at FF) and the slew limit at 22 pins. Its scripted ECO now routes clean
-(run 46) but is worse in setup, so it is not used. The top, synthesized from main's RTL (that of 6b3bb51, 136,506
+(run 46) but is worse in setup, so it is not used. A second ECO (run 53, flow variant `eco2`,
+now the slice's layout) swaps Vt in place and delays the clocks of late input registers. It
+leaves setup at -14.0 ps at SS (25 endpoints), outputs at -2.1 ps and hold at -0.3 ps at FF (one
+endpoint), meets slew, and keeps DRC at 0 and LVS passing, in a sign-off run of the layout and
+timing checks only. The top, synthesized from main's RTL (that of 6b3bb51, 136,506
 cells), now routes globally: with each store's SRAMs in one row across the region (run 55,
 placement picture above) the global route after the tree ends with no overflow, where the bands
 and the column of runs 45 and 47 left 1,683 and 1,493 overflowed edges over their SRAM walls. Its
@@ -106,6 +110,7 @@ under 11 GB on the slice.
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
 | `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, short outputs' registers and slew drivers upsized, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, unrouting of nets whose pins got new access points, global and detailed route (tried again on a DRT-1231 pin), fill, final report and GDS; in run 46 it reached GDS with no DRC violation, but its setup at SS was worse than the base, so the project reads the base layout (`SLICE_LAYOUT_VARIANT`) |
+| `make slice-eco2` | the second timing ECO on the routed slice at 4 threads, in the flow variant `eco2`: SLVT swaps in place on short paths, delayed clocks for late input registers with delay stages in front of their scan inputs, hold repair, legalization of the new cells only, the route of `slice-eco`, then Vt swaps on its own extraction that hold the delayed port registers within 45 ps of the mean; in run 53 it reached GDS with no DRC violation and LVS passing, with setup -14.0 ps at SS |
 | `make top-trial-route` | a trial global route of the top's placement without its tree, 10 extra iterations, to judge a floorplan (about 20 minutes); `scripts/check/column_crossings.tcl` counts the nets across an SRAM column |
 | `make slice-report REPORT_SOURCE=6_final` | slack, area and Vt mix of a saved stage at both corners |
 | `make check`, `make pictures` | the own floorplan and scan check of the placed levels, and the placement pictures |
