@@ -27,9 +27,9 @@ route_env := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_
 
 slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
 # The routed slice that the top, the slice views, the own checks and the
-# hand-off take. SLICE_LAYOUT_VARIANT=eco gives the slice after its timing
-# ECO, which run 46 found worse in setup at SS than the base (-70.3 ps).
-SLICE_LAYOUT_VARIANT ?= base
+# hand-off take: the slice after its second timing ECO (run 53). base gives
+# the routed slice of run 38 and eco the ECO of run 46, which was worse in setup.
+SLICE_LAYOUT_VARIANT ?= eco2
 slice_layout := $(BUILD)/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views

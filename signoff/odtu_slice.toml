@@ -1,12 +1,12 @@
 include = "signoff/odtu_slice.limits.toml"
 design = "designs/odtu_slice.json"
 
-# The layout is the routed slice of the flow. The slice after its timing ECO
-# (make slice-eco) is judged with
-# -D layout=build/odtu_slice/results/asap7/odtu_slice/eco.
+# The layout is the slice after its second timing ECO (make slice-eco2). The
+# routed slice before it is judged with
+# -D layout=build/odtu_slice/results/asap7/odtu_slice/base.
 [vars]
 results = "build/odtu_slice/results/asap7/odtu_slice/base"
-layout = "build/odtu_slice/results/asap7/odtu_slice/base"
+layout = "build/odtu_slice/results/asap7/odtu_slice/eco2"
 views = "build/views"
 
 [files]

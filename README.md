@@ -34,16 +34,16 @@ placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 6b3bb51. The 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice routed: WNS -61.5 ps (`txr_rdata` input registers, 294 endpoints), outputs -22.3 ps (`scan_out[3]`); top placed: -185.6 ps (`u_rx_store.cleared_q`, run 55), -232.7 ps after the tree and global route | runs 38 and 55 |
-| hold at FF | no violation | slice routed: -11.5 ps (169 endpoints, scan inputs), also -5.6 ps at SS and -7.1 ps at TT; top after the global route: -26.3 ps at SS in the flow (`u_tx_store.lines_q[251]/SI`; 6,468 and 984 hold buffers) | runs 38 and 55 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice after its ECO: WNS -14.0 ps (`txr_rdata` input registers, 25 endpoints), outputs -2.1 ps (`scan_out[3]`); top placed: -185.6 ps (`u_rx_store.cleared_q`, run 55), -232.7 ps after the tree and global route | runs 53 and 55 |
+| hold at FF | no violation | slice after its ECO: -0.3 ps (one endpoint, `txr_rdata_q[108]`), met at SS and TT; top after the global route: -26.3 ps at SS in the flow (`u_tx_store.lines_q[251]/SI`; 6,468 and 984 hold buffers) | runs 53 and 55 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,319 synthesized, `RETRY_DEPTH` 4 | run 38 |
 | top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from main's RTL (6b3bb51), which run 55 laid out; 141,770 for run 56's RTL, which was not kept | runs 45 and 57 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
-| SLVT share | at most 32% | slice 10.5% routed, top 10.0% after the tree (slice copies counted) | runs 38 and 37 |
-| static IR drop | 1% slice, 2% top | slice 0.97% VSS and 0.92% VDD routed; top not measured | run 38 |
+| SLVT share | at most 32% | slice 11.7% after its ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 53 and 37 |
+| static IR drop | 1% slice, 2% top | slice 0.97% VSS and 0.92% VDD after its ECO; top not measured | run 53 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
@@ -60,8 +60,8 @@ slice's clock tree and the own checks (floorplan and scan, scan shift simulation
 reset, targets, flat timing and the clock report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-slice's routed timing and slew (run 38; the scripted ECO routes clean since run 46, but gives
--70.3 ps of setup inside the tx fetch logic, so it is not used), the top's timing (-185.6 ps placed,
+slice's last timing misses after its second ECO (setup -14.0 ps, outputs -2.1 ps, hold -0.3 ps at
+FF, run 53), a full sign-off run of that layout, the top's timing (-185.6 ps placed,
 -232.7 ps after global routing, run 55; run 56's RTL placed worse, run 57), the top's mutant score under
 its bar, bench time, the top's detailed route, GDS and sign-off, the
 top's tree depth (about 800 ps to its registers, since its roots wait for the 500 um trunk to
