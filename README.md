@@ -18,7 +18,7 @@ protocol models in `doc/models.rst` and the review table in `doc/design_review.r
 The design is not signed off, and every open item stands in `signoff/pending`. The RTL passes all
 12 bench runs and both frame-phase cases outside them. The slice is routed to GDS from the RTL of
 5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
-(run 38, routed picture above): it misses only timing (setup -61.5 ps at the `txr_rdata` input
+(run 38): it misses only timing (setup -61.5 ps at the `txr_rdata` input
 registers, hold -11.5 ps at FF) and the slew limit at 22 pins. Its scripted ECO now routes clean
 (run 46) but is worse in setup, so it is not used. A second ECO (run 53, flow variant `eco2`,
 now the slice's layout) swaps Vt in place and delays the clocks of late input registers. It
