@@ -20,7 +20,7 @@ The design is not signed off, and every open item stands in `signoff/pending`. T
 5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
 (run 38): it misses only timing (setup -61.5 ps at the `txr_rdata` input
 registers, hold -11.5 ps at FF) and the slew limit at 22 pins. Its scripted ECO now routes clean
-(run 46) but is worse in setup, so it is not used. A second ECO (run 53, flow variant `eco2`,
+(run 46) but is worse in setup, so it is not used. A second ECO (run 53, routed picture above, flow variant `eco2`,
 now the slice's layout) swaps Vt in place and delays the clocks of late input registers. It
 leaves setup at -14.0 ps at SS (25 endpoints), outputs at -2.1 ps and hold at -0.3 ps at FF (one
 endpoint), meets slew, and keeps DRC at 0 and LVS passing, in a sign-off run of the layout and
