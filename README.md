@@ -48,8 +48,8 @@ placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 6b3bb51. The 
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
 | testbench | 12 runs pass, under 40 s together | 12 pass; 200 s together in sign-off at the top and 176 s at the slice (run 54, load average about 18), 1,547,742 cycles; the frame-phase cases outside them pass | runs 42 and 54 |
-| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.1% and 98.2% | CI trial of b815d99 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 23 and 14 (18 and 14 before run 54's checks) | run 54 |
+| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.1% and 98.2% | CI trials of b815d99 and 697e40b |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 23 and 14 (18 and 14 before run 54's checks) | run 54 and the CI trial of 697e40b |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
