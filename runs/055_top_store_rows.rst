@@ -117,10 +117,52 @@ buffers and ended at the same place.
 Setup after the global route reads -232.7 ps with a TNS of -554.8 ns, against -134.6 ns at
 placement. The tree and the hold buffers are in these figures and not in the placed ones.
 
+Detailed route
+--------------
+
+The detailed route was started twice from the global route, with jemalloc as for the slice, and
+both times the kernel's out-of-memory killer ended it in the 0th iteration: at 11 threads with a
+peak of 37.5 GB, and at 8 threads with 38.3 GB, while sign-off runs and a slice ECO shared the
+48 GB machine. The router's memory did not follow the thread count. It rose and fell from one
+batch of workers to the next:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 20% with 4942 violations.
+       elapsed time = 00:03:51, memory = 15367.68 (MB).
+       Completing 30% with 14070 violations.
+       elapsed time = 00:06:25, memory = 6289.15 (MB).
+       Completing 50% with 16531 violations.
+       elapsed time = 00:17:13, memory = 33317.59 (MB).
+       Completing 60% with 22946 violations.
+       elapsed time = 00:17:43, memory = 5267.23 (MB).
+       Completing 70% with 27953 violations.
+       elapsed time = 00:26:39, memory = 16711.82 (MB).
+   Command terminated by signal 9
+
+The slow, large batches and most of the new violations come between 40% and 70%, and we read
+them as the heights of the two SRAM rows, though the router does not name its workers' boxes, so
+this is not confirmed. Each ``fakeregfile_128x64`` has 210 signal pins on M4 at a 0.144 um pitch
+down its pin side, and in a row every pin side faces the back of the next macro across the
+8.1 um gap, of which 5.9 um lie outside the two keep-outs. That strip holds about 123 M5 tracks
+for 210 pins, so the pins must also escape on M3 and through M4 stubs, which the global route,
+at its coarser grid, did not count as overflow. The detailed route of this layout was not
+completed.
+
+Next
+----
+
+The pin sides need room: with the region 140 um wide, one row of eight allows gaps of at most
+10.4 um, so the next layout to judge puts each store's macros in two rows of four with gaps of
+about 24 um between them (still R0 for rx and MY for tx), or widens the region. Either is to be
+judged at global placement and by a detailed route of the SRAM area alone before a full route,
+with nothing else large on the machine.
+
 Not done in this record
 -----------------------
 
 No setup repair ran after the tree (``ODTU_CTS_REPAIR_ARGS = -hold`` and
 ``ODTU_GRT_SETUP_ITERATIONS = 0``, as in runs 45 and 47). The hold miss at
-``u_tx_store.lines_q[251]/SI`` was not diagnosed. The detailed route is reported below once it
-ends.
+``u_tx_store.lines_q[251]/SI`` was not diagnosed. There is no detailed route, GDS or sign-off of
+the top.

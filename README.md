@@ -28,8 +28,10 @@ timing checks only. The top, synthesized from main's RTL (that of 6b3bb51, 136,5
 cells), now routes globally: with each store's SRAMs in one row across the region (run 55,
 placement picture above) the global route after the tree ends with no overflow, where the bands
 and the column of runs 45 and 47 left 1,683 and 1,493 overflowed edges over their SRAM walls. Its
-setup after the global route reads -232.7 ps at SS. The top has no detailed route, GDS or
-sign-off yet. Run 56 reworked the rx and tx stores' worst paths in the RTL, but
+setup after the global route reads -232.7 ps at SS. Its detailed route was ended twice by the
+kernel's out-of-memory killer at about 38 GB in the 0th iteration, where the SRAMs' pin sides
+face the next macro across 5.9 um of free gap, so the top has no detailed route, GDS or sign-off
+yet. Run 56 reworked the rx and tx stores' worst paths in the RTL, but
 placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 6b3bb51. The RTL is not frozen.
 
 | Target | Specification | Measured | Source |
@@ -63,7 +65,7 @@ Open: the top's cell count (more than twice its ceiling, run 19 shows where the 
 slice's last timing misses after its second ECO (setup -14.0 ps, outputs -2.1 ps, hold -0.3 ps at
 FF, run 53), a full sign-off run of that layout, the top's timing (-185.6 ps placed,
 -232.7 ps after global routing, run 55; run 56's RTL placed worse, run 57), the top's mutant score under
-its bar, bench time, the top's detailed route, GDS and sign-off, the
+its bar, bench time, room for the SRAMs' pins and then the top's detailed route, GDS and sign-off, the
 top's tree depth (about 800 ps to its registers, since its roots wait for the 500 um trunk to
 slice 3), flat timing and the budget table on final netlists, and RTL freeze.
 
