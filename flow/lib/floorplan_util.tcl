@@ -50,7 +50,7 @@ namespace eval odtu {
       set column [expr {8 * $macro_height + 7 * $::odtu::bank_gap}]
       return [expr {$middle - $column / 2 + 2 * $bank * $pitch}]
     }
-    if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+    if {$::env(ODTU_STORE_LAYOUT) in {rows rows2}} {
       return [store_row_y $store]
     }
     if {$::env(ODTU_STORE_LAYOUT) eq "spread"} {
@@ -82,6 +82,26 @@ namespace eval odtu {
 
   # Lower left x of macro index (bank 2 * b and 2 * b + 1) in a row centred in
   # the region from x0 to x1
+  # Layout rows2: two rows of four a store, banks 0 and 1 in the lower row, with
+  # row_pitch between the macros of a row, so that each pin side has room.
+  variable row_pitch 24.3
+
+  proc store_row2_xy {store index x0 x1} {
+    set master [[ord::get_db] findMaster fakeregfile_128x64]
+    set macro_width [ord::dbu_to_microns [$master getWidth]]
+    set macro_height [ord::dbu_to_microns [$master getHeight]]
+    set pitch [expr {$macro_width + $::odtu::row_pitch}]
+    set row [expr {4 * $macro_width + 3 * $::odtu::row_pitch}]
+    set centre [expr {[store_row_y $store] + $macro_height / 2}]
+    set x [expr {$x0 + ($x1 - $x0 - $row) / 2 + ($index % 4) * $pitch}]
+    if {$index < 4} {
+      set y [expr {$centre - $::odtu::bank_gap / 2 - $macro_height}]
+    } else {
+      set y [expr {$centre + $::odtu::bank_gap / 2}]
+    }
+    return [list $x $y]
+  }
+
   proc store_row_x {index x0 x1} {
     set macro_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
     set pitch [expr {$macro_width + $::odtu::bank_gap}]

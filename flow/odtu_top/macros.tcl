@@ -32,7 +32,16 @@ set macro_width [ord::dbu_to_microns [$regfile getWidth]]
 set columns [list [expr {$region_x0 + 0.22 * $region_width}] [expr {$region_x0 + 0.58 * $region_width}]]
 
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
-if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+if {$::env(ODTU_STORE_LAYOUT) eq "rows2"} {
+  foreach {store orientation} {rx R0 tx MY} {
+    set index 0
+    foreach inst [odtu::macros fakeregfile_128x64 *${store}*] {
+      place_macro -macro_name [$inst getName] -location [odtu::store_row2_xy $store $index $region_x0 $core_x1] \
+        -orientation $orientation
+      incr index
+    }
+  }
+} elseif {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
   # Banks 0 to 3 from west to east, a bank's halves side by side
   foreach {store orientation} {rx R0 tx MY} {
     set index 0
@@ -78,7 +87,32 @@ if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
 # The gaps carry the bands' east-west wires past the macro columns, so cells are
 # kept out of them by soft blockages over each column's width and halo.
 set halo $::env(MACRO_ROWS_HALO_X)
-if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+if {$::env(ODTU_STORE_LAYOUT) eq "rows2"} {
+  # 10 um in front of each pin side are kept for the pins' wires, and the gap
+  # between a store's two rows for east-west wires.
+  foreach {store side} {rx west tx east} {
+    set boxes {}
+    foreach inst [odtu::macros fakeregfile_128x64 *${store}_store*g_half*] {
+      set box [$inst getBBox]
+      if {$side eq "west"} {
+        set x0 [expr {[$box xMin] - [ord::microns_to_dbu 10.0]}]
+        set x1 [$box xMin]
+      } else {
+        set x0 [$box xMax]
+        set x1 [expr {[$box xMax] + [ord::microns_to_dbu 10.0]}]
+      }
+      [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]] setSoft
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set low [lsort -integer -index 1 $boxes]
+    foreach box [lrange $low 0 3] {
+      lassign $box x0 y0 x1 y1
+      set gap [ord::microns_to_dbu $odtu::bank_gap]
+      [odb::dbBlockage_create $block [expr {$x0 - [ord::microns_to_dbu $halo]}] $y1 \
+        [expr {$x1 + [ord::microns_to_dbu $halo]}] [expr {$y1 + $gap}]] setSoft
+    }
+  }
+} elseif {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
   # In a row the gaps carry the macros' pin wires north and south.
   foreach store {rx tx} {
     set boxes {}
@@ -119,7 +153,7 @@ set context [[ord::get_db] findMaster fakeram7_128x64]
 set context_width [ord::dbu_to_microns [$context getWidth]]
 set context_height [ord::dbu_to_microns [$context getHeight]]
 set context_x [expr {$region_x0 + ($region_width - $context_width) / 2}]
-if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+if {$::env(ODTU_STORE_LAYOUT) in {rows rows2}} {
   # Between the rows, at mid-height
   set middle [expr {([odtu::store_row_y rx] + [odtu::store_row_y tx] + $regfile_height) / 2}]
   odtu::place_row [odtu::macros fakeram7_128x64 {*rx*}] $context_x [expr {$middle - 6.0 - $context_height}] 0 R0

@@ -45,7 +45,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     lappend rx_bits "fab_rx_data\[$bit\]"
     lappend tx_bits "fab_tx_data\[$bit\]"
   }
-  if {$::env(ODTU_STORE_LAYOUT) eq "rows"} {
+  if {$::env(ODTU_STORE_LAYOUT) in {rows rows2}} {
     # The banks stand side by side, so their words take 28 um each, in bank
     # order from south to north, about the row's centre.
     foreach store {rx tx} {
