@@ -562,12 +562,12 @@ full height::
        west                                                            east
        +----+------------+---+-------------------------------------------+
        |    | u_slice3   |   |                                           |
-       |    |            |   |   [] [] [] [] [] [] [] []  tx row,        |
-       | l  +------------+   |   banks 0 .. 3 west to east, pins east  f |
-       | i  | u_slice2   |   |              tx context                 a |
-       | n  +------------+   |              rx context                 b |
-       | e  | u_slice1   |   |   [] [] [] [] [] [] [] []  rx row,        |
-       |    +------------+   |   banks 0 .. 3 west to east, pins west    |
+       |    |            |   |     []    []    []    []   tx banks 2, 3  |
+       | l  +------------+   |     []    []    []    []   tx banks 0, 1 f|
+       | i  | u_slice2   |   |              tx context                 a|
+       | n  +------------+   |              rx context                 b|
+       | e  | u_slice1   |   |     []    []    []    []   rx banks 2, 3  |
+       |    +------------+   |     []    []    []    []   rx banks 0, 1  |
        |    | u_slice0   |   |                                           |
        +----+------------+---+-------------------------------------------+
                                         south edge: AXI4-Lite
@@ -598,15 +598,17 @@ because the four slices take about 63% of it.
 
 Each store keeps its row state in flip-flops and looks a row up and updates all 128 rows in
 one cycle, so its cells must stay within a short distance of each other and of its banks. The
-16 store macros therefore stand in two rows across the region, eight macros side by side in
-each, with 8.1 um gaps. Bank b's two halves are the (2b+1)-th and (2b+2)-th macros from the west.
-The rx row's centre lies at 38% of the core height and the tx row's at 62%, and the two contexts
-sit between them, 6 um either side of the middle. The rx macros face west and the tx macros face
-east. A macro blocks M1 to M4, so a row stands in the way of north-south wires only, which still
-have M5 and M7 over it, while the traffic from the slices to the fabric passes above and below
-it on every layer. The gaps carry the macros' pin wires and hold no cells. The fabric data pins
-of bank b lie on the east edge in a 28 um window about its store's row, bank 0 lowest, and each
-direction's fabric controls at the row's centre. AXI4-Lite is on the south edge. The channel
+16 store macros therefore stand in two bands across the region, each of two rows of four
+macros with 24.3 um between the macros of a row and 8.1 um between the rows. Banks 0 and 1 form
+the lower row, bank b's halves side by side. The rx band's centre lies at 38% of the core height
+and the tx band's at 62%, and the two contexts sit between them, 6 um either side of the middle.
+The rx macros face west and the tx macros face east, and 10 um in front of each pin side are kept
+free of cells for the 210 pin wires of the macro. A macro blocks M1 to M4, so a band stands in the
+way of north-south wires mainly, which still have M5 and M7 over it, while the traffic from the
+slices to the fabric passes above and below it on every layer and through the gap between its
+rows. The fabric data pins
+of bank b lie on the east edge in a 28 um window about its store's band, bank 0 lowest, and
+each direction's fabric controls at the band's centre. AXI4-Lite is on the south edge. The channel
 rows between the slices are cut back to the slices' east edge, so that the top's cells stay in
 its region.
 
@@ -614,9 +616,11 @@ Two earlier arrangements failed in global routing. In bands of four rows, each h
 halves of a bank side by side, and in one column of eight a store, the macros formed walls up to
 325 um high across the slices' east-west traffic, with only M6 crossing them. The bands' route
 kept 1,683 overflowed edges after 15 extra iterations (run 45) and the column's trial route
-1,493 after 10 (run 47). The rows' trial route ended with none, and the placed WNS at SS went
+1,493 after 10 (run 47). One row of eight a store ended its trial route with none, and the placed WNS at SS went
 from -382 ps (column) to -186 ps, since a row spans 124 um where the column spanned 325 um
-(run 55).
+(run 55). Its pin sides, though, faced the back of the next macro across 5.9 um of free gap, and
+its detailed route ran out of memory twice. Two rows of four also route globally with no
+overflow, place at -199 ps with half the TNS, and leave each pin side 24.3 um (run 59).
 
 The region is 140 um wide, which makes the die 320.76 x 577.8 um. At 98 um, both trial global
 routes of the banded floorplan overflowed, by 3,309 edges with the cells spread at a density of

@@ -59,3 +59,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 57,4dcae5a (run 56's RTL),odtu_top,placement,-391.6,-202.1,,not routed,not routed,117717,141770,"flow variant r56 in the row layout; worst u_rx_store.u_queue.head_onehot[76]; main goes back to the RTL of 5de4b69"
 53,5b1a046 with f39edaa,odtu_slice,ECO routed (flow variant eco2; sign-off without bench coverage mutants gatesim rtl),-14.0,-0.125,-0.3,2 overflowed edges before detailed route,0,12178,65315,"not adopted: setup still misses at 10 txr_rdata inputs and 15 tx fetch paths (scan_slot[4] to parked, -9.2 ps); outputs -2.1 ps (scan_out[3]); hold met at SS and TT; slew met (318 ps); port register skew 45.2 ps; 890 SLVT swaps, 44 clock delay stages, 65 scan-input stages, 139 hold buffers; detailed route 0 violations on its third try"
 55,dde3aac,odtu_top,detailed route (stopped by the out-of-memory killer in the 0th iteration),,,,0 at global routing,not routed,,136506,"flow variant rowsB; 11 threads: 37.5 GB peak; 8 threads: 38.3 GB peak; 27,953 violations at 70% of the 0th iteration; memory rises with the batches at the SRAM rows' heights"
+59,bfa98f2,odtu_top,placement and trial global route (no tree),-199.4,-64.5,,0 (3 at the 5th extra iteration),not routed,116248,136506,"flow variant rows2: two rows of four SRAMs a store with 24.3 um between macros, now the default; worst u_rx_store.awaited_q[101]; trial wire length 2.74 m"

@@ -66,15 +66,16 @@ export ODTU_SLICE_CHANNEL = 7.83
 export FOOTPRINT_TCL = $(ODTU_FLOW)/odtu_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(ODTU_ROOT)/scripts/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ODTU_FLOW)/odtu_top/macros.tcl
-# Each store's eight SRAMs stand side by side in one row across the region,
-# rx with its centre at 38% of the core height and pins west, tx at 62% with
-# pins east, and the contexts between them. A column of eight, as the plan had
-# it, left only M6 for the slices' east-west traffic over 325 um of height, and
-# its trial global route kept 1,493 overflowed edges (run 47). The rows stand
-# in the way of north-south wires only, which have M5 and M7 over a macro. In
-# run 55 their trial route ended with no overflow and the placed WNS went from
-# -382 to -186 ps. Rows at 33% and 67% also routed but placed at -244 ps.
-export ODTU_STORE_LAYOUT ?= rows
+# Each store's eight SRAMs stand in two rows of four across the region, rx
+# centred at 38% of the core height with pins west, tx at 62% with pins east,
+# and the contexts between them. A column of eight, as the plan had it, left
+# only M6 for the slices' east-west traffic over 325 um of height, and its
+# trial global route kept 1,493 overflowed edges (run 47). One row of eight
+# routed globally with no overflow and placed at -186 ps (run 55), but its pin
+# sides faced the next macro across 5.9 um of free gap, and its detailed route
+# was ended twice by the out-of-memory killer at about 38 GB. Two rows of four
+# leave 24.3 um between macros and also route globally with no overflow.
+export ODTU_STORE_LAYOUT ?= rows2
 export ODTU_STORE_ROWS ?= 0.38 0.62
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

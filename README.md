@@ -25,13 +25,15 @@ now the slice's layout) swaps Vt in place and delays the clocks of late input re
 leaves setup at -14.0 ps at SS (25 endpoints), outputs at -2.1 ps and hold at -0.3 ps at FF (one
 endpoint), meets slew, and keeps DRC at 0 and LVS passing, in a sign-off run of the layout and
 timing checks only. The top, synthesized from main's RTL (that of 6b3bb51, 136,506
-cells), now routes globally: with each store's SRAMs in one row across the region (run 55,
-placement picture above) the global route after the tree ends with no overflow, where the bands
+cells), now routes globally: with each store's SRAMs in one row across the region (run 55)
+the global route after the tree ends with no overflow, where the bands
 and the column of runs 45 and 47 left 1,683 and 1,493 overflowed edges over their SRAM walls. Its
 setup after the global route reads -232.7 ps at SS. Its detailed route was ended twice by the
-kernel's out-of-memory killer at about 38 GB in the 0th iteration, where the SRAMs' pin sides
+kernel's out-of-memory killer at about 38 GB in the 0th iteration, in a layout whose SRAM pin sides
 face the next macro across 5.9 um of free gap, so the top has no detailed route, GDS or sign-off
-yet. Run 56 reworked the rx and tx stores' worst paths in the RTL, but
+yet. Two rows of four SRAMs a store (run 59, placement picture above, now the default) give
+each pin side 24.3 um, route globally with no overflow in a trial and place at -199.4 ps with half
+the TNS; they have no tree or detailed route yet. Run 56 reworked the rx and tx stores' worst paths in the RTL, but
 placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 6b3bb51. The RTL is not frozen.
 
 | Target | Specification | Measured | Source |
