@@ -161,6 +161,59 @@ $(slice_eco2)/6_1_fill.odb: $(slice_eco2)/6_eco_routed.spef flow/lib/eco_trim.tc
 $(slice_eco2)/6_final.odb $(slice_eco2)/6_final.gds &: $(slice_eco2)/6_1_fill.odb
 	$(eco2_orfs) do-6_report do-gds
 
+# Slice ECO closing the last misses
+# The variant eco3 starts from the finished eco2 and changes named cells only
+# (run 58). It bypasses buffers whose hold is no longer needed and the stages
+# that blocked slower chains, swaps Vt on clock stages and leaves, and routes
+# the few joined nets again. Its access, route, extraction, trim and finish
+# steps are those of eco2.
+slice_eco3 := $(BUILD)/odtu_slice/results/asap7/odtu_slice/eco3
+eco3_orfs = $(call orfs,odtu_slice,$(ECO_CORES)) FLOW_VARIANT=eco3
+eco3_route_log := $(BUILD)/odtu_slice/logs/asap7/odtu_slice/eco3/6_eco_route.log
+
+# txr_rdata_q[13] takes its input without its two hold buffers and its clock
+# from the second stage of its chain, which frees the chain of leaf 236 to be
+# slowed for the registers on it. txr_rdata_q[20] moves up one stage likewise
+# on the chain of leaf 237.
+ECO3_BYPASS ?= hold19724 hold19725 clkskew19620 clkskew19617
+ECO3_VT_SWAPS ?= clkskew19618 R clkskew19615 R clkskew19616 L clkskew19625 L \
+  clkbuf_leaf_245_clk_regs SL clkbuf_leaf_342_clk_regs SL \
+  clkbuf_leaf_239_clk_regs R clkbuf_leaf_249_clk_regs R clkbuf_leaf_240_clk_regs R \
+  clkbuf_leaf_363_clk_regs R clkbuf_leaf_248_clk_regs L
+
+.PHONY: slice-eco3
+slice-eco3: $(slice_eco3)/6_final.gds
+
+$(slice_eco3)/6_eco.odb: $(slice_eco2)/6_final.odb flow/lib/eco_close.tcl
+	$(eco3_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_close.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_eco2)/6_final \
+	  ECO_BYPASS="$(ECO3_BYPASS)" ECO_VT_SWAPS="$(ECO3_VT_SWAPS)"
+
+# The pins that stopped the first tries of runs 46 and 53 are listed ahead.
+$(slice_eco3)/6_eco_grt.odb: $(slice_eco3)/6_eco.odb flow/lib/eco_access.tcl flow/odtu_slice/eco_stopped_pins.txt
+	cp flow/odtu_slice/eco_stopped_pins.txt $(slice_eco3)/6_eco_stopped_pins.txt
+	$(eco3_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
+
+$(slice_eco3)/6_eco_routed.odb: $(slice_eco3)/6_eco_grt.odb flow/lib/eco_route.tcl
+	for try in 1 2 3; do \
+	  $(route_env) $(eco3_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	    ECO_ROUTE_OUTPUT=6_eco_routed.odb && break; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(eco3_route_log)); \
+	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then exit 1; fi; \
+	  echo "$$pin" >> $(slice_eco3)/6_eco_stopped_pins.txt; \
+	done
+
+$(slice_eco3)/6_eco_routed.spef: $(slice_eco3)/6_eco_routed.odb flow/lib/eco_extract.tcl
+	$(eco3_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
+
+$(slice_eco3)/6_1_fill.odb: $(slice_eco3)/6_eco_routed.spef flow/lib/eco_trim.tcl
+	$(eco3_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_trim.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_trim ECO_HOLD_MARGIN=$(ECO2_TRIM_HOLD_MARGIN)
+	cp $(slice_results)/6_final.sdc $(slice_eco3)/6_1_fill.sdc
+
+$(slice_eco3)/6_final.odb $(slice_eco3)/6_final.gds &: $(slice_eco3)/6_1_fill.odb
+	$(eco3_orfs) do-6_report do-gds
+
 # Top stages
 .PHONY: top-netlist top-synth top-floorplan top-gp top-place top-cts top-route top-finish
 
