@@ -5,6 +5,7 @@
 # its own, whose database is never written.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_eco_routed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
