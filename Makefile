@@ -179,7 +179,7 @@ ECO3_BYPASS ?= hold19724 hold19725 clkskew19620 clkskew19617
 ECO3_VT_SWAPS ?= clkskew19618 R clkskew19615 R clkskew19616 L clkskew19625 L \
   clkbuf_leaf_245_clk_regs SL clkbuf_leaf_342_clk_regs SL \
   clkbuf_leaf_239_clk_regs R clkbuf_leaf_249_clk_regs R clkbuf_leaf_240_clk_regs R \
-  clkbuf_leaf_363_clk_regs R clkbuf_leaf_248_clk_regs L
+  clkbuf_leaf_363_clk_regs R
 
 .PHONY: slice-eco3
 slice-eco3: $(slice_eco3)/6_final.gds
