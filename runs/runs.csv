@@ -58,3 +58,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 54,6305cc9,odtu_slice,mutants,,,,not routed,not routed,,,"shared bench of this run: 26 of 30 and 18 of 20, run 50's survivors, 1,487 s at -j 4"
 57,4dcae5a (run 56's RTL),odtu_top,placement,-391.6,-202.1,,not routed,not routed,117717,141770,"flow variant r56 in the row layout; worst u_rx_store.u_queue.head_onehot[76]; main goes back to the RTL of 5de4b69"
 53,5b1a046 with f39edaa,odtu_slice,ECO routed (flow variant eco2; sign-off without bench coverage mutants gatesim rtl),-14.0,-0.125,-0.3,2 overflowed edges before detailed route,0,12178,65315,"not adopted: setup still misses at 10 txr_rdata inputs and 15 tx fetch paths (scan_slot[4] to parked, -9.2 ps); outputs -2.1 ps (scan_out[3]); hold met at SS and TT; slew met (318 ps); port register skew 45.2 ps; 890 SLVT swaps, 44 clock delay stages, 65 scan-input stages, 139 hold buffers; detailed route 0 violations on its third try"
+58,5b1a046 with 1165cce,odtu_slice,ECO routed (flow variant eco3 from eco2; sign-off without bench coverage mutants gatesim rtl),0.8,0,0.2,0 (4 nets globally routed),0,12178,65315,"all slack and electrical items met: worst setup txr_rdata_q[29] +0.8 ps, hold cfg_wdata_q[27] +0.2 ps at FF, outputs +3.0 ps, port skew 42.5 ps; 4 buffers bypassed (two hold buffers of txr_rdata_q[13], two clock stages), 10 Vt swaps on clock stages and leaves, 6 SLVT swaps in the trim; detailed route clean on its first try (7 nets, 9 minutes); pending rows of setup, output setup and FF hold removed"
