@@ -27,9 +27,10 @@ route_env := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_
 
 slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
 # The routed slice that the top, the slice views, the own checks and the
-# hand-off take: the slice after its second timing ECO (run 53). base gives
-# the routed slice of run 38 and eco the ECO of run 46, which was worse in setup.
-SLICE_LAYOUT_VARIANT ?= eco2
+# hand-off take: the slice after its third timing ECO (run 58). base gives
+# the routed slice of run 38, eco the ECO of run 46, which was worse in setup,
+# and eco2 that of run 53, which eco3 starts from.
+SLICE_LAYOUT_VARIANT ?= eco3
 slice_layout := $(BUILD)/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views
