@@ -187,9 +187,9 @@ What was not done
 
 The sign-off run left out lock, design, bench, coverage, mutants, gatesim and rtl, since the RTL
 and bench are those of run 38, so the final netlist of this ECO was not simulated. The own checks
-(scan shift simulation, targets) were not run on this layout, and the slice views and the top were
-not rebuilt from it. ``SLICE_LAYOUT_VARIANT`` and the sign-off file's ``layout`` still name
-``eco2``. The rule was run with ``make -o`` on eco2's final database, because the copied build
+(scan shift simulation, targets) were not run on this layout. ``SLICE_LAYOUT_VARIANT`` and the
+sign-off file's ``layout`` now name ``eco3``, but the slice views and the top were not rebuilt from
+it in this run. The rule was run with ``make -o`` on eco2's final database, because the copied build
 was older than the checkout and make would otherwise have rebuilt eco2. The swap list of the run
 also named leaf 248 with the flavour it already had, which changed nothing and was dropped from
 the rule afterwards. The trim still times all corners in one session, so its port figures stay
