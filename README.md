@@ -20,11 +20,12 @@ The design is not signed off, and every open item stands in `signoff/pending`. T
 5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
 (run 38): it misses only timing (setup -61.5 ps at the `txr_rdata` input
 registers, hold -11.5 ps at FF) and the slew limit at 22 pins. Its scripted ECO now routes clean
-(run 46) but is worse in setup, so it is not used. A second ECO (run 53, routed picture above, flow variant `eco2`,
-now the slice's layout) swaps Vt in place and delays the clocks of late input registers. It
-leaves setup at -14.0 ps at SS (25 endpoints), outputs at -2.1 ps and hold at -0.3 ps at FF (one
-endpoint), meets slew, and keeps DRC at 0 and LVS passing, in a sign-off run of the layout and
-timing checks only. The top, synthesized from main's RTL (that of 6b3bb51, 136,506
+(run 46) but is worse in setup, so it is not used. A second ECO (run 53, routed picture above, flow variant `eco2`)
+swaps Vt in place and delays the clocks of late input registers, and left setup at -14.0 ps at SS.
+A third ECO (run 58, flow variant `eco3`, now the slice's layout) changes only named cells of that
+layout and routes 7 nets again. Sign-off's layout and timing checks find no failing item in it:
+setup +0.8 ps at SS, outputs +3.0 ps, hold +0.2 ps at FF, slew met, DRC 0 and LVS passing, with
+thin margins on paths that no ECO touched. The top, synthesized from main's RTL (that of 6b3bb51, 136,506
 cells), now routes globally: with each store's SRAMs in one row across the region (run 55,
 placement picture above) the global route after the tree ends with no overflow, where the bands
 and the column of runs 45 and 47 left 1,683 and 1,493 overflowed edges over their SRAM walls. Its
@@ -34,16 +35,16 @@ placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 6b3bb51. The 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice after its ECO: WNS -14.0 ps (`txr_rdata` input registers, 25 endpoints), outputs -2.1 ps (`scan_out[3]`); top placed: -185.6 ps (`u_rx_store.cleared_q`, run 55), -232.7 ps after the tree and global route | runs 53 and 55 |
-| hold at FF | no violation | slice after its ECO: -0.3 ps (one endpoint, `txr_rdata_q[108]`), met at SS and TT; top after the global route: -26.3 ps at SS in the flow (`u_tx_store.lines_q[251]/SI`; 6,468 and 984 hold buffers) | runs 53 and 55 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice after its third ECO: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps; top placed: -185.6 ps (`u_rx_store.cleared_q`, run 55), -232.7 ps after the tree and global route | runs 58 and 55 |
+| hold at FF | no violation | slice after its third ECO: met, +0.2 ps (`cfg_wdata_q[27]`), +1.0 ps at SS and +1.9 ps at TT; top after the global route: -26.3 ps at SS in the flow (`u_tx_store.lines_q[251]/SI`; 6,468 and 984 hold buffers) | runs 58 and 55 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,319 synthesized, `RETRY_DEPTH` 4 | run 38 |
 | top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from main's RTL (6b3bb51), which run 55 laid out; 141,770 for run 56's RTL, which was not kept | runs 45 and 57 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
-| SLVT share | at most 32% | slice 11.7% after its ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 53 and 37 |
-| static IR drop | 1% slice, 2% top | slice 0.97% VSS and 0.92% VDD after its ECO; top not measured | run 53 |
+| SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
+| static IR drop | 1% slice, 2% top | slice 0.97% VSS and 0.92% VDD after its third ECO; top not measured | run 58 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
@@ -60,8 +61,8 @@ slice's clock tree and the own checks (floorplan and scan, scan shift simulation
 reset, targets, flat timing and the clock report across the levels).
 
 Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-slice's last timing misses after its second ECO (setup -14.0 ps, outputs -2.1 ps, hold -0.3 ps at
-FF, run 53), a full sign-off run of that layout, the top's timing (-185.6 ps placed,
+a full sign-off run of the slice's third ECO (run 58, whose layout and timing checks all pass),
+its views and the top rebuilt from it, the top's timing (-185.6 ps placed,
 -232.7 ps after global routing, run 55; run 56's RTL placed worse, run 57), the top's mutant score under
 its bar, bench time, the top's detailed route, GDS and sign-off, the
 top's tree depth (about 800 ps to its registers, since its roots wait for the 500 um trunk to
@@ -111,6 +112,7 @@ under 11 GB on the slice.
 | `make slice-finish`, `make slice-views` | the slice to GDS, then its LEF and Liberty for the top, one corner a session |
 | `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, short outputs' registers and slew drivers upsized, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, unrouting of nets whose pins got new access points, global and detailed route (tried again on a DRT-1231 pin), fill, final report and GDS; in run 46 it reached GDS with no DRC violation, but its setup at SS was worse than the base, so the project reads the base layout (`SLICE_LAYOUT_VARIANT`) |
 | `make slice-eco2` | the second timing ECO on the routed slice at 4 threads, in the flow variant `eco2`: SLVT swaps in place on short paths, delayed clocks for late input registers with delay stages in front of their scan inputs, hold repair, legalization of the new cells only, the route of `slice-eco`, then Vt swaps on its own extraction that hold the delayed port registers within 45 ps of the mean; in run 53 it reached GDS with no DRC violation and LVS passing, with setup -14.0 ps at SS |
+| `make slice-eco3` | the third timing ECO at 4 threads, in the flow variant `eco3`, from the finished `eco2`: buffers named in `ECO3_BYPASS` taken out with their loads joined to their inputs, Vt swaps in place from `ECO3_VT_SWAPS`, the joined nets routed again with the known DRT-1231 pins listed ahead, then the extraction, trim and finish of `slice-eco2`; in run 58 it routed 7 nets clean on the first try and sign-off's layout and timing checks all passed |
 | `make top-trial-route` | a trial global route of the top's placement without its tree, 10 extra iterations, to judge a floorplan (about 20 minutes); `scripts/check/column_crossings.tcl` counts the nets across an SRAM column |
 | `make slice-report REPORT_SOURCE=6_final` | slack, area and Vt mix of a saved stage at both corners |
 | `make check`, `make pictures` | the own floorplan and scan check of the placed levels, and the placement pictures |
