@@ -294,7 +294,7 @@ routed-pictures: $(BUILD)/odtu_slice/odtu_slice_routed.png $(BUILD)/odtu_top/odt
 routed_picture = PICTURE_GDS=$(1) PICTURE_PNG=$(2) PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	$(KLAYOUT) -zz -r flow/lib/picture_routed.py
 
-$(BUILD)/odtu_slice/odtu_slice_routed.png: $(slice_results)/6_final.gds flow/lib/picture_routed.py
+$(BUILD)/odtu_slice/odtu_slice_routed.png: $(slice_layout)/6_final.gds flow/lib/picture_routed.py
 	$(call routed_picture,$<,$@)
 
 $(BUILD)/odtu_top/odtu_top_routed.png: $(top_results)/6_final.gds flow/lib/picture_routed.py
