@@ -5,6 +5,28 @@ export ODTU_ROOT := $(CURDIR)
 export ODTU_VIEWS := $(ODTU_ROOT)/build/views
 
 BUILD := $(ODTU_ROOT)/build
+
+# Copy of the inputs
+# The flow and every rule with file prerequisites read the committed inputs
+# from build/src. rsync updates the copy by checksum and does not keep dates,
+# so a copy is dated anew only when its content changes, and a fresh checkout
+# over a kept build/ rebuilds nothing. The copy is updated once for each make
+# command, before any target and also under make -n, so that what make lists
+# matches the checkout. ODTU_SRC=$(CURDIR) reads the checkout itself and keeps
+# no copy.
+export ODTU_SRC ?= $(BUILD)/src
+input_folders := constraints designs flow model rtl scripts tb tests
+
+ifneq ($(ODTU_SRC),$(ODTU_ROOT))
+ifneq ($(ODTU_SRC_SYNCED),$(ODTU_SRC))
+$(shell bash scripts/sync_inputs.sh $(ODTU_SRC) $(input_folders) >&2)
+ifneq ($(.SHELLSTATUS),0)
+$(error the copy of the inputs in $(ODTU_SRC) could not be updated)
+endif
+export ODTU_SRC_SYNCED := $(ODTU_SRC)
+endif
+endif
+
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
@@ -36,7 +58,7 @@ top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(ODTU_ROOT)/flow/$(1)/config.mk \
+	DESIGN_CONFIG=$(ODTU_SRC)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	NUM_CORES=$(2) \
 	DONT_USE_CELLS="$(DONT_USE)"
@@ -53,8 +75,8 @@ all: top-place check pictures
 # SRAM views
 views: $(ODTU_VIEWS)/fakeregfile_128x64_SS.lib
 
-$(ODTU_VIEWS)/fakeregfile_128x64_SS.lib: scripts/views/sram_views.tcl
-	tclsh scripts/views/sram_views.tcl $(ODTU_VIEWS)
+$(ODTU_VIEWS)/fakeregfile_128x64_SS.lib: $(ODTU_SRC)/scripts/views/sram_views.tcl
+	tclsh $< $(ODTU_VIEWS)
 
 # Slice stages
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish slice-views
@@ -73,11 +95,11 @@ SLICE_VIEW_SOURCE ?= 6_final
 
 slice-views: $(slice_views)/odtu_slice.lef
 
-$(slice_views)/odtu_slice.lef: $(slice_layout)/$(SLICE_VIEW_SOURCE).odb flow/lib/views.tcl
+$(slice_views)/odtu_slice.lef: $(slice_layout)/$(SLICE_VIEW_SOURCE).odb $(ODTU_SRC)/flow/lib/views.tcl
 	for corner in slow fast typical; do \
 	  $(call orfs,odtu_slice,$(SLICE_CORES)) run CORNERS=$$corner ODTU_TIMING_VIEW=1 \
 	    FLOW_VARIANT=$(SLICE_LAYOUT_VARIANT) \
-	    RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RUN_SCRIPT=$(ODTU_SRC)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(slice_views) || exit 1; \
 	done
 
@@ -96,21 +118,21 @@ eco_orfs = $(call orfs,odtu_slice,$(ECO_CORES)) FLOW_VARIANT=eco
 .PHONY: slice-eco
 slice-eco: $(slice_eco)/6_final.gds
 
-$(slice_eco)/6_eco.odb: $(slice_results)/6_final.odb flow/lib/eco_place.tcl flow/odtu_slice/config.mk
-	$(eco_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_place.tcl \
+$(slice_eco)/6_eco.odb: $(slice_results)/6_final.odb $(ODTU_SRC)/flow/lib/eco_place.tcl $(ODTU_SRC)/flow/odtu_slice/config.mk
+	$(eco_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_place.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_results)/6_final
 
-$(slice_eco)/6_eco_grt.odb: $(slice_eco)/6_eco.odb flow/lib/eco_access.tcl
+$(slice_eco)/6_eco_grt.odb: $(slice_eco)/6_eco.odb $(ODTU_SRC)/flow/lib/eco_access.tcl
 	rm -f $(slice_eco)/6_eco_stopped_pins.txt
-	$(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
+	$(eco_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
 
 # A detailed route that stops with DRT-1231 names its pin, and the rule tries
 # again with that pin's net unrouted, three times at most.
 eco_route_log := $(BUILD)/odtu_slice/logs/asap7/odtu_slice/eco/6_eco_route.log
 
-$(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco_grt.odb flow/lib/eco_route.tcl
+$(slice_eco)/6_1_fill.odb: $(slice_eco)/6_eco_grt.odb $(ODTU_SRC)/flow/lib/eco_route.tcl
 	for try in 1 2 3; do \
-	  $(route_env) $(eco_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
+	  $(route_env) $(eco_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route && break; \
 	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(eco_route_log)); \
 	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then exit 1; fi; \
 	  echo "$$pin" >> $(slice_eco)/6_eco_stopped_pins.txt; \
@@ -133,17 +155,17 @@ ECO2_TRIM_HOLD_MARGIN ?= 3
 .PHONY: slice-eco2
 slice-eco2: $(slice_eco2)/6_final.gds
 
-$(slice_eco2)/6_eco.odb: $(slice_results)/6_final.odb flow/lib/eco_skew.tcl flow/odtu_slice/config.mk
-	$(eco2_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_skew.tcl \
+$(slice_eco2)/6_eco.odb: $(slice_results)/6_final.odb $(ODTU_SRC)/flow/lib/eco_skew.tcl $(ODTU_SRC)/flow/odtu_slice/config.mk
+	$(eco2_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_skew.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_results)/6_final ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN)
 
-$(slice_eco2)/6_eco_grt.odb: $(slice_eco2)/6_eco.odb flow/lib/eco_access.tcl
+$(slice_eco2)/6_eco_grt.odb: $(slice_eco2)/6_eco.odb $(ODTU_SRC)/flow/lib/eco_access.tcl
 	rm -f $(slice_eco2)/6_eco_stopped_pins.txt
-	$(eco2_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
+	$(eco2_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
 
-$(slice_eco2)/6_eco_routed.odb: $(slice_eco2)/6_eco_grt.odb flow/lib/eco_route.tcl
+$(slice_eco2)/6_eco_routed.odb: $(slice_eco2)/6_eco_grt.odb $(ODTU_SRC)/flow/lib/eco_route.tcl
 	for try in 1 2 3; do \
-	  $(route_env) $(eco2_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  $(route_env) $(eco2_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	    ECO_ROUTE_OUTPUT=6_eco_routed.odb && break; \
 	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(eco2_route_log)); \
 	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then exit 1; fi; \
@@ -151,11 +173,11 @@ $(slice_eco2)/6_eco_routed.odb: $(slice_eco2)/6_eco_grt.odb flow/lib/eco_route.t
 	done
 
 # Vt swaps on the routed ECO, timed on its own extraction
-$(slice_eco2)/6_eco_routed.spef: $(slice_eco2)/6_eco_routed.odb flow/lib/eco_extract.tcl
-	$(eco2_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
+$(slice_eco2)/6_eco_routed.spef: $(slice_eco2)/6_eco_routed.odb $(ODTU_SRC)/flow/lib/eco_extract.tcl
+	$(eco2_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
 
-$(slice_eco2)/6_1_fill.odb: $(slice_eco2)/6_eco_routed.spef flow/lib/eco_trim.tcl
-	$(eco2_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_trim.tcl \
+$(slice_eco2)/6_1_fill.odb: $(slice_eco2)/6_eco_routed.spef $(ODTU_SRC)/flow/lib/eco_trim.tcl
+	$(eco2_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_trim.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_trim ECO_HOLD_MARGIN=$(ECO2_TRIM_HOLD_MARGIN)
 	cp $(slice_results)/6_final.sdc $(slice_eco2)/6_1_fill.sdc
 
@@ -185,30 +207,30 @@ ECO3_VT_SWAPS ?= clkskew19618 R clkskew19615 R clkskew19616 L clkskew19625 L \
 .PHONY: slice-eco3
 slice-eco3: $(slice_eco3)/6_final.gds
 
-$(slice_eco3)/6_eco.odb: $(slice_eco2)/6_final.odb flow/lib/eco_close.tcl
-	$(eco3_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_close.tcl \
+$(slice_eco3)/6_eco.odb: $(slice_eco2)/6_final.odb $(ODTU_SRC)/flow/lib/eco_close.tcl
+	$(eco3_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_close.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(slice_eco2)/6_final \
 	  ECO_BYPASS="$(ECO3_BYPASS)" ECO_VT_SWAPS="$(ECO3_VT_SWAPS)"
 
 # The pins that stopped the first tries of runs 46 and 53 are listed ahead.
-$(slice_eco3)/6_eco_grt.odb: $(slice_eco3)/6_eco.odb flow/lib/eco_access.tcl flow/odtu_slice/eco_stopped_pins.txt
-	cp flow/odtu_slice/eco_stopped_pins.txt $(slice_eco3)/6_eco_stopped_pins.txt
-	$(eco3_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
+$(slice_eco3)/6_eco_grt.odb: $(slice_eco3)/6_eco.odb $(ODTU_SRC)/flow/lib/eco_access.tcl $(ODTU_SRC)/flow/odtu_slice/eco_stopped_pins.txt
+	cp $(ODTU_SRC)/flow/odtu_slice/eco_stopped_pins.txt $(slice_eco3)/6_eco_stopped_pins.txt
+	$(eco3_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
 
-$(slice_eco3)/6_eco_routed.odb: $(slice_eco3)/6_eco_grt.odb flow/lib/eco_route.tcl
+$(slice_eco3)/6_eco_routed.odb: $(slice_eco3)/6_eco_grt.odb $(ODTU_SRC)/flow/lib/eco_route.tcl
 	for try in 1 2 3; do \
-	  $(route_env) $(eco3_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  $(route_env) $(eco3_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	    ECO_ROUTE_OUTPUT=6_eco_routed.odb && break; \
 	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(eco3_route_log)); \
 	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then exit 1; fi; \
 	  echo "$$pin" >> $(slice_eco3)/6_eco_stopped_pins.txt; \
 	done
 
-$(slice_eco3)/6_eco_routed.spef: $(slice_eco3)/6_eco_routed.odb flow/lib/eco_extract.tcl
-	$(eco3_orfs) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
+$(slice_eco3)/6_eco_routed.spef: $(slice_eco3)/6_eco_routed.odb $(ODTU_SRC)/flow/lib/eco_extract.tcl
+	$(eco3_orfs) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
 
-$(slice_eco3)/6_1_fill.odb: $(slice_eco3)/6_eco_routed.spef flow/lib/eco_trim.tcl
-	$(eco3_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/eco_trim.tcl \
+$(slice_eco3)/6_1_fill.odb: $(slice_eco3)/6_eco_routed.spef $(ODTU_SRC)/flow/lib/eco_trim.tcl
+	$(eco3_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_trim.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_trim ECO_HOLD_MARGIN=$(ECO2_TRIM_HOLD_MARGIN)
 	cp $(slice_results)/6_final.sdc $(slice_eco3)/6_1_fill.sdc
 
@@ -232,10 +254,10 @@ top-gp: views slice-views
 
 # Flow gate and own checks
 ci-flow: slice-gp
-	$(call orfs,odtu_slice,4) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/gate.tcl RUN_LOG_NAME_STEM=gate \
+	$(call orfs,odtu_slice,4) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/gate.tcl RUN_LOG_NAME_STEM=gate \
 	  GATE_DB=$(slice_results)/3_3_place_gp.odb
 
-floorplan_check = $(call orfs,$(1),4) run RUN_SCRIPT=$(ODTU_ROOT)/scripts/check/floorplan_check.tcl \
+floorplan_check = $(call orfs,$(1),4) run RUN_SCRIPT=$(ODTU_SRC)/scripts/check/floorplan_check.tcl \
 	RUN_LOG_NAME_STEM=$(3) CHECK_DB=$(2)
 
 check: $(slice_results)/3_place.odb
@@ -247,7 +269,7 @@ check: $(slice_results)/3_place.odb
 # A copy of the placed slice with a macro turned and a pin moved to the wrong
 # edge must fail the check.
 check-case: $(slice_results)/3_place.odb
-	$(call orfs,odtu_slice,4) run RUN_SCRIPT=$(ODTU_ROOT)/tests/cases/slice_bad_floorplan.tcl \
+	$(call orfs,odtu_slice,4) run RUN_SCRIPT=$(ODTU_SRC)/tests/cases/slice_bad_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=bad_floorplan CHECK_DB=$(slice_results)/3_place.odb \
 	  BAD_DB=$(BUILD)/odtu_slice/bad_floorplan.odb
 	if $(call floorplan_check,odtu_slice,$(BUILD)/odtu_slice/bad_floorplan.odb,bad_floorplan_check); then \
@@ -258,7 +280,7 @@ check-case: $(slice_results)/3_place.odb
 
 # Placed timing and Vt mix
 report = for corner in slow fast; do \
-	  $(call orfs,$(1),$(2)) run CORNERS=$$corner RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/report.tcl \
+	  $(call orfs,$(1),$(2)) run CORNERS=$$corner RUN_SCRIPT=$(ODTU_SRC)/flow/lib/report.tcl \
 	    RUN_LOG_NAME_STEM=report_$$corner REPORT_DB=$(3) || exit 1; \
 	done
 
@@ -278,13 +300,13 @@ slice-picture: $(BUILD)/odtu_slice/odtu_slice_place.png
 top-picture: $(BUILD)/odtu_top/odtu_top_place.png
 
 picture = PICTURE_DB=$(1) PICTURE_SHAPES=$(2:.png=.txt) \
-	$(OPENROAD) -no_init -no_splash -exit -log $(2:.png=.log) flow/lib/picture.tcl && \
-	PICTURE_SHAPES=$(2:.png=.txt) PICTURE_PNG=$(2) $(KLAYOUT) -zz -r flow/lib/picture.py
+	$(OPENROAD) -no_init -no_splash -exit -log $(2:.png=.log) $(ODTU_SRC)/flow/lib/picture.tcl && \
+	PICTURE_SHAPES=$(2:.png=.txt) PICTURE_PNG=$(2) $(KLAYOUT) -zz -r $(ODTU_SRC)/flow/lib/picture.py
 
-$(BUILD)/odtu_slice/odtu_slice_place.png: $(slice_results)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
+$(BUILD)/odtu_slice/odtu_slice_place.png: $(slice_results)/3_place.odb $(ODTU_SRC)/flow/lib/picture.tcl $(ODTU_SRC)/flow/lib/picture.py
 	$(call picture,$<,$@)
 
-$(BUILD)/odtu_top/odtu_top_place.png: $(top_results)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
+$(BUILD)/odtu_top/odtu_top_place.png: $(top_results)/3_place.odb $(ODTU_SRC)/flow/lib/picture.tcl $(ODTU_SRC)/flow/lib/picture.py
 	$(call picture,$<,$@)
 
 # Routed pictures from the GDS
@@ -292,12 +314,12 @@ $(BUILD)/odtu_top/odtu_top_place.png: $(top_results)/3_place.odb flow/lib/pictur
 routed-pictures: $(BUILD)/odtu_slice/odtu_slice_routed.png $(BUILD)/odtu_top/odtu_top_routed.png
 
 routed_picture = PICTURE_GDS=$(1) PICTURE_PNG=$(2) PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	$(KLAYOUT) -zz -r flow/lib/picture_routed.py
+	$(KLAYOUT) -zz -r $(ODTU_SRC)/flow/lib/picture_routed.py
 
-$(BUILD)/odtu_slice/odtu_slice_routed.png: $(slice_results)/6_final.gds flow/lib/picture_routed.py
+$(BUILD)/odtu_slice/odtu_slice_routed.png: $(slice_results)/6_final.gds $(ODTU_SRC)/flow/lib/picture_routed.py
 	$(call routed_picture,$<,$@)
 
-$(BUILD)/odtu_top/odtu_top_routed.png: $(top_results)/6_final.gds flow/lib/picture_routed.py
+$(BUILD)/odtu_top/odtu_top_routed.png: $(top_results)/6_final.gds $(ODTU_SRC)/flow/lib/picture_routed.py
 	$(call routed_picture,$<,$@)
 
 cells:
@@ -311,7 +333,7 @@ LOGIC_TIMING_PATHS ?= 20
 
 .PHONY: top-logic-timing
 top-logic-timing:
-	$(call orfs,odtu_top,2) run RUN_SCRIPT=$(ODTU_ROOT)/scripts/check/logic_timing.tcl \
+	$(call orfs,odtu_top,2) run RUN_SCRIPT=$(ODTU_SRC)/scripts/check/logic_timing.tcl \
 	  RUN_LOG_NAME_STEM=logic_timing LOGIC_TIMING_PATHS=$(LOGIC_TIMING_PATHS) \
 	  LOGIC_TIMING_REPORT=$(BUILD)/odtu_top/logic_timing.txt > /dev/null
 	cat $(BUILD)/odtu_top/logic_timing.txt
@@ -351,7 +373,7 @@ ci:
 	test $$failed -eq 0
 
 ci-check-case: ci-flow
-	$(call orfs,odtu_slice,4) run RUN_SCRIPT=$(ODTU_ROOT)/tests/cases/slice_bad_floorplan.tcl \
+	$(call orfs,odtu_slice,4) run RUN_SCRIPT=$(ODTU_SRC)/tests/cases/slice_bad_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=bad_floorplan_gp CHECK_DB=$(slice_results)/3_3_place_gp.odb \
 	  BAD_DB=$(BUILD)/odtu_slice/bad_floorplan_gp.odb
 	if $(call floorplan_check,odtu_slice,$(BUILD)/odtu_slice/bad_floorplan_gp.odb,bad_floorplan_gp_check) CHECK_GLOBAL_PLACEMENT=1; then \
@@ -388,4 +410,4 @@ clean-top:
 # Trial global route of the top's placement, to judge a floorplan before its tree
 .PHONY: top-trial-route
 top-trial-route: $(top_results)/3_place.odb
-	$(call orfs,odtu_top,$(TOP_CORES)) run RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/trial_route.tcl RUN_LOG_NAME_STEM=trial_route
+	$(call orfs,odtu_top,$(TOP_CORES)) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/trial_route.tcl RUN_LOG_NAME_STEM=trial_route

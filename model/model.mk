@@ -1,6 +1,6 @@
 # Murphi protocol models, run by 'make model' outside CI
 
-MODEL_DIR := model
+MODEL_DIR := $(ODTU_SRC)/model
 MODEL_BUILD := build/model
 MODEL_NAMES := arbiter store
 MODEL_THREADS ?= 2

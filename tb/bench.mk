@@ -3,10 +3,13 @@
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 
-BENCH_DESIGN ?= $(wildcard rtl/common/odtu_pkg.sv) \
-                $(filter-out rtl/common/odtu_pkg.sv,$(wildcard rtl/common/*.sv)) \
-                $(wildcard rtl/models/*.v) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
-BENCH_FILES := tb/odtu_tb_pkg.sv tb/odtu_tb_rx_line.sv tb/odtu_tb_tx_line.sv tb/odtu_tb.sv
+# Called through the project's make, the sources are its copy in build/src.
+ODTU_SRC ?= .
+bench_rtl := $(ODTU_SRC)/rtl
+BENCH_DESIGN ?= $(wildcard $(bench_rtl)/common/odtu_pkg.sv) \
+                $(filter-out $(bench_rtl)/common/odtu_pkg.sv,$(wildcard $(bench_rtl)/common/*.sv)) \
+                $(wildcard $(bench_rtl)/models/*.v) $(wildcard $(bench_rtl)/slice/*.sv) $(wildcard $(bench_rtl)/top/*.sv)
+BENCH_FILES := $(addprefix $(ODTU_SRC)/tb/,odtu_tb_pkg.sv odtu_tb_rx_line.sv odtu_tb_tx_line.sv odtu_tb.sv)
 BENCH_RUNS := workload aligned cm_change skew core_reset rx_stall tx_starve line_loss tx_skew resets \
               jc_errors wrap
 BENCH_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+7

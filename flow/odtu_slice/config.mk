@@ -3,13 +3,16 @@
 export DESIGN_NAME = odtu_slice
 export DESIGN_NICKNAME = odtu_slice
 export PLATFORM = asap7
-export ODTU_FLOW = $(ODTU_ROOT)/flow
+# The project's make hands the flow a copy of the inputs (ODTU_SRC), and a direct
+# call of the flow reads the checkout.
+export ODTU_SRC ?= $(ODTU_ROOT)
+export ODTU_FLOW = $(ODTU_SRC)/flow
 
 # Sources and constraints
-SLICE_SOURCES ?= $(ODTU_ROOT)/rtl/slice
+SLICE_SOURCES ?= $(ODTU_SRC)/rtl/slice
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(ODTU_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(SLICE_SOURCES)/*.sv))
-export SDC_FILE = $(ODTU_ROOT)/constraints/odtu_slice.sdc
+export VERILOG_FILES = $(sort $(wildcard $(ODTU_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(SLICE_SOURCES)/*.sv))
+export SDC_FILE = $(ODTU_SRC)/constraints/odtu_slice.sdc
 export ODTU_SDC = $(SDC_FILE)
 
 # Libraries
@@ -49,7 +52,7 @@ export ODTU_ICG_EXCLUDE = *u_retry.entry_* u_tx_fetch.follow_* u_rx_gmp.cm_cur*
 export DIE_AREA = 0 0 164.592 137.97
 export CORE_AREA = 1.08 1.08 163.512 136.89
 export FOOTPRINT_TCL = $(ODTU_FLOW)/odtu_slice/pins.tcl
-export POST_FLOORPLAN_TCL = $(ODTU_ROOT)/scripts/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(ODTU_SRC)/scripts/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ODTU_FLOW)/odtu_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -59,7 +62,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(ODTU_ROOT)/scripts/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ODTU_SRC)/scripts/flow/scan_stitch.tcl
 export ODTU_CHAINS = clk:0:4
 export ODTU_PORT_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 

@@ -3,16 +3,19 @@
 export DESIGN_NAME = odtu_top
 export DESIGN_NICKNAME = odtu_top
 export PLATFORM = asap7
-export ODTU_FLOW = $(ODTU_ROOT)/flow
+# The project's make hands the flow a copy of the inputs (ODTU_SRC), and a direct
+# call of the flow reads the checkout.
+export ODTU_SRC ?= $(ODTU_ROOT)
+export ODTU_FLOW = $(ODTU_SRC)/flow
 
 # Sources and constraints
 # The slice is a hardened block here. Its RTL gives synthesis the ports only.
-TOP_SOURCES ?= $(ODTU_ROOT)/rtl/top
-SLICE_SOURCES ?= $(ODTU_ROOT)/rtl/slice
+TOP_SOURCES ?= $(ODTU_SRC)/rtl/top
+SLICE_SOURCES ?= $(ODTU_SRC)/rtl/slice
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(ODTU_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(SLICE_SOURCES)/*.sv)) $(sort $(wildcard $(TOP_SOURCES)/*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(ODTU_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(SLICE_SOURCES)/*.sv)) $(sort $(wildcard $(TOP_SOURCES)/*.sv))
 export SYNTH_BLACKBOXES = odtu_slice
-export SDC_FILE = $(ODTU_ROOT)/constraints/odtu_top.sdc
+export SDC_FILE = $(ODTU_SRC)/constraints/odtu_top.sdc
 export ODTU_SDC = $(SDC_FILE)
 
 # Libraries
@@ -64,7 +67,7 @@ export CORE_AREA = 1.08 1.08 319.68 576.72
 export ODTU_SLICE_STRIP = 6.048
 export ODTU_SLICE_CHANNEL = 7.83
 export FOOTPRINT_TCL = $(ODTU_FLOW)/odtu_top/pins.tcl
-export POST_FLOORPLAN_TCL = $(ODTU_ROOT)/scripts/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(ODTU_SRC)/scripts/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ODTU_FLOW)/odtu_top/macros.tcl
 # Each store's eight SRAMs stand in two rows of four across the region, rx
 # centred at 38% of the core height with pins west, tx at 62% with pins east,
@@ -92,7 +95,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.48
 export PRE_GLOBAL_PLACE_TCL = $(ODTU_FLOW)/odtu_top/place_pre.tcl
 export PRE_RESIZE_TCL = $(ODTU_FLOW)/odtu_top/resize_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(ODTU_ROOT)/scripts/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ODTU_SRC)/scripts/flow/scan_stitch.tcl
 export ODTU_CHAINS = clk:16:4 axi_clk:20:1
 export ODTU_PORT_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 

@@ -19,7 +19,7 @@ scan_dir := $(BUILD)/scan
 cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,empty.v \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
 	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
-sram_models := rtl/models/fakeregfile_128x64.v rtl/models/fakeram7_128x64.v
+sram_models := $(addprefix $(ODTU_SRC)/rtl/models/,fakeregfile_128x64.v fakeram7_128x64.v)
 
 # $(1) folder, $(2) database, $(3) chain table of the slice inside a top
 scan_netlist = mkdir -p $(1) && SCAN_DB=$(2) SCAN_OUT=$(1) $(if $(3),SCAN_BLOCK_CHAINS=$(3)) \
@@ -76,22 +76,24 @@ scan-sim-case:
 
 # Four-state reset
 xcheck_dir := $(BUILD)/xcheck
-rtl_common := rtl/common/odtu_pkg.sv $(filter-out rtl/common/odtu_pkg.sv,$(wildcard rtl/common/*.sv))
+rtl_common := $(ODTU_SRC)/rtl/common/odtu_pkg.sv \
+	$(filter-out $(ODTU_SRC)/rtl/common/odtu_pkg.sv,$(wildcard $(ODTU_SRC)/rtl/common/*.sv))
 rtl_slice := $(sram_models) $(xcheck_dir)/odtu_slice.v
 
-$(xcheck_dir)/odtu_top.v: scripts/check/top_verilog.ys $(wildcard rtl/*/*.sv) $(sram_models)
+$(xcheck_dir)/odtu_top.v: $(ODTU_SRC)/scripts/check/top_verilog.ys $(wildcard $(ODTU_SRC)/rtl/*/*.sv) $(sram_models)
 	@mkdir -p $(@D)
 	yosys -q -l $(xcheck_dir)/top_verilog.log -s scripts/check/top_verilog.ys > /dev/null
 
-$(xcheck_dir)/odtu_slice.v: scripts/check/slice_verilog.ys $(rtl_common) $(wildcard rtl/slice/*.sv) $(sram_models)
+$(xcheck_dir)/odtu_slice.v: $(ODTU_SRC)/scripts/check/slice_verilog.ys $(rtl_common) $(wildcard $(ODTU_SRC)/rtl/slice/*.sv) \
+	$(sram_models)
 	@mkdir -p $(@D)
 	yosys -q -l $(xcheck_dir)/slice_verilog.log -s scripts/check/slice_verilog.ys > /dev/null
 
-$(xcheck_dir)/odtu_slice.vvp: tb/reset_x_tb.sv $(rtl_slice)
-	iverilog -g2012 -o $@ -s reset_x_tb tb/reset_x_tb.sv $(rtl_slice) > $(xcheck_dir)/odtu_slice.compile.log 2>&1
+$(xcheck_dir)/odtu_slice.vvp: $(ODTU_SRC)/tb/reset_x_tb.sv $(rtl_slice)
+	iverilog -g2012 -o $@ -s reset_x_tb $^ > $(xcheck_dir)/odtu_slice.compile.log 2>&1
 
-$(xcheck_dir)/odtu_top.vvp: tb/reset_x_tb.sv $(rtl_slice) $(xcheck_dir)/odtu_top.v
-	iverilog -g2012 -DODTU_TOP -o $@ -s reset_x_tb tb/reset_x_tb.sv $(rtl_slice) $(xcheck_dir)/odtu_top.v \
+$(xcheck_dir)/odtu_top.vvp: $(ODTU_SRC)/tb/reset_x_tb.sv $(rtl_slice) $(xcheck_dir)/odtu_top.v
+	iverilog -g2012 -DODTU_TOP -o $@ -s reset_x_tb $^ \
 	  > $(xcheck_dir)/odtu_top.compile.log 2>&1
 
 xcheck_run = vvp -n $(xcheck_dir)/$(1).vvp $(2) > $(xcheck_dir)/$(1)$(3).log 2>&1; \

@@ -109,10 +109,10 @@ top-views: $(top_views)/odtu_top.lef
 $(top_results)/6_final.odb:
 	$(MAKE) top-finish
 
-$(top_views)/odtu_top.lef: $(top_results)/6_final.odb flow/lib/views.tcl
+$(top_views)/odtu_top.lef: $(top_results)/6_final.odb $(ODTU_SRC)/flow/lib/views.tcl
 	for corner in slow fast; do \
 	  $(call orfs,odtu_top,$(TOP_CORES)) run CORNERS=$$corner ODTU_TIMING_VIEW=1 \
-	    RUN_SCRIPT=$(ODTU_ROOT)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RUN_SCRIPT=$(ODTU_SRC)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_SOURCE=6_final VIEW_DIR=$(top_views) || exit 1; \
 	done
 
