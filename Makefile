@@ -79,16 +79,18 @@ $(ODTU_VIEWS)/fakeregfile_128x64_SS.lib: $(ODTU_SRC)/scripts/views/sram_views.tc
 	tclsh $< $(ODTU_VIEWS)
 
 # Slice stages
+# The stage rules call the flow with a leading +, so that make -n passes the
+# dry run on to the flow and lists the steps it would redo.
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish slice-views
 
 slice-synth slice-floorplan slice-place slice-cts slice-finish: slice-%: views
-	$(call orfs,odtu_slice,$(SLICE_CORES)) $*
+	+$(call orfs,odtu_slice,$(SLICE_CORES)) $*
 
 slice-route: views
-	$(route_env) $(call orfs,odtu_slice,$(SLICE_CORES)) route
+	+$(route_env) $(call orfs,odtu_slice,$(SLICE_CORES)) route
 
 slice-gp: views
-	$(call orfs,odtu_slice,$(SLICE_CORES)) $(slice_results)/3_3_place_gp.odb
+	+$(call orfs,odtu_slice,$(SLICE_CORES)) $(slice_results)/3_3_place_gp.odb
 
 # Views of the slice for the top, one corner a session
 SLICE_VIEW_SOURCE ?= 6_final
@@ -241,16 +243,16 @@ $(slice_eco3)/6_final.odb $(slice_eco3)/6_final.gds &: $(slice_eco3)/6_1_fill.od
 .PHONY: top-netlist top-synth top-floorplan top-gp top-place top-cts top-route top-finish
 
 top-netlist: views
-	$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/1_2_yosys.v
+	+$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/1_2_yosys.v
 
 top-synth top-floorplan top-place top-cts top-finish: top-%: views slice-views
-	$(call orfs,odtu_top,$(TOP_CORES)) $*
+	+$(call orfs,odtu_top,$(TOP_CORES)) $*
 
 top-route: views slice-views
-	$(route_env) $(call orfs,odtu_top,$(TOP_CORES)) route
+	+$(route_env) $(call orfs,odtu_top,$(TOP_CORES)) route
 
 top-gp: views slice-views
-	$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/3_3_place_gp.odb
+	+$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/3_3_place_gp.odb
 
 # Flow gate and own checks
 ci-flow: slice-gp
