@@ -127,3 +127,23 @@ under 11 GB on the slice.
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
 
 Build results go to `build/`, which may be a link to a cache folder.
+
+Every make command first brings `build/src` up to date, a copy of `constraints/`, `designs/`,
+`flow/`, `model/`, `rtl/`, `scripts/`, `tb/` and `tests/` that the flow and every rule with file
+prerequisites read. rsync compares the files by checksum and writes a changed file with the
+current time, so a copy keeps its date until its content changes, and a fresh checkout over a kept
+`build/` rebuilds nothing. A new copy takes the checkout's dates instead, so the first command in
+a `build/` made before the copy existed rebuilds only what the dates already called for. A removed file dates every file left in its top folder anew, because a
+wildcard then loses a file without any date changing, so a removal rebuilds more than it needs to.
+The copy is updated under `make -n` as well, whose output then names the changed files, and for the
+stage targets the dry run is passed on to the flow. `make ODTU_SRC=$PWD` reads the checkout and
+compares its dates as before, and so does `make -f tb/bench.mk`.
+
+We tested this at 38c310f with `make slice-synth SLICE_CORES=2`, `make xcheck` and
+`make bench-build` built from an empty `build/`. A fresh clone over the same `build/` had nothing
+to do in `make -n` of those targets, while with `ODTU_SRC=$PWD` it listed all of them again. On
+copies of that `build/`, a comment added to `rtl/slice/odtu_slice.sv` listed the slice's synthesis,
+both netlists and simulation builds of `xcheck` and the Verilator build, one added to
+`constraints/odtu_slice.sdc` only the slice's synthesis, and one added to `tb/reset_x_tb.sv` only
+the two simulation builds. Once rebuilt, the slice's `1_synth.odb` had the same checksum as when
+synthesized straight from the checkout, and nothing was left to do.
