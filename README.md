@@ -146,4 +146,7 @@ copies of that `build/`, a comment added to `rtl/slice/odtu_slice.sv` listed the
 both netlists and simulation builds of `xcheck` and the Verilator build, one added to
 `constraints/odtu_slice.sdc` only the slice's synthesis, and one added to `tb/reset_x_tb.sv` only
 the two simulation builds. Once rebuilt, the slice's `1_synth.odb` had the same checksum as when
-synthesized straight from the checkout, and nothing was left to do.
+synthesized straight from the checkout, and nothing was left to do. With empty stand-ins for the
+routed slice and the `eco2` and `eco3` results, dated after the copy and before the clone,
+`make -n slice-eco3` listed nothing, with `ODTU_SRC=$PWD` both ECO chains, and after a change to
+`flow/lib/eco_close.tcl` only the `eco3` chain.
