@@ -235,6 +235,7 @@ module odtu_tb;
   bit rx_expect_valid [TRIBS];
   int unsigned rx_first_seq [TRIBS];
   int unsigned rx_expect [TRIBS];
+  int unsigned rx_last_block [TRIBS];
   int rx_phase [TRIBS];
   int rx_blocks [TRIBS];
   int rx_gap_blocks [TRIBS];
@@ -315,6 +316,7 @@ module odtu_tb;
         rx_phase[trib] = int'((seq - w) & 3);
       end
       rx_expect[trib] = seq + 1;
+      rx_last_block[trib] = seq;
       rx_blocks[trib]++;
       if (rx_counting)
         rx_window_blocks++;
@@ -1915,13 +1917,20 @@ module odtu_tb;
     overflow_check();
   endtask
 
+  // Timing of the stall in overflow_check, found by simulation: lines 0, 2 and 3 are held back by
+  // STALL_HOLD cycles, and the stall starts STALL_LEAD cycles before line 1's next multiframe start
+  localparam int STALL_HOLD = 3;
+  localparam int STALL_LEAD = 85;
+  localparam int STALL_CYCLES = 250;
+
   // With RX_STALL_LIMIT at its maximum a stall fills the bank lists, and each word that finds
   // its list full is dropped and counted in RX_STATUS_COUNT and RX_DROP_COUNT. The top then
   // handles the line as down, so once the fabric reads again the lists drain and the counts
-  // stand still. This ends the run, since the lines restart only after the next window.
+  // stand still. This ends the run, since the lines restart only after a window opening.
   task automatic overflow_check();
     int overflows [LINES];
     int drops [LINES];
+    int unsigned sent [TRIBS];
     logic [31:0] value;
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
@@ -1937,18 +1946,30 @@ module odtu_tb;
     end
     reg_write(A_RX_STALL_LIMIT, 32'hFFFF);
 
-    // Started 20 cycles after the limit write, the stall fills bank 0's list of slice 2 to all
-    // 32 entries before its head moves, so the drain also covers a list that wrapped while full
-    wait_cycles(20);
+    // Slice 1 drops the last word of its overflow in the cycle in which the rx window opens, 128
+    // cycles after the held lines start their multiframe. Line 1 must still count as down from
+    // the next cycle and be restarted only at the next opening. The stall also fills bank 0's list
+    // of slice 2 to all 32 entries before its head moves, so the drain covers a list that wrapped
+    // while full.
+    rx_delay[0] = STALL_HOLD;
+    rx_delay[2] = STALL_HOLD;
+    rx_delay[3] = STALL_HOLD;
+    wait_rx_mf_point(MF_CYCLES - STALL_LEAD);
     rx_ready_on = 0;
-    wait_cycles(1500);
+    wait_cycles(STALL_CYCLES);
     rx_ready_on = 1;
+    for (int t = 0; t < TRIBS; t++) begin
+      sent[t] = 0;
+      for (int n = 0; n < LINES; n++)
+        if (trib_lines[t][n] && rx_sent_any[n][t] && rx_sent_last[n][t] > sent[t])
+          sent[t] = rx_sent_last[n][t];
+    end
     wait_cycles(1500);
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
       reg_read(slice_addr(n, S_RX_OVERFLOW), value);
       if (int'(value[15:0]) <= overflows[n])
-        fail($sformatf("slice %0d: no staging overflow counted in a stall of 1,500 cycles", n));
+        fail($sformatf("slice %0d: no staging overflow counted in a stall of %0d cycles", n, STALL_CYCLES));
       overflows[n] = int'(value[15:0]) - overflows[n];
       reg_read(slice_addr(n, S_RX_DROP), value);
       if (int'(value[15:0]) - drops[n] < overflows[n])
@@ -1964,6 +1985,15 @@ module odtu_tb;
                  $sformatf("RX_STATUS_COUNT of slice %0d after the fabric reads again", n));
       counter_clear_check(n);
     end
+
+    // Line 1 is taken back only at the next window opening, so its tributaries restart at the
+    // multiframe after the next and move no word sent after the stall before then
+    wait_rx_mf(1);
+    wait_cycles(1000);
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_lines[t][1] && rx_trib_on[t] && rx_expect_valid[t] && rx_last_block[t] > sent[t])
+        fail($sformatf("trib %0d: rx block %0d at the fabric in the multiframe after line 1's overflow, which it sent after the stall",
+                       t, rx_last_block[t]));
   endtask
 
   // Each counter of a slice is cleared by a write to it and by no other
