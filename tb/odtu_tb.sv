@@ -1946,9 +1946,9 @@ module odtu_tb;
     end
     reg_write(A_RX_STALL_LIMIT, 32'hFFFF);
 
-    // Slice 1 drops the last word of its overflow in the cycle in which the rx window opens, 128
-    // cycles after the held lines start their multiframe. Line 1 must still count as down from
-    // the next cycle and be restarted only at the next opening. The stall also fills bank 0's list
+    // Slice 1 drops the last word of its overflow in the cycle in which the rx window opens, 133
+    // cycles after the held lines' multiframe start at the pins. Line 1 must still count as down
+    // from the next cycle and be taken back only at the next opening. The stall also fills bank 0's list
     // of slice 2 to all 32 entries before its head moves, so the drain covers a list that wrapped
     // while full.
     rx_delay[0] = STALL_HOLD;
@@ -1992,7 +1992,7 @@ module odtu_tb;
     wait_cycles(1000);
     for (int t = 0; t < TRIBS; t++)
       if (trib_lines[t][1] && rx_trib_on[t] && rx_expect_valid[t] && rx_last_block[t] > sent[t])
-        fail($sformatf("trib %0d: rx block %0d at the fabric in the multiframe after line 1's overflow, which it sent after the stall",
+        fail($sformatf("trib %0d: rx block %0d, sent after the stall, reached the fabric before line 1 restarted",
                        t, rx_last_block[t]));
   endtask
 
@@ -2729,8 +2729,8 @@ module odtu_tb;
     wait_cycles(1000);
     run_checked(1500, "tx enabled again");
 
-    // Words went out as zeros while the four were disabled, and the first beat after the enable
-    // can meet a word that the line consumed before the restart, so their counters start afresh
+    // Words went out as zeros while the four were disabled, and a late write can be counted just
+    // after the enable, so their counters start afresh
     foreach (again[i]) begin
       reg_write(tx_trib_addr(again[i], T_UNDERRUNS), 32'h0);
       reg_write(tx_trib_addr(again[i], T_LATE), 32'h0);
