@@ -127,7 +127,10 @@ was killed by the kernel's OOM killer both times it ran (25 and 31 minutes in), 
 that shares the machine was running, so it gave no score. Its finished
 mutants were 0 to 19 and 21 in the first attempt and 0 to 16 in the second. All of them were
 caught except 6 and 14, and the first attempt caught 5 with ``wrap`` and 17 with ``rx_stall``.
-There was no time for a third attempt before this record.
+A third attempt into the same folder had judged all 30 mutants of the draw over all modules when
+this record was written, and was still in the control logic draw: 26 of 30 caught, with 6, 14,
+22 and 23 passing every run, and 5, 17 and 24 caught by ``wrap``, ``rx_stall`` and ``rx_stall``.
+It had printed no summary, so the count below still stands as ours.
 
 We completed the count with the single-mutant bench of the method above (the bench of 6e7846d,
 which differs from 0a3ff04 only in comments and one message):
