@@ -68,6 +68,17 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds both synchronized resets released and scan_en gives every synchronizer stage its chain"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register bridge answers only OKAY (00) or SLVERR (10), never EXOKAY or DECERR, so bit 0 of both responses is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the registers are 32 bits wide at word addresses, so the two low address bits select nothing, and the interface accepts and ignores the protection bits and the write strobes (every write writes the whole register)"
+
 # Macros
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,96 @@
+Run 62: the top's tree, global and detailed route in two rows of four SRAMs
+==========================================================================
+
+Run 59 placed the top with each store's SRAMs in two rows of four (layout ``rows2``), which left
+24.3 um in front of every pin side instead of the 5.9 um that ended run 55's detailed route in the
+out-of-memory killer. This run takes that placement (flow variant ``rows2``, run 45's synthesis,
+main's RTL of 6b3bb51, the flow of 8b26d36) through the tree, the global route with its
+repairs, and the detailed route, at 8 threads with jemalloc preloaded for the route, and logs the
+machine's memory every 30 seconds.
+
+Tree
+----
+
+The tree stage read the slice views of eco2. They were written again from eco3 while it ran
+(the LEF is the same; in the slow view the constraints of 24 other ``txr_rdata`` inputs and the
+delay of ``scan_out[3]`` moved by 1 to 18 ps, and those of ``txr_rdata[13]``, whose hold buffers
+eco3 bypassed, by 74 ps), and the later stages read
+those, with the eco3 slice going into the GDS (56fbb13).
+
+The tree stage took 44 min 22 s (peak 4.6 GB). The slices' clock pins are balanced to the slice
+view's insertion delay, and ``axi_clk`` is padded to meet ``clk``:
+
+.. code-block:: text
+
+   [INFO FLW-0961] slice insertion delay 281.4 ps (221.5 to 341.3)
+   [INFO FLW-0967] 2 buffers before the clk tree, top registers at 718.1 ps, slice pins due at 436.7
+   [INFO FLW-0964] u_slice3: 9 trunk buffers and 2 pads, pin at 437.9 ps for a target of 436.7
+   [INFO FLW-0950] axi_clk arrives 570.1 ps before clk at the slow corner
+   [INFO FLW-0951] 33 buffers of 17.5 ps on axi_clk leave 0.2 ps
+   [INFO RSZ-0032] Inserted 6841 hold buffers.
+
+Global route
+------------
+
+The global route after the tree ended with no overflow after 5 extra iterations, as in run 55.
+Hold repair was capped at 500 iterations (``ODTU_GRT_HOLD_ITERATIONS``) and setup repair is off at
+this stage (``ODTU_GRT_SETUP_ITERATIONS`` 0). The stage took 43 min 53 s (peak 7.9 GB).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             2601655       1217238           46.79%             0 /  0 /  0
+   M4             2405939        674941           28.05%             0 /  0 /  0
+   Total         13291607       4278100           32.19%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2801960 um
+   [INFO RSZ-0046] Found 923 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 986 hold buffers.
+   wns max -262.38
+   tns max -304757.69
+   worst slack min -10.71
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's report at SS)
+     - Run 55, one row of eight
+     - Run 60, two rows of four
+   * - hold buffers in the tree stage
+     - 6,468
+     - 6,841
+   * - global route overflow
+     - 0 after 4 extra iterations
+     - 0 after 5 extra iterations
+   * - wire length
+     - 2.94 m
+     - 2.80 m
+   * - setup WNS / TNS after the global route
+     - -232.7 ps / -554.8 ns
+     - -262.4 ps / -304.8 ns
+   * - worst hold after the global route
+     - -26.3 ps
+     - -10.7 ps
+
+Detailed route
+--------------
+
+The detailed route ended clean: no violation after the 10th guides-tiles iteration (one violation stood through three iterations before it), in 2 h 35 min
+at 8 threads (688% CPU), with 2.48 m of wire and 2.02 million vias. Its memory rose in steps with
+the batches, as in run 55, but the pin sides' room got it through the 0th iteration: the router
+peaked at 42.4 GB, with under 1 GB left on the machine at 11:17, and the kernel ended two other
+jobs with a higher OOM score (a slice sign-off run among them) to keep it alive. Eight threads
+are the most this layout can take on a 48 GB machine, and six would leave room for anything
+beside it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52170.
+   [INFO DRT-0199]   Number of violations = 8161.
+   [INFO DRT-0199]   Number of violations = 5618.
+   [INFO DRT-0199]   Number of violations = 128.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2476109 um.
+   Total number of vias = 2023081.
+   Elapsed time: 2:35:43[h:]min:sec. CPU time: user 60554.39 sys 3815.01 (688%). Peak memory: 42352156KB.
