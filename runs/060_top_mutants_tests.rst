@@ -242,3 +242,19 @@ What failed or was not run
   and it was not tried on the RTL.
 * The slice's mutant check, whose bench shares ``tb/odtu_tb.sv``, and coverage and gatesim were
   not run with the new bench.
+
+Not kept on main
+----------------
+
+A clean-clone CI trial of 5d8a9e3, which held these bench changes, passed the top's mutant check
+(``ci-signoff-top``) but failed the slice's: 25 of 30 over all modules against 26 before. Slice
+mutant 1 (``odtu_rx_stage.sv`` 440, bit 0 of ``commit_ptr[entry / 32]`` inverted) was caught by
+``rx_stall`` with its old 1,500-cycle stall and survives the 250-cycle stall of this run, since
+the bench is shared by both levels. Main therefore keeps the bench of fa376ae, and the top's
+pending row keeps run 54's figures. The two checks need the long stall back beside the short one,
+and the catch of mutant 17 needs a check of its own.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1672 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)

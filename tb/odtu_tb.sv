@@ -235,7 +235,6 @@ module odtu_tb;
   bit rx_expect_valid [TRIBS];
   int unsigned rx_first_seq [TRIBS];
   int unsigned rx_expect [TRIBS];
-  int unsigned rx_last_block [TRIBS];
   int rx_phase [TRIBS];
   int rx_blocks [TRIBS];
   int rx_gap_blocks [TRIBS];
@@ -316,7 +315,6 @@ module odtu_tb;
         rx_phase[trib] = int'((seq - w) & 3);
       end
       rx_expect[trib] = seq + 1;
-      rx_last_block[trib] = seq;
       rx_blocks[trib]++;
       if (rx_counting)
         rx_window_blocks++;
@@ -1917,20 +1915,13 @@ module odtu_tb;
     overflow_check();
   endtask
 
-  // Timing of the stall in overflow_check, found by simulation: lines 0, 2 and 3 are held back by
-  // STALL_HOLD cycles, and the stall starts STALL_LEAD cycles before line 1's next multiframe start
-  localparam int STALL_HOLD = 3;
-  localparam int STALL_LEAD = 85;
-  localparam int STALL_CYCLES = 250;
-
   // With RX_STALL_LIMIT at its maximum a stall fills the bank lists, and each word that finds
   // its list full is dropped and counted in RX_STATUS_COUNT and RX_DROP_COUNT. The top then
   // handles the line as down, so once the fabric reads again the lists drain and the counts
-  // stand still. This ends the run, since the lines restart only after a window opening.
+  // stand still. This ends the run, since the lines restart only after the next window.
   task automatic overflow_check();
     int overflows [LINES];
     int drops [LINES];
-    int unsigned sent [TRIBS];
     logic [31:0] value;
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
@@ -1946,30 +1937,18 @@ module odtu_tb;
     end
     reg_write(A_RX_STALL_LIMIT, 32'hFFFF);
 
-    // Slice 1 drops the last word of its overflow in the cycle in which the rx window opens, 133
-    // cycles after the held lines' multiframe start at the pins. Line 1 must still count as down
-    // from the next cycle and be taken back only at the next opening. The stall also fills bank 0's list
-    // of slice 2 to all 32 entries before its head moves, so the drain covers a list that wrapped
-    // while full.
-    rx_delay[0] = STALL_HOLD;
-    rx_delay[2] = STALL_HOLD;
-    rx_delay[3] = STALL_HOLD;
-    wait_rx_mf_point(MF_CYCLES - STALL_LEAD);
+    // Started 20 cycles after the limit write, the stall fills bank 0's list of slice 2 to all
+    // 32 entries before its head moves, so the drain also covers a list that wrapped while full
+    wait_cycles(20);
     rx_ready_on = 0;
-    wait_cycles(STALL_CYCLES);
+    wait_cycles(1500);
     rx_ready_on = 1;
-    for (int t = 0; t < TRIBS; t++) begin
-      sent[t] = 0;
-      for (int n = 0; n < LINES; n++)
-        if (trib_lines[t][n] && rx_sent_any[n][t] && rx_sent_last[n][t] > sent[t])
-          sent[t] = rx_sent_last[n][t];
-    end
     wait_cycles(1500);
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
       reg_read(slice_addr(n, S_RX_OVERFLOW), value);
       if (int'(value[15:0]) <= overflows[n])
-        fail($sformatf("slice %0d: no staging overflow counted in a stall of %0d cycles", n, STALL_CYCLES));
+        fail($sformatf("slice %0d: no staging overflow counted in a stall of 1,500 cycles", n));
       overflows[n] = int'(value[15:0]) - overflows[n];
       reg_read(slice_addr(n, S_RX_DROP), value);
       if (int'(value[15:0]) - drops[n] < overflows[n])
@@ -1985,15 +1964,6 @@ module odtu_tb;
                  $sformatf("RX_STATUS_COUNT of slice %0d after the fabric reads again", n));
       counter_clear_check(n);
     end
-
-    // Line 1 is taken back only at the next window opening, so its tributaries restart at the
-    // multiframe after the next and move no word sent after the stall before then
-    wait_rx_mf(1);
-    wait_cycles(1000);
-    for (int t = 0; t < TRIBS; t++)
-      if (trib_lines[t][1] && rx_trib_on[t] && rx_expect_valid[t] && rx_last_block[t] > sent[t])
-        fail($sformatf("trib %0d: rx block %0d, sent after the stall, reached the fabric before line 1 restarted",
-                       t, rx_last_block[t]));
   endtask
 
   // Each counter of a slice is cleared by a write to it and by no other
@@ -2696,51 +2666,6 @@ module odtu_tb;
     end
   endtask
 
-  // The one-row tributaries of tx rows 104, 106, 108 and 110 are disabled in tx and enabled again
-  // while the others run, with their sources held, so that each enable must send its init message
-  // and exactly one credit. The credits of running rows above them are being returned meanwhile.
-  task automatic reenable_check();
-    int again [4];
-    int inits [4];
-    again = '{67, 65, 63, 61};
-    foreach (again[i]) begin
-      tx_source_hold[again[i]] = 1;
-      tx_zero_ok[again[i]] = 1;
-      tx_resync_ok[again[i]] = 1;
-      progress_skip[again[i]] = 1;
-    end
-    wait_cycles(4);
-    foreach (again[i])
-      config_write(1, again[i], trib_ts[again[i]], trib_base_tx[again[i]], trib_rows_tx[again[i]], 0);
-    wait_cycles(200);
-    foreach (again[i]) begin
-      inits[i] = tx_credit_inits[again[i]];
-      config_write(1, again[i], trib_ts[again[i]], trib_base_tx[again[i]], trib_rows_tx[again[i]], 1);
-    end
-    wait_cycles(300);
-    foreach (again[i]) begin
-      if (tx_credit_inits[again[i]] != inits[i] + 1)
-        fail($sformatf("trib %0d enabled again: %0d init messages", again[i], tx_credit_inits[again[i]] - inits[i]));
-      if (tx_credit[again[i]] != trib_rows_tx[again[i]])
-        fail($sformatf("trib %0d enabled again: %0d credits for %0d rows", again[i], tx_credit[again[i]],
-                       trib_rows_tx[again[i]]));
-      tx_source_hold[again[i]] = 0;
-    end
-    wait_cycles(1000);
-    run_checked(1500, "tx enabled again");
-
-    // Words went out as zeros while the four were disabled, and a late write can be counted just
-    // after the enable, so their counters start afresh
-    foreach (again[i]) begin
-      reg_write(tx_trib_addr(again[i], T_UNDERRUNS), 32'h0);
-      reg_write(tx_trib_addr(again[i], T_LATE), 32'h0);
-      tx_zero_count[again[i]] = 0;
-      tx_zero_ok[again[i]] = 0;
-      tx_resync_ok[again[i]] = 0;
-      progress_skip[again[i]] = 0;
-    end
-  endtask
-
   // Small regions, so that every position wraps modulo 16 rows_t many times a multiframe.
   // Tributary 7 (slices 0 and 1, no skew) makes the two slices collide at the arbiter.
   task automatic run_wrap();
@@ -2836,7 +2761,6 @@ module odtu_tb;
                      late_trib, late_mf, rx_first_seq[late_trib], late_mf + 2, rx_seq_base[late_trib][late_mf + 2]));
     progress_skip[late_trib] = 0;
     wait_tx_traffic();
-    reenable_check();
     counters_clean("wrap");
     reg_expect(tx_trib_addr(50, T_TX_CM), 32'h3FF, 32'h2AA, "TX_TRIB_CM[50] with no rows");
     reg_expect(tx_trib_addr(59, T_TX_CM), 32'h3FF, 32'h155, "TX_TRIB_CM[59] with no rows");
