@@ -61,6 +61,7 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 55,dde3aac,odtu_top,detailed route (stopped by the out-of-memory killer in the 0th iteration),,,,0 at global routing,not routed,,136506,"flow variant rowsB; 11 threads: 37.5 GB peak; 8 threads: 38.3 GB peak; 27,953 violations at 70% of the 0th iteration; memory rises with the batches at the SRAM rows' heights"
 58,5b1a046 with 1165cce,odtu_slice,ECO routed (flow variant eco3 from eco2; sign-off without bench coverage mutants gatesim rtl),0.8,0,0.2,0 (4 nets globally routed),0,12178,65315,"all slack and electrical items met: worst setup txr_rdata_q[29] +0.8 ps, hold cfg_wdata_q[27] +0.2 ps at FF, outputs +3.0 ps, port skew 42.5 ps; 4 buffers bypassed (two hold buffers of txr_rdata_q[13], two clock stages), 10 Vt swaps on clock stages and leaves, 6 SLVT swaps in the trim; detailed route clean on its first try (7 nets, 9 minutes); pending rows of setup, output setup and FF hold removed"
 59,bfa98f2,odtu_top,placement and trial global route (no tree),-199.4,-64.5,,0 (3 at the 5th extra iteration),not routed,116248,136506,"flow variant rows2: two rows of four SRAMs a store with 24.3 um between macros, now the default; worst u_rx_store.awaited_q[101]; trial wire length 2.74 m"
-60,0a3ff04,odtu_top,mutants,,,,not routed,not routed,,136506,"bench tests for survivors 5 (wrap) and 24 (rx_stall); 26 of 30 over all modules in a sign-off attempt that judged all 30 but printed no summary (two earlier attempts ended by the OOM killer beside run 62's route); 17 caught only through the stall's timing; 23 of 30 before"
+60,0a3ff04 (not on main),odtu_top,mutants,,,,not routed,not routed,,136506,"not kept: the shorter rx_stall stall lets slice mutant 1 survive (25 of 30 in a CI trial); bench tests for survivors 5 (wrap) and 24 (rx_stall); 26 of 30 over all modules in a sign-off attempt that judged all 30 but printed no summary (two earlier attempts ended by the OOM killer beside run 62's route); 17 caught only through the stall's timing; 23 of 30 before"
 61,809e3d9 (not on main),odtu_top,placement,-213.1,-18.0,,not routed,not routed,116839,142427,"RTL steps on the rx and tx stores in the rows2 layout (variant s10); worst register end u_rx_store.sel_onehot_q[54] at -115.8 ps; WNS is scan_out[19] through 15 buffers from its chain's last flop; 602 failing ends against 1625 in run 59"
 62,8b26d36 with 56fbb13,odtu_top,detailed route,-262.4 (after global route),-304.8 (after global route),,0 (5 extra iterations),0 (detailed router),176345,136506,"flow variant rows2 from run 59's placement; 6841 hold buffers in the tree stage and 986 after the global route (hold -10.7 ps at SS in the flow); detailed route 2 h 36 min at 8 threads, peak 42.4 GB, 2.48 m of wire; area is the flow's instance area with fill and macros"
+63,40cb236,odtu_slice,sign-off (full run of the eco3 layout),0.8,0,0.2,0,0,11055,65315,"SIGNOFF PASS, 28 checks (slice_full4); the run before (slice_full3 at fa376ae, with --record) failed only the record check on its stale pending row; IR 0.97%, 34.4 mW, port skew 42.5 ps; area is cell area"

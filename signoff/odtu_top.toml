@@ -62,11 +62,8 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled as data by a two-stage synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds both synchronized resets released and scan_en gives every synchronizer stage its chain"
+# In shift, scan_mode holds both synchronized resets released and scan_en gives every
+# synchronizer stage its chain. Sign-off searches no crossing in shift, so no entry names it.
 
 # Structure
 [[allow]]
