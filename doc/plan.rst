@@ -907,64 +907,67 @@ rebudget.
        ``mf_tx_index``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - input delay 770 ps
      - 200 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - 251.1 (``cfg_wdata``, u_slice3)
+     - -67.2 (``txr_rdata``, u_slice2, SS)
    * - store outputs: ``rxw_trib``, ``rxw_data``, ``rxw_backlog``, ``txr_trib``,
        ``txr_backlog``, ``jc_*``, ``mf_rx_start``, ``mf_rx_lock``, ``mf_tx_start``,
        ``mf_tx_timing``, ``mf_tx_sof``, ``cfg_rvalid``, ``cfg_rdata``, ``st_alarm``
      - output delay 770 ps
      - 200 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - 275.8 (``st_alarm``, u_slice3)
+     - 10.5 (``cfg_rdata``, u_slice0)
    * - requests: ``rxw_valid``, ``rxw_bank``, ``rxw_row``, ``rxw_lap``, ``txr_valid``,
        ``txr_consume``, ``txr_bank``, ``txr_row``, ``txr_lap``
      - output delay 770 ps (150 ps wire, 620 ps arbiter and grant register)
      - 200 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - -326.0 (``rxw_bank``, u_slice3)
+     - 14.3 (``rxw_row``, u_slice0)
    * - line inputs: ``ln_rx_data``, ``ln_rx_valid``, ``ln_rx_sof``, ``ln_tx_req``,
        ``ln_tx_sof``
      - input delay 450 ps (400 ps framer, 50 ps west strip)
      - 520 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - 270.8 (``ln_rx_data``, u_slice0)
+     - -39.0 (``ln_rx_data``, u_slice3, FF)
    * - line outputs: ``ln_tx_data``, ``ln_tx_valid``
      - output delay 450 ps
      - 520 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - 361.9 (``ln_tx_data``, u_slice3)
+     - 24.7 (``ln_tx_data``, u_slice0)
    * - ``rst_n``, ``scan_in``
      - input delay 770 ps
      - 200 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - -114.4 (``scan_in``, u_slice3)
+     - 20.5 (``scan_in``, u_slice0)
    * - ``scan_out``
      - output delay 770 ps
      - 200 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - -173.1 (u_slice3)
+     - 48.1 (u_slice0)
    * - ``scan_en``, ``scan_mode``
      - input delay 0
      - 970 ps
-     -
-     -
-     -
+     - first budget, not yet rebudgeted
+     - not timed (constant in func)
+     - not timed
 
 Sign-off holds the slice's SDC to the same figures through the ``[[timing.port]]`` entries of
 ``signoff/odtu_slice.toml``. In ``shift`` the delays stay the same against the 10 ns clock.
 
-The last three columns are filled after the flat run of both levels' final netlists
-(``make flat-timing``, see *Timing across the levels*), followed by the one rebudget. No level has
-been laid out from the current RTL yet, so they are still empty. Run 9 tried the flat run on the
-older slice and a tree trial of the older top, and its figures are not budgets. The slack columns
-take the worst port of the group over the four slice copies and both corners in ``func``.
+The slack columns come from the flat run of both levels' final netlists in run 62 (``make
+flat-timing`` on the routed top of run 62 and the eco3 slice, each copy with the slice's SPEF).
+They take the worst port of the group over the four slice copies and both corners in ``func``.
+The budgets have not been revised from them yet. Most of the misses are not the budgets' fault:
+the slice copies' registers are clocked 69 to 108 ps after the top's at SS (*Timing across the
+levels*), which costs the requests and the scan outputs their setup and the inputs their hold,
+and the requests of the far slices have the longest way to the arbiters (u_slice3 worst). The tree's target for the
+slices' clock pins has to come down by that offset before the one rebudget means anything.
 
 The top's own ports keep the specification's budgets, and sign-off measures them at the top.
 

@@ -8,68 +8,66 @@ ODU tributaries by GMP into the 80 tributary slots of an ODUC4 and back. One sli
 the tributary contexts, the Cm computation, the 512-bit fabric interface and the AXI4-Lite
 registers. The block has 34 SRAM macros.
 
-<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice" width="300"> <img src="runs/pictures/odtu_top_place.png" alt="placed top" width="140">
+<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top" width="170">
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 protocol models in `doc/models.rst` and the review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off, and every open item stands in `signoff/pending`. The RTL passes all
-12 bench runs and both frame-phase cases outside them. The slice is routed to GDS from the RTL of
-5b1a046 (the tx fixes of run 40) with no DRC violation and was judged by a full sign-off run
-(run 38): it misses only timing (setup -61.5 ps at the `txr_rdata` input
-registers, hold -11.5 ps at FF) and the slew limit at 22 pins. Its scripted ECO now routes clean
-(run 46) but is worse in setup, so it is not used. A second ECO (run 53, routed picture above, flow variant `eco2`)
-swaps Vt in place and delays the clocks of late input registers, and left setup at -14.0 ps at SS.
-A third ECO (run 58, flow variant `eco3`, now the slice's layout) changes only named cells of that
-layout and routes 7 nets again. Sign-off's layout and timing checks find no failing item in it:
-setup +0.8 ps at SS, outputs +3.0 ps, hold +0.2 ps at FF, slew met, DRC 0 and LVS passing, with
-thin margins on paths that no ECO touched. The top, synthesized from main's RTL (that of 6b3bb51, 136,506
-cells), now routes globally: with each store's SRAMs in one row across the region (run 55) the global route after the tree ends with no overflow, where the bands
-and the column of runs 45 and 47 left 1,683 and 1,493 overflowed edges over their SRAM walls. Its
-setup after the global route reads -232.7 ps at SS. Its detailed route was ended twice by the
-kernel's out-of-memory killer at about 38 GB in the 0th iteration, in a layout whose SRAM pin sides
-face the next macro across 5.9 um of free gap, so the top has no detailed route, GDS or sign-off
-yet. Two rows of four SRAMs a store (run 59, placement picture above, now the default) give
-each pin side 24.3 um, route globally with no overflow in a trial and place at -199.4 ps with half
-the TNS; they have no tree or detailed route yet. Run 56 reworked the rx and tx stores' worst paths in the RTL, but
-placed in run 57 that RTL read -391.6 ps, so main keeps the RTL of 6b3bb51. The RTL is not frozen.
+The design is not signed off as a whole, and every open item stands in `signoff/pending`.
+
+The slice signs off. A full `signoff run` of its layout after the third timing ECO (flow variant
+`eco3`, run 58) ended `SIGNOFF PASS odtu_slice: 28 passed` at 40cb236 (run 63), with setup
++0.8 ps at SS, hold +0.2 ps at FF, outputs +3.0 ps, port register skew 42.5 ps, DRC 0, LVS
+passing, IR 0.97%, 34.4 mW, and mutants 26 of 30 and 18 of 20. Its margins are thin: under 2 ps
+at SS setup and at every hold corner.
+
+The top is routed for the first time (run 62). In two rows of four SRAMs a store (layout
+`rows2`, run 59) its tree, global route (no overflow, 2.80 m) and detailed route (no violation
+after 10 iterations, 2 h 36 min, 42.4 GB at 8 threads) ran through to fill and GDS from main's
+RTL. Its setup misses at SS by about a quarter of the period (-262.4 ps after the global route
+in the flow's report), so the top stays open on timing. Sign-off has judged it in parts only
+(see below), since its whole run needs more memory than the route left free.
+
+The RTL is frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
+built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
+placed timing is such a reason: run 61, on its own branch, reworks the rx and tx stores' worst
+paths and places at a worst register path of -115.8 ps and a TNS of -18.0 ns, against -199.4 ps
+and -64.5 ns in run 59. It is not on main, because no layout of it exists yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice after its third ECO: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps; top placed: -185.6 ps (`u_rx_store.cleared_q`, run 55), -232.7 ps after the tree and global route | runs 58 and 55 |
-| hold at FF | no violation | slice after its third ECO: met, +0.2 ps (`cfg_wdata_q[27]`), +1.0 ps at SS and +1.9 ps at TT; top after the global route: -26.3 ps at SS in the flow (`u_tx_store.lines_q[251]/SI`; 6,468 and 984 hold buffers) | runs 58 and 55 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report | runs 63, 59 and 62 |
+| hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top after the global route: -10.7 ps at SS in the flow (6,841 and 986 hold buffers) | runs 63 and 62 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
-| slice cells | about 25,000 (sign-off ceiling 75,000) | 65,319 synthesized, `RETRY_DEPTH` 4 | run 38 |
-| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from main's RTL (6b3bb51), which run 55 laid out; 141,770 for run 56's RTL, which was not kept | runs 45 and 57 |
+| slice cells | about 25,000 (sign-off ceiling 75,000) | 65,315 synthesized, `RETRY_DEPTH` 4 | run 63 |
+| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from the frozen RTL (122,260 without buffers and ties in sign-off's size check); 142,427 for run 61's RTL | runs 45, 62 and 61 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
-| slice utilization | 56% after the tree | 55.5% routed (12,237 um2 of cells, taps and macros) | run 38 |
+| slice utilization | 56% after the tree | 55.7% routed (sign-off's figure) | run 63 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
 | SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
-| static IR drop | 1% slice, 2% top | slice 0.97% VSS and 0.92% VDD after its third ECO; top not measured | run 58 |
+| static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top not judged by sign-off yet; the flow's own estimate at the slow corner is 6.8% on VDD and 10.6% on VSS | runs 63 and 62 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 200 s together in sign-off at the top and 176 s at the slice (run 54, load average about 18), 1,547,742 cycles; the frame-phase cases outside them pass | runs 42 and 54 |
-| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.1% and 98.2% | CI trials of b815d99 and 697e40b |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 23 and 14 (18 and 14 before run 54's checks) | run 54 and the CI trial of 697e40b |
+| testbench | 12 runs pass, under 40 s together | 12 pass; 161 s of RTL simulation in the slice's sign-off, 1,547,742 cycles; the frame-phase cases outside them pass | runs 54 and 63 |
+| coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 63); top 99.1% and 98.2% | run 63 and the CI trial of 697e40b |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 23 and 14 (run 60's checks reach 26 at the top but cost the slice one, so they are not on main) | runs 63, 54 and 60 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
-levels, the bench with its reference model and coverage above 90%, constraints for both modes,
-the flow through placement at both levels with scan swap and stitching, the slice's layout to GDS
-with no DRC violation (every sign-off check but timing, slew and mutants passes, run 38), the
-slice's clock tree and the own checks (floorplan and scan, scan shift simulation, four-state
-reset, targets, flat timing and the clock report across the levels).
+levels (frozen), the bench with its reference model and coverage above 90%, constraints for both
+modes, the flow to GDS at both levels with scan swap and stitching, the slice's sign-off (run 63),
+the top's detailed route without violations (run 62), and the own checks (floorplan and scan, scan
+shift simulation, four-state reset, targets, flat timing and the clock report across the levels).
 
-Open: the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-a full sign-off run of the slice's third ECO (run 58, whose layout and timing checks all pass),
-its views and the top rebuilt from it, the top's timing (-185.6 ps placed,
--232.7 ps after global routing, run 55; run 56's RTL placed worse, run 57), the top's mutant score under
-its bar, bench time, room for the SRAMs' pins and then the top's detailed route, GDS and sign-off, the
-top's tree depth (about 800 ps to its registers, since its roots wait for the 500 um trunk to
-slice 3), flat timing and the budget table on final netlists, and RTL freeze.
+Open: the top's timing (about -260 ps after the global route; run 61's RTL steps are the next
+layout), the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
+top's mutant score, bench time, a whole sign-off run of the top (its parts so far: lock, design,
+structure, crossings, equivalence and placement pass, size is open), its DRC, IR and power, flat
+timing and the budget table on the final netlists, the combined IR drop, and `make signoff` from a
+clean checkout.
 
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
