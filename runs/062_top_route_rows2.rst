@@ -94,3 +94,37 @@ beside it.
    Total wire length = 2476109 um.
    Total number of vias = 2023081.
    Elapsed time: 2:35:43[h:]min:sec. CPU time: user 60554.39 sys 3815.01 (688%). Peak memory: 42352156KB.
+
+Flat timing
+-----------
+
+``make flat-timing`` linked the routed top with its four eco3 slice copies, each with the slice's
+SPEF by ``-path``, in both modes at SS and FF (``build/flat/flat-timing.txt``):
+
+.. code-block:: text
+
+   mode   corner   setup (ps)     TNS (ns)    hold (ps)
+   func   slow         -334.6     -357.996        -67.2
+   func   fast          -10.4       -0.010        -39.0
+   shift  slow          933.0        0.000        -67.2
+   shift  fast          964.9        0.000        -42.4
+
+   Budget groups in func, worst over the four copies and both corners
+   group          setup (ps) port           copy       hold (ps) port           copy
+   line_inputs         270.8 ln_rx_data     u_slice0       -39.0 ln_rx_data     u_slice3
+   requests           -326.0 rxw_bank       u_slice3        14.3 rxw_row        u_slice0
+   store_inputs        251.1 cfg_wdata      u_slice3       -67.2 txr_rdata      u_slice2
+
+   mode   corner level       sinks      min     mean      max      pin   offset setup (ps)  hold (ps)
+   func   slow   odtu_top    17514    608.7    647.4    698.7        -        -          -          -
+   func   slow   u_slice0    13577    688.3    716.2    794.2    469.3     68.8     -149.7       -5.2
+   func   slow   u_slice3    13577    727.7    755.7    833.6    509.3    108.2     -326.0      -47.8
+
+The slices' registers sit 69 to 108 ps after the top's mean at SS, although the tree put each
+slice's clock pin at its target. The target took the slice view's insertion delay (281.4 ps) and
+the top's registers at 718.1 ps, as the tree stage saw them, while the flat run reads 247 ps
+inside the slice (716.2 less 469.3 for u_slice0) and the top's registers at 647.4 ps once the
+global route's hold buffers and the extracted wire are in. The late slices cost the requests
+their setup (R9: ``rxw_bank`` of u_slice3 -326.0 ps into the arbiter's grant) and the inputs
+their hold (``txr_rdata`` of u_slice2, -67.2 ps). The next layout has to aim the slices' pins
+about 70 to 100 ps earlier, which is the first step before the rebudget.

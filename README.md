@@ -48,7 +48,7 @@ and -64.5 ns in run 59. It is not on main, because no layout of it exists yet.
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
 | SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
 | static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top not judged by sign-off yet; the flow's own estimate at the slow corner is 6.8% on VDD and 10.6% on VSS | runs 63 and 62 |
-| flat timing of both levels | setup and hold met in both modes at SS and FF | setup -699.9 ps, hold -738.4 ps, on the older slice and a tree trial of the older top (estimate) | run 9 |
+| flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
 | testbench | 12 runs pass, under 40 s together | 12 pass; 161 s of RTL simulation in the slice's sign-off, 1,547,742 cycles; the frame-phase cases outside them pass | runs 54 and 63 |
