@@ -123,8 +123,8 @@ SPEF by ``-path``, in both modes at SS and FF (``build/flat/flat-timing.txt``):
 The slices' registers sit 69 to 108 ps after the top's mean at SS, although the tree put each
 slice's clock pin at its target. The target took the slice view's insertion delay (281.4 ps) and
 the top's registers at 718.1 ps, as the tree stage saw them, while the flat run reads 247 ps
-inside the slice (716.2 less 469.3 for u_slice0) and the top's registers at 647.4 ps once the
-global route's hold buffers and the extracted wire are in. The late slices cost the requests
+inside the slice (716.2 less 469.3 for u_slice0) and the top's registers at 647.4 ps on the
+extracted wire. Which of the two estimates moved more, and why, was not traced. The late slices cost the requests
 their setup (R9: ``rxw_bank`` of u_slice3 -326.0 ps into the arbiter's grant) and the inputs
 their hold (``txr_rdata`` of u_slice2, -67.2 ps). The next layout has to aim the slices' pins
 about 70 to 100 ps earlier, which is the first step before the rebudget.
