@@ -128,3 +128,22 @@ extracted wire. Which of the two estimates moved more, and why, was not traced. 
 their setup (R9: ``rxw_bank`` of u_slice3 -326.0 ps into the arbiter's grant) and the inputs
 their hold (``txr_rdata`` of u_slice2, -67.2 ps). The next layout has to aim the slices' pins
 about 70 to 100 ps earlier, which is the first step before the rebudget.
+
+``make clock-report`` on the same inputs fails on 8 items against its 30 ps window:
+
+.. code-block:: text
+
+   corner copy           pin      min     mean      max   view min   view max
+   slow   u_slice0     469.3    219.0    247.0    325.0      221.5      341.3
+   slow   u_slice3     509.3    218.4    246.3    324.3      221.5      341.3
+
+   FAIL  slow: u_slice0 registers 68.8 ps from the top's on clk
+   FAIL  slow: u_slice3 registers 108.3 ps from the top's on clk
+   FAIL  slow: axi_clk registers 31.2 ps from the top's clk registers
+   FAIL  fast: u_slice3 registers 69.2 ps from the top's on clk
+   FAIL  fast: axi_clk registers -33.8 ps from the top's clk registers
+
+Each copy's own tree agrees with the slice view, but its mean (247 ps at SS) lies 34 ps under
+the view's midpoint of 281.4 ps that the tree aimed with. The pins also spread by 40 ps from
+u_slice0 to u_slice3 on the routed wire, where the tree stage saw 5.4 ps. Both belong in the
+next tree's targets.

@@ -49,7 +49,7 @@ and -64.5 ns in run 59. It is not on main, because no layout of it exists yet.
 | SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
 | static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top not judged by sign-off yet; the flow's own estimate at the slow corner is 6.8% on VDD and 10.6% on VSS | runs 63 and 62 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
-| slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 45 to 71 ps early at SS, 3 to 30 ps at FF (same inputs) | run 9 |
+| slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice) | run 62 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
 | testbench | 12 runs pass, under 40 s together | 12 pass; 161 s of RTL simulation in the slice's sign-off, 1,547,742 cycles; the frame-phase cases outside them pass | runs 54 and 63 |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 63); top 99.1% and 98.2% | run 63 and the CI trial of 697e40b |
