@@ -1,22 +1,24 @@
 # M9 bump sites of odtu_top, as sign-off's feed points for the IR-drop check
 #
-#   tclsh signoff/bumps.tcl WIDTH HEIGHT [FIRST_VDD_X] > signoff/odtu_top.bumps.toml
+#   tclsh signoff/bumps.tcl WIDTH HEIGHT [FIRST_VSS_X] > signoff/odtu_top.bumps.toml
 #
-# The M9 straps of each rail stand 40 um apart, VSS 20 um east of VDD, and the
-# first VDD strap's centre is FIRST_VDD_X (11.88 um: core edge 1.08, offset
-# 10, half of the 1.6 um width). Every strap carries a bump each 40 um.
+# The M9 straps of each rail stand 80 um apart (flow/odtu_top/pdn.tcl), VDD
+# 40 um east of VSS, and the first VSS strap's centre is FIRST_VSS_X (11.08 um,
+# read from run 62's routed top, where that strap spans 10.28 to 11.88 um).
+# Every strap carries a bump each 40 um.
 
 lassign $argv width height first
 if {$first eq ""} {
-    set first 11.88
+    set first 11.08
 }
-set pitch 40.0
+set strap_pitch 80.0
+set bump_pitch 40.0
 
 set sites(VDD) {}
 set sites(VSS) {}
-foreach net {VDD VSS} shift {0.0 20.0} {
-    for {set x [expr {$first + $shift}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-        for {set y 20.0} {$y < $height} {set y [expr {$y + $pitch}]} {
+foreach net {VSS VDD} shift {0.0 40.0} {
+    for {set x [expr {$first + $shift}]} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+        for {set y 20.0} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
             lappend sites($net) [format {["M9", %.2f, %.2f]} $x $y]
         }
     }

@@ -2,230 +2,118 @@
 
 [power.sources]
 VDD = [
-  ["M9", 11.88, 20.00],
-  ["M9", 11.88, 60.00],
-  ["M9", 11.88, 100.00],
-  ["M9", 11.88, 140.00],
-  ["M9", 11.88, 180.00],
-  ["M9", 11.88, 220.00],
-  ["M9", 11.88, 260.00],
-  ["M9", 11.88, 300.00],
-  ["M9", 11.88, 340.00],
-  ["M9", 11.88, 380.00],
-  ["M9", 11.88, 420.00],
-  ["M9", 11.88, 460.00],
-  ["M9", 11.88, 500.00],
-  ["M9", 11.88, 540.00],
-  ["M9", 51.88, 20.00],
-  ["M9", 51.88, 60.00],
-  ["M9", 51.88, 100.00],
-  ["M9", 51.88, 140.00],
-  ["M9", 51.88, 180.00],
-  ["M9", 51.88, 220.00],
-  ["M9", 51.88, 260.00],
-  ["M9", 51.88, 300.00],
-  ["M9", 51.88, 340.00],
-  ["M9", 51.88, 380.00],
-  ["M9", 51.88, 420.00],
-  ["M9", 51.88, 460.00],
-  ["M9", 51.88, 500.00],
-  ["M9", 51.88, 540.00],
-  ["M9", 91.88, 20.00],
-  ["M9", 91.88, 60.00],
-  ["M9", 91.88, 100.00],
-  ["M9", 91.88, 140.00],
-  ["M9", 91.88, 180.00],
-  ["M9", 91.88, 220.00],
-  ["M9", 91.88, 260.00],
-  ["M9", 91.88, 300.00],
-  ["M9", 91.88, 340.00],
-  ["M9", 91.88, 380.00],
-  ["M9", 91.88, 420.00],
-  ["M9", 91.88, 460.00],
-  ["M9", 91.88, 500.00],
-  ["M9", 91.88, 540.00],
-  ["M9", 131.88, 20.00],
-  ["M9", 131.88, 60.00],
-  ["M9", 131.88, 100.00],
-  ["M9", 131.88, 140.00],
-  ["M9", 131.88, 180.00],
-  ["M9", 131.88, 220.00],
-  ["M9", 131.88, 260.00],
-  ["M9", 131.88, 300.00],
-  ["M9", 131.88, 340.00],
-  ["M9", 131.88, 380.00],
-  ["M9", 131.88, 420.00],
-  ["M9", 131.88, 460.00],
-  ["M9", 131.88, 500.00],
-  ["M9", 131.88, 540.00],
-  ["M9", 171.88, 20.00],
-  ["M9", 171.88, 60.00],
-  ["M9", 171.88, 100.00],
-  ["M9", 171.88, 140.00],
-  ["M9", 171.88, 180.00],
-  ["M9", 171.88, 220.00],
-  ["M9", 171.88, 260.00],
-  ["M9", 171.88, 300.00],
-  ["M9", 171.88, 340.00],
-  ["M9", 171.88, 380.00],
-  ["M9", 171.88, 420.00],
-  ["M9", 171.88, 460.00],
-  ["M9", 171.88, 500.00],
-  ["M9", 171.88, 540.00],
-  ["M9", 211.88, 20.00],
-  ["M9", 211.88, 60.00],
-  ["M9", 211.88, 100.00],
-  ["M9", 211.88, 140.00],
-  ["M9", 211.88, 180.00],
-  ["M9", 211.88, 220.00],
-  ["M9", 211.88, 260.00],
-  ["M9", 211.88, 300.00],
-  ["M9", 211.88, 340.00],
-  ["M9", 211.88, 380.00],
-  ["M9", 211.88, 420.00],
-  ["M9", 211.88, 460.00],
-  ["M9", 211.88, 500.00],
-  ["M9", 211.88, 540.00],
-  ["M9", 251.88, 20.00],
-  ["M9", 251.88, 60.00],
-  ["M9", 251.88, 100.00],
-  ["M9", 251.88, 140.00],
-  ["M9", 251.88, 180.00],
-  ["M9", 251.88, 220.00],
-  ["M9", 251.88, 260.00],
-  ["M9", 251.88, 300.00],
-  ["M9", 251.88, 340.00],
-  ["M9", 251.88, 380.00],
-  ["M9", 251.88, 420.00],
-  ["M9", 251.88, 460.00],
-  ["M9", 251.88, 500.00],
-  ["M9", 251.88, 540.00],
-  ["M9", 291.88, 20.00],
-  ["M9", 291.88, 60.00],
-  ["M9", 291.88, 100.00],
-  ["M9", 291.88, 140.00],
-  ["M9", 291.88, 180.00],
-  ["M9", 291.88, 220.00],
-  ["M9", 291.88, 260.00],
-  ["M9", 291.88, 300.00],
-  ["M9", 291.88, 340.00],
-  ["M9", 291.88, 380.00],
-  ["M9", 291.88, 420.00],
-  ["M9", 291.88, 460.00],
-  ["M9", 291.88, 500.00],
-  ["M9", 291.88, 540.00],
+  ["M9", 51.08, 20.00],
+  ["M9", 51.08, 60.00],
+  ["M9", 51.08, 100.00],
+  ["M9", 51.08, 140.00],
+  ["M9", 51.08, 180.00],
+  ["M9", 51.08, 220.00],
+  ["M9", 51.08, 260.00],
+  ["M9", 51.08, 300.00],
+  ["M9", 51.08, 340.00],
+  ["M9", 51.08, 380.00],
+  ["M9", 51.08, 420.00],
+  ["M9", 51.08, 460.00],
+  ["M9", 51.08, 500.00],
+  ["M9", 51.08, 540.00],
+  ["M9", 131.08, 20.00],
+  ["M9", 131.08, 60.00],
+  ["M9", 131.08, 100.00],
+  ["M9", 131.08, 140.00],
+  ["M9", 131.08, 180.00],
+  ["M9", 131.08, 220.00],
+  ["M9", 131.08, 260.00],
+  ["M9", 131.08, 300.00],
+  ["M9", 131.08, 340.00],
+  ["M9", 131.08, 380.00],
+  ["M9", 131.08, 420.00],
+  ["M9", 131.08, 460.00],
+  ["M9", 131.08, 500.00],
+  ["M9", 131.08, 540.00],
+  ["M9", 211.08, 20.00],
+  ["M9", 211.08, 60.00],
+  ["M9", 211.08, 100.00],
+  ["M9", 211.08, 140.00],
+  ["M9", 211.08, 180.00],
+  ["M9", 211.08, 220.00],
+  ["M9", 211.08, 260.00],
+  ["M9", 211.08, 300.00],
+  ["M9", 211.08, 340.00],
+  ["M9", 211.08, 380.00],
+  ["M9", 211.08, 420.00],
+  ["M9", 211.08, 460.00],
+  ["M9", 211.08, 500.00],
+  ["M9", 211.08, 540.00],
+  ["M9", 291.08, 20.00],
+  ["M9", 291.08, 60.00],
+  ["M9", 291.08, 100.00],
+  ["M9", 291.08, 140.00],
+  ["M9", 291.08, 180.00],
+  ["M9", 291.08, 220.00],
+  ["M9", 291.08, 260.00],
+  ["M9", 291.08, 300.00],
+  ["M9", 291.08, 340.00],
+  ["M9", 291.08, 380.00],
+  ["M9", 291.08, 420.00],
+  ["M9", 291.08, 460.00],
+  ["M9", 291.08, 500.00],
+  ["M9", 291.08, 540.00],
 ]
 VSS = [
-  ["M9", 31.88, 20.00],
-  ["M9", 31.88, 60.00],
-  ["M9", 31.88, 100.00],
-  ["M9", 31.88, 140.00],
-  ["M9", 31.88, 180.00],
-  ["M9", 31.88, 220.00],
-  ["M9", 31.88, 260.00],
-  ["M9", 31.88, 300.00],
-  ["M9", 31.88, 340.00],
-  ["M9", 31.88, 380.00],
-  ["M9", 31.88, 420.00],
-  ["M9", 31.88, 460.00],
-  ["M9", 31.88, 500.00],
-  ["M9", 31.88, 540.00],
-  ["M9", 71.88, 20.00],
-  ["M9", 71.88, 60.00],
-  ["M9", 71.88, 100.00],
-  ["M9", 71.88, 140.00],
-  ["M9", 71.88, 180.00],
-  ["M9", 71.88, 220.00],
-  ["M9", 71.88, 260.00],
-  ["M9", 71.88, 300.00],
-  ["M9", 71.88, 340.00],
-  ["M9", 71.88, 380.00],
-  ["M9", 71.88, 420.00],
-  ["M9", 71.88, 460.00],
-  ["M9", 71.88, 500.00],
-  ["M9", 71.88, 540.00],
-  ["M9", 111.88, 20.00],
-  ["M9", 111.88, 60.00],
-  ["M9", 111.88, 100.00],
-  ["M9", 111.88, 140.00],
-  ["M9", 111.88, 180.00],
-  ["M9", 111.88, 220.00],
-  ["M9", 111.88, 260.00],
-  ["M9", 111.88, 300.00],
-  ["M9", 111.88, 340.00],
-  ["M9", 111.88, 380.00],
-  ["M9", 111.88, 420.00],
-  ["M9", 111.88, 460.00],
-  ["M9", 111.88, 500.00],
-  ["M9", 111.88, 540.00],
-  ["M9", 151.88, 20.00],
-  ["M9", 151.88, 60.00],
-  ["M9", 151.88, 100.00],
-  ["M9", 151.88, 140.00],
-  ["M9", 151.88, 180.00],
-  ["M9", 151.88, 220.00],
-  ["M9", 151.88, 260.00],
-  ["M9", 151.88, 300.00],
-  ["M9", 151.88, 340.00],
-  ["M9", 151.88, 380.00],
-  ["M9", 151.88, 420.00],
-  ["M9", 151.88, 460.00],
-  ["M9", 151.88, 500.00],
-  ["M9", 151.88, 540.00],
-  ["M9", 191.88, 20.00],
-  ["M9", 191.88, 60.00],
-  ["M9", 191.88, 100.00],
-  ["M9", 191.88, 140.00],
-  ["M9", 191.88, 180.00],
-  ["M9", 191.88, 220.00],
-  ["M9", 191.88, 260.00],
-  ["M9", 191.88, 300.00],
-  ["M9", 191.88, 340.00],
-  ["M9", 191.88, 380.00],
-  ["M9", 191.88, 420.00],
-  ["M9", 191.88, 460.00],
-  ["M9", 191.88, 500.00],
-  ["M9", 191.88, 540.00],
-  ["M9", 231.88, 20.00],
-  ["M9", 231.88, 60.00],
-  ["M9", 231.88, 100.00],
-  ["M9", 231.88, 140.00],
-  ["M9", 231.88, 180.00],
-  ["M9", 231.88, 220.00],
-  ["M9", 231.88, 260.00],
-  ["M9", 231.88, 300.00],
-  ["M9", 231.88, 340.00],
-  ["M9", 231.88, 380.00],
-  ["M9", 231.88, 420.00],
-  ["M9", 231.88, 460.00],
-  ["M9", 231.88, 500.00],
-  ["M9", 231.88, 540.00],
-  ["M9", 271.88, 20.00],
-  ["M9", 271.88, 60.00],
-  ["M9", 271.88, 100.00],
-  ["M9", 271.88, 140.00],
-  ["M9", 271.88, 180.00],
-  ["M9", 271.88, 220.00],
-  ["M9", 271.88, 260.00],
-  ["M9", 271.88, 300.00],
-  ["M9", 271.88, 340.00],
-  ["M9", 271.88, 380.00],
-  ["M9", 271.88, 420.00],
-  ["M9", 271.88, 460.00],
-  ["M9", 271.88, 500.00],
-  ["M9", 271.88, 540.00],
-  ["M9", 311.88, 20.00],
-  ["M9", 311.88, 60.00],
-  ["M9", 311.88, 100.00],
-  ["M9", 311.88, 140.00],
-  ["M9", 311.88, 180.00],
-  ["M9", 311.88, 220.00],
-  ["M9", 311.88, 260.00],
-  ["M9", 311.88, 300.00],
-  ["M9", 311.88, 340.00],
-  ["M9", 311.88, 380.00],
-  ["M9", 311.88, 420.00],
-  ["M9", 311.88, 460.00],
-  ["M9", 311.88, 500.00],
-  ["M9", 311.88, 540.00],
+  ["M9", 11.08, 20.00],
+  ["M9", 11.08, 60.00],
+  ["M9", 11.08, 100.00],
+  ["M9", 11.08, 140.00],
+  ["M9", 11.08, 180.00],
+  ["M9", 11.08, 220.00],
+  ["M9", 11.08, 260.00],
+  ["M9", 11.08, 300.00],
+  ["M9", 11.08, 340.00],
+  ["M9", 11.08, 380.00],
+  ["M9", 11.08, 420.00],
+  ["M9", 11.08, 460.00],
+  ["M9", 11.08, 500.00],
+  ["M9", 11.08, 540.00],
+  ["M9", 91.08, 20.00],
+  ["M9", 91.08, 60.00],
+  ["M9", 91.08, 100.00],
+  ["M9", 91.08, 140.00],
+  ["M9", 91.08, 180.00],
+  ["M9", 91.08, 220.00],
+  ["M9", 91.08, 260.00],
+  ["M9", 91.08, 300.00],
+  ["M9", 91.08, 340.00],
+  ["M9", 91.08, 380.00],
+  ["M9", 91.08, 420.00],
+  ["M9", 91.08, 460.00],
+  ["M9", 91.08, 500.00],
+  ["M9", 91.08, 540.00],
+  ["M9", 171.08, 20.00],
+  ["M9", 171.08, 60.00],
+  ["M9", 171.08, 100.00],
+  ["M9", 171.08, 140.00],
+  ["M9", 171.08, 180.00],
+  ["M9", 171.08, 220.00],
+  ["M9", 171.08, 260.00],
+  ["M9", 171.08, 300.00],
+  ["M9", 171.08, 340.00],
+  ["M9", 171.08, 380.00],
+  ["M9", 171.08, 420.00],
+  ["M9", 171.08, 460.00],
+  ["M9", 171.08, 500.00],
+  ["M9", 171.08, 540.00],
+  ["M9", 251.08, 20.00],
+  ["M9", 251.08, 60.00],
+  ["M9", 251.08, 100.00],
+  ["M9", 251.08, 140.00],
+  ["M9", 251.08, 180.00],
+  ["M9", 251.08, 220.00],
+  ["M9", 251.08, 260.00],
+  ["M9", 251.08, 300.00],
+  ["M9", 251.08, 340.00],
+  ["M9", 251.08, 380.00],
+  ["M9", 251.08, 420.00],
+  ["M9", 251.08, 460.00],
+  ["M9", 251.08, 500.00],
+  ["M9", 251.08, 540.00],
 ]
