@@ -147,3 +147,55 @@ Each copy's own tree agrees with the slice view, but its mean (247 ps at SS) lie
 the view's midpoint of 281.4 ps that the tree aimed with. The pins also spread by 40 ps from
 u_slice0 to u_slice3 on the routed wire, where the tree stage saw 5.4 ps. Both belong in the
 next tree's targets.
+
+Sign-off of the top, in parts
+-----------------------------
+
+A whole ``signoff run`` of the top did not fit beside the route and the slice's sign-off: its
+first try (``--only lock,design,logic,layout,timing,lvs,levels``) was ended by the OOM killer at
+15 GB after its logic checks, and its DRC run was stopped to make room. The parts that ran, on
+the GDS and final netlist of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - lock, design, placement, equiv
+     - pass
+     - ``odtu_top`` (first try)
+   * - size
+     - open: 122,260 cells without buffers and ties, against 54,000 (pending ``odtu_top:size``)
+     - ``odtu_top`` (first try)
+   * - structure
+     - pass once the two constant AXI response bits and the 14 ignored AXI inputs are listed with
+       their reason (``[[allow]]`` in ``signoff/odtu_top.toml``)
+     - ``top_structure``
+   * - crossings
+     - pass once the shift-mode reset entry, which sign-off never searches, is taken out
+     - ``top_crossings``
+   * - grid, power, macros, parasitics, corners
+     - pass
+     - ``odtu_top`` (second try, ``--only timing,layout,lvs,levels``)
+   * - slack
+     - fail: setup -347.0 ps at SS (3,902 ends), -69.1 ps at TT, met at FF; outputs -252.1 ps
+       at SS (``scan_out[15]``); hold -57.6 ps at SS, -51.3 ps at TT, -53.3 ps at FF (line inputs
+       into the slices), in both modes
+     - ``odtu_top`` (second try)
+   * - electrical
+     - fail: slew over 0.32 ns at 468 pins at SS (worst 0.492 ns), 19 at TT, 16 at FF
+     - ``odtu_top`` (second try)
+   * - ir
+     - error: every bump site of ``signoff/odtu_top.bumps.toml`` lay on no wire of its rail,
+       because its generator still assumed M9 straps 40 um apart; the generator now follows
+       ``flow/odtu_top/pdn.tcl``
+     - ``odtu_top`` (second try)
+
+.. code-block:: text
+
+   FAIL  slack        25 of 36 items passed, 1655 s
+         fail setup/func/SS: -0.34702 ns (at least 0), u_slice3/rxw_bank[0] to u_rx_store.u_arbiter.grant[3]$_SDFF_PN0_/D; 3902 of 38142 endpoints miss, by 280.3 ns in all
+         fail hold/func/SS: -0.057553 ns (at least 0), ln2_tx_req to u_slice2/ln_tx_req; 688 of 38140 endpoints miss, by 17.9 ns in all
+   ERROR ir           0 of 2 items passed, 1402 s
+         error drop/VDD: power.sources: ['M9', 11.88, 20.0] lies on no wire of VDD
