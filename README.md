@@ -64,10 +64,12 @@ shift simulation, four-state reset, targets, flat timing and the clock report ac
 
 Open: the top's timing (about -260 ps after the global route; run 61's RTL steps are the next
 layout), the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-top's mutant score, bench time, a whole sign-off run of the top (its parts so far: lock, design,
-structure, crossings, equivalence and placement pass, size is open), its DRC, IR and power, flat
-timing and the budget table on the final netlists, the combined IR drop, and `make signoff` from a
-clean checkout.
+top's mutant score, bench time, a whole sign-off run of the top (run 62 ran it in parts: lock,
+design, structure, crossings, equivalence, placement, grid, power, macros, parasitics and corners
+pass; size, slack and slew fail; IR stopped on wrong bump sites, now fixed; DRC, LVS, routing,
+the rest of timing, gate simulation and the RTL match did not finish), the slices' clock offset
+in the top (68.8 to 108.3 ps at SS) and the one rebudget after it, the combined IR drop, and
+`make signoff` from a clean checkout.
 
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
@@ -104,7 +106,7 @@ under 11 GB on the slice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (33 minutes in a clean-clone trial of b815d99 with an empty HOME, 9 of 9 steps passed, most of it the top's mutants) |
+| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (31 minutes in a clean-clone trial of 9b46ef9 with an empty HOME, 9 of 9 steps passed, beside the top's sign-off and flat timing; most of it the top's mutants) |
 | `make model` | both protocol models (about 3 minutes, outside CI) |
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
 | `make -f tb/bench.mk bench-known` | two frame phases outside the 12 runs, `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 50 cycles later (with the starving of run 42), both failing on the RTL before run 40; `BENCH_KNOWN="tx_skew:300 tx_starve:200"` runs other phases |
