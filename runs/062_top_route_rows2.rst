@@ -186,6 +186,11 @@ the GDS and final netlist of this run:
    * - electrical
      - fail: slew over 0.32 ns at 468 pins at SS (worst 0.492 ns), 19 at TT, 16 at FF
      - ``odtu_top`` (second try)
+   * - lvs
+     - pass (sign-off's notes: ASAP7 has no LVS deck, so the GDS's metal and vias were traced to
+       the cells' pins; the SRAMs are taken as their LEF pins and the slices are traced to their
+       pins, not inside)
+     - ``odtu_top`` (second try)
    * - ir
      - error: every bump site of ``signoff/odtu_top.bumps.toml`` lay on no wire of its rail,
        because its generator still assumed M9 straps 40 um apart; the generator now follows

@@ -65,8 +65,8 @@ shift simulation, four-state reset, targets, flat timing and the clock report ac
 Open: the top's timing (about -260 ps after the global route; run 61's RTL steps are the next
 layout), the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
 top's mutant score, bench time, a whole sign-off run of the top (run 62 ran it in parts: lock,
-design, structure, crossings, equivalence, placement, grid, power, macros, parasitics and corners
-pass; size, slack and slew fail; IR stopped on wrong bump sites, now fixed; DRC, LVS, routing,
+design, structure, crossings, equivalence, placement, grid, power, macros, parasitics, corners
+and LVS pass; size, slack and slew fail; IR stopped on wrong bump sites, now fixed; DRC, routing,
 the rest of timing, gate simulation and the RTL match did not finish), the slices' clock offset
 in the top (68.8 to 108.3 ps at SS) and the one rebudget after it, the combined IR drop, and
 `make signoff` from a clean checkout.
