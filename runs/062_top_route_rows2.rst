@@ -196,6 +196,10 @@ the GDS and final netlist of this run:
        because its generator still assumed M9 straps 40 um apart; the generator now follows
        ``flow/odtu_top/pdn.tcl``
      - ``odtu_top`` (second try)
+   * - ir, with the corrected sites
+     - fail: 9.29% on VSS (65 mV at ``u_rx_store.fab_data[323]``) and 6.69% on VDD (46.8 mV over
+       ``u_slice3``), against 2%; the flow's own estimate was 10.6% and 6.8%
+     - ``top_ir``
 
 .. code-block:: text
 

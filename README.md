@@ -47,7 +47,7 @@ and -64.5 ns in run 59. It is not on main, because no layout of it exists yet.
 | slice utilization | 56% after the tree | 55.7% routed (sign-off's figure) | run 63 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
 | SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
-| static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top not judged by sign-off yet; the flow's own estimate at the slow corner is 6.8% on VDD and 10.6% on VSS | runs 63 and 62 |
+| static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top 9.29% on VSS and 6.69% on VDD in sign-off (fails) | runs 63 and 62 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice) | run 62 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
@@ -66,7 +66,7 @@ Open: the top's timing (about -260 ps after the global route; run 61's RTL steps
 layout), the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
 top's mutant score, bench time, a whole sign-off run of the top (run 62 ran it in parts: lock,
 design, structure, crossings, equivalence, placement, grid, power, macros, parasitics, corners
-and LVS pass; size, slack and slew fail; IR stopped on wrong bump sites, now fixed; DRC, routing,
+and LVS pass; size, slack, slew and IR fail (9.29% on VSS against 2%, once the bump sites were put on the straps); DRC, routing,
 the rest of timing, gate simulation and the RTL match did not finish), the slices' clock offset
 in the top (68.8 to 108.3 ps at SS) and the one rebudget after it, the combined IR drop, and
 `make signoff` from a clean checkout.
