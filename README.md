@@ -47,7 +47,7 @@ and -64.5 ns in run 59. It is not on main, because no layout of it exists yet.
 | slice utilization | 56% after the tree | 55.7% routed (sign-off's figure) | run 63 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
 | SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
-| static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top 9.29% on VSS and 6.69% on VDD in sign-off (fails) | runs 63 and 62 |
+| static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top 9.29% on VSS and 6.69% on VDD in sign-off (fails); both levels added 10.25% and 7.61% against 3% (own IR sum) | runs 63 and 62 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice) | run 62 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
