@@ -3,7 +3,7 @@
 // flops. A granted write is checked and written to its bank SRAM in the cycle after the grant.
 // Rows that are complete, or partly written for too long, join a queue in the order they become
 // ready, and the rows of one tributary in stream order. The queue head is read from all four
-// banks into a two-entry output buffer, or dropped while the fabric has stalled past its limit.
+// banks into a three-entry output buffer, or dropped while the fabric has stalled past its limit.
 module odtu_rx_store
   import odtu_pkg::*;
 (
@@ -94,12 +94,14 @@ module odtu_rx_store
   // every row.
   logic [3:0][6:0]      req_row_q;
   logic [3:0][ROWS-1:0] req_onehot_q;
+  logic [3:0][1:0]      req_bank_q;
   logic [3:0][1:0]      req_lap_q;
   logic [3:0][6:0]      req_trib_q;
   logic [3:0][127:0]    req_data_q;
 
   always_ff @(posedge clk) begin
     req_row_q <= req_row;
+    req_bank_q <= req_bank;
     req_lap_q <= req_lap;
     req_trib_q <= req_trib;
     req_data_q <= req_data;
@@ -263,7 +265,12 @@ module odtu_rx_store
   logic [3:0][3:0] slice_full;
   logic [3:0]      slice_given;
   logic [3:0]      slice_unquiet;
-  logic [3:0][ROWS-1:0] slice_onehot;
+  logic [3:0]      slice_assigned;
+  logic [3:0]      slice_armed;
+  logic [3:0]      slice_region;
+  logic [3:0]      slice_same;
+  logic [3:0][3:0] slice_lines;
+  logic [ROWS-1:0] same_trib;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -279,6 +286,10 @@ module odtu_rx_store
       lines = '0;
       slice_full[i] = '0;
       slice_given[i] = 1'b0;
+      slice_assigned[i] = 1'b0;
+      slice_armed[i] = 1'b0;
+      slice_region[i] = 1'b0;
+      slice_same[i] = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         settled = settled | (req_onehot_q[i][r] & assigned_q[r] & ~quiet[r]);
         recent = recent | (req_onehot_q[i][r] & recent_q[r]);
@@ -286,12 +297,16 @@ module odtu_rx_store
         lines = lines | (lines_q[r] & {4{req_onehot_q[i][r]}});
         slice_full[i] = slice_full[i] | (full_q[r] & {4{req_onehot_q[i][r]}});
         slice_given[i] = slice_given[i] | (req_onehot_q[i][r] & given_q[r]);
+        slice_assigned[i] = slice_assigned[i] | (req_onehot_q[i][r] & assigned_q[r]);
+        slice_armed[i] = slice_armed[i] | (req_onehot_q[i][r] & armed_q[r]);
+        slice_region[i] = slice_region[i] | (req_onehot_q[i][r] & region_q[r]);
+        slice_same[i] = slice_same[i] | (req_onehot_q[i][r] & same_trib[r]);
       end
+      slice_lines[i] = lines;
       down = |(lines & (~line_lock | pending_q));
       slice_unquiet[i] = enable_q & settled;
       slice_accept[i] = slice_unquiet[i] & ~down & ~(recent & wait_q[i]);
       slice_lap_diff[i] = req_lap_q[i] - lap;
-      slice_onehot[i] = req_onehot_q[i];
     end
   end
 
@@ -299,7 +314,6 @@ module odtu_rx_store
   logic [3:0]           write_ok;
   logic [3:0]           write_refuse;
   logic [3:0]           write_late;
-  logic [3:0]           write_empty;
   logic [3:0]           late_count;
   logic [3:0][6:0]      write_row;
   logic [3:0][127:0]    write_data;
@@ -321,7 +335,6 @@ module odtu_rx_store
       lap_diff = slice_lap_diff[slice];
       accept = slice_accept[slice];
       word_full = slice_full[slice][b];
-      write_empty[b] = slice_full[slice] == 4'd0;
 
       // A word one lap behind lost its row to fill, a stall discard or a restart, and is
       // dropped and counted. The staging age limit keeps words from being later than that.
@@ -356,17 +369,38 @@ module odtu_rx_store
   // so it is marked and then completed with fill after RX_FILL_LIMIT like a partial row.
   logic [ROWS-1:0] refused_empty;
 
-  // The rows are decoded per slice from the request registers, and the banks' results only
-  // pick among the four, to keep the decoder off the late refusal.
+  // Refusals are made per slice from its own grant and the bank it asked for, since a slice
+  // has one request a cycle. They equal the banks' refusals without waiting on the banks' pick
+  // of slices. An empty row refuses only a word one or two laps ahead, so each row makes its own
+  // mark from its own flags, and the marks take no row lookup. Through the lookups they were the
+  // worst placed ends of run 59. Refusals themselves stay on the lookups, because per-row terms
+  // gathered afterwards put the request's lap fanout in front of the gather (run 61).
+  logic [3:0]      line_down;
+  logic [ROWS-1:0] open_empty;
+
+  assign line_down = ~line_lock | pending_q;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++)
+      open_empty[r] = assigned_q[r] & ~quiet[r] & ~|(lines_q[r] & line_down) & (full_q[r] == 4'd0);
+  end
+
   always_comb begin
     refused_empty = '0;
     for (int i = 0; i < 4; i++) begin
-      logic hit;
+      logic word_full;
 
-      hit = 1'b0;
-      for (int b = 0; b < 4; b++)
-        hit = hit | (write_refuse[b] & write_empty[b] & (bank_slice[b] == 2'(i)));
-      refused_empty = refused_empty | (slice_onehot[i] & {ROWS{hit}});
+      word_full = slice_full[i][req_bank_q[i]];
+      refuse_next[i] = grant[i] & slice_accept[i] & (slice_lap_diff[i] != 2'd3) &
+                       ~((slice_lap_diff[i] == 2'd0) & ~word_full);
+      for (int r = 0; r < ROWS; r++) begin
+        logic [1:0] lap_diff;
+
+        lap_diff = req_lap_q[i] - lap_q[r];
+        refused_empty[r] = refused_empty[r] |
+                           (req_onehot_q[i][r] & grant[i] & enable_q & open_empty[r] &
+                            ~(recent_q[r] & wait_q[i]) & ((lap_diff == 2'd1) | (lap_diff == 2'd2)));
+      end
     end
   end
 
@@ -377,22 +411,11 @@ module odtu_rx_store
   logic [6:0] hunt_trib;
 
   always_comb begin
-    hunt_found = 1'b0;
+    hunt_found = |refuse_next;
     hunt_trib = '0;
     for (int b = 3; b >= 0; b--)
-      if (write_refuse[b]) begin
-        hunt_found = 1'b1;
+      if (write_refuse[b])
         hunt_trib = req_trib_q[bank_slice[b]];
-      end
-  end
-
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      refuse_next[i] = 1'b0;
-      for (int b = 0; b < 4; b++)
-        refuse_next[i] = refuse_next[i] | (write_refuse[b] & (bank_slice[b] == 2'(i)));
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -435,11 +458,17 @@ module odtu_rx_store
   // A ready row is queued once its predecessor in the region is queued, so that the rows of
   // one tributary follow each other through the queue. The first row waits to be the next row.
   // A picked row enters the queue in the next cycle and is masked from the pick until then.
-  // The picked row is held one-hot as well, so that no decoder sits in the pick loop.
+  // The picked row is held one-hot as well, so that no decoder sits in the pick loop. The
+  // one-hot is qualified as it is registered, and the picker gives no row without a request, so
+  // push_mask is the register itself and push_valid_q does not fan out to every row in the loop.
   logic [ROWS-1:0] pick_onehot;
   logic [ROWS-1:0] push_onehot_q;
 
-  assign push_mask = push_onehot_q & {ROWS{push_valid_q}};
+  assign push_mask = push_onehot_q;
+
+  // enable is applied to the pick's result only, since it fans out to every row. The picked row
+  // is taken whatever the enable, and push_valid_q alone qualifies it.
+  logic candidate_any;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -447,9 +476,9 @@ module odtu_rx_store
       logic chain;
       logic prior;
       prior = queued_q[(r + ROWS - 1) % ROWS] | push_mask[(r + ROWS - 1) % ROWS];
-      ready = enable_q & assigned_q[r] & (complete[r] | aged[r]);
+      ready = assigned_q[r] & (complete[r] | aged[r]);
       chain = ~first_q[r] & prior;
-      readable[r] = assigned_q[r] & (complete[r] | aged[r]) & next_q[r];
+      readable[r] = ready & next_q[r];
       candidate[r] = ready & ~queued_q[r] & ~push_mask[r] & (next_q[r] | chain);
     end
   end
@@ -458,10 +487,12 @@ module odtu_rx_store
     .WIDTH (ROWS)
   ) u_pick (
     .request (candidate),
-    .any     (pick_any),
+    .any     (candidate_any),
     .index   (pick_row),
     .onehot  (pick_onehot)
   );
+
+  assign pick_any = enable_q & candidate_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -472,7 +503,7 @@ module odtu_rx_store
 
   always_ff @(posedge clk) begin
     push_row_q <= pick_row;
-    push_onehot_q <= pick_onehot;
+    push_onehot_q <= pick_onehot & {ROWS{rst_n & enable_q}};
   end
 
   // A row that finds the queue full is not queued and is picked again later.
@@ -553,12 +584,18 @@ module odtu_rx_store
   logic            hold_valid_q;
 
   // enable is applied after the row select, since it fans out to every row and arrives late.
+  // The selected row's written flags are gathered over its one-hot, as the lookups are.
   assign sel_open = readable & queued_q;
 
   always_comb begin
+    logic [3:0] written;
+
+    written = '0;
+    for (int r = 0; r < ROWS; r++)
+      written = written | (full_q[r] & {4{sel_onehot_q[r]}});
     sel_ready = enable_q & |(sel_open & sel_onehot_q);
-    sel_missing = ~full_q[sel_row_q];
-    sel_complete = sel_missing == 4'd0;
+    sel_missing = ~written;
+    sel_complete = &written;
   end
 
   // A configuration write takes the tributary comparators, so the row waits a cycle.
@@ -594,7 +631,6 @@ module odtu_rx_store
   // row that is the last of its region, since it may wrap. A search waits for a cycle in which
   // neither needs them, and a newer refusal replaces a waiting one.
   logic [6:0]      compare_trib_q;
-  logic [ROWS-1:0] same_trib;
   logic [6:0]      sel_trib_next;
   logic            wrap_next;
   logic            hunt_any;
@@ -669,9 +705,17 @@ module odtu_rx_store
   end
 
   // A row that reached the head before it was the next row is queued again later.
+  // The selected row is read or dropped on its own flags, so each row makes acted and dropped
+  // from sel_open and its own bit of sel_onehot_q, which equals the gathered sel_ready there.
+  // The gather and its fanout back to every row were the read decision's placed paths in run 59.
+  logic act_allowed;
+
+  assign act_allowed = sel_valid_q & enable_q & ~cfg_valid_q &
+                       (discarding ? ~hold_valid_q & ~late_any : (used_q != 2'd3));
+
   always_comb begin
-    acted = sel_onehot_q & {ROWS{act}};
-    dropped = sel_onehot_q & {ROWS{sel_valid_q & ~sel_ready}};
+    acted = sel_onehot_q & sel_open & {ROWS{act_allowed}};
+    dropped = sel_onehot_q & ~(sel_open & {ROWS{enable_q}}) & {ROWS{sel_valid_q}};
     if (sel_last_q)
       follow = first_q & same_trib & {ROWS{act}};
     else
@@ -683,13 +727,18 @@ module odtu_rx_store
     clearing = assign_row | release_row | restart_row;
   end
 
-  // The cleared rows are read by AND-OR over each slice's decoded row, off the multiplexer
-  // selects that req_row_q would otherwise drive.
+  // Whether each slice's row is cleared is made from that row's own flags, gathered in the
+  // lookup, with the enable, configuration and line starts applied after the gather, to keep
+  // their fanout to every row off this path. It equals clearing at the slice's row.
   logic [3:0] slice_cleared;
 
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      slice_cleared[i] = |(clearing & slice_onehot[i]);
+    for (int i = 0; i < 4; i++) begin
+      logic restart;
+
+      restart = slice_assigned[i] & (~enable_q | (first_start & (|(slice_lines[i] & pending_q) | slice_armed[i])));
+      slice_cleared[i] = (cfg_valid_q & ((cfg_enable_q & slice_region[i]) | slice_same[i])) | restart;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -831,7 +880,6 @@ module odtu_rx_store
   end
 
   // Landing of the read row
-  // The SRAM keeps its output while it is not read, so a landed row can wait there for room.
   logic       land_valid_q;
   logic [3:0] land_fill_q;
   logic [6:0] land_trib_q;
@@ -842,39 +890,43 @@ module odtu_rx_store
       land_data[128*b +: 128] = read_data[b] | {128{land_fill_q[b]}};
   end
 
-  // Output buffer: fab registers and one spare entry
-  logic         spare_valid_q;
-  logic [511:0] spare_data_q;
-  logic [6:0]   spare_trib_q;
-  logic         accept;
-  logic         land_move;
-  logic         load_out;
-  logic         load_spare;
-  logic         out_from_spare;
+  // Output buffer: fab registers and two spare entries
+  // A landed row moves on in the cycle after its read, to the fab registers when they are free
+  // and no spare row is older, else to the next spare entry. That entry is written whatever
+  // fab_ready says, which then reaches only the fab registers and the spare count and pointer.
+  // used_q allows three rows in all, so a landed row always finds its entry free.
+  logic [1:0][511:0] spare_data_q;
+  logic [1:0][6:0]   spare_trib_q;
+  logic [1:0]        spare_count_q;
+  logic              spare_head_q;
+  logic              spare_tail;
+  logic              spare_any;
+  logic              accept;
+  logic              load_out;
+  logic              spare_take;
+  logic              spare_keep;
 
   assign accept = fab_valid & fab_ready;
-  assign out_from_spare = spare_valid_q;
   assign load_out = ~fab_valid | accept;
-  assign land_move = land_valid_q & (~fab_valid | ~spare_valid_q | accept);
-  assign load_spare = land_move & fab_valid & ~(accept & ~spare_valid_q);
+  assign spare_any = spare_count_q != 2'd0;
+  assign spare_tail = spare_head_q ^ spare_count_q[0];
+  assign spare_take = load_out & spare_any;
+  assign spare_keep = land_valid_q & ~(load_out & ~spare_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid_q <= 1'b0;
       fab_valid <= 1'b0;
-      spare_valid_q <= 1'b0;
+      spare_count_q <= '0;
+      spare_head_q <= 1'b0;
       used_q <= '0;
     end else begin
-      if (act_read)
-        land_valid_q <= 1'b1;
-      else if (land_move)
-        land_valid_q <= 1'b0;
+      land_valid_q <= act_read;
       if (load_out)
-        fab_valid <= spare_valid_q | land_move;
-      if (load_spare)
-        spare_valid_q <= 1'b1;
-      else if (accept)
-        spare_valid_q <= 1'b0;
+        fab_valid <= spare_any | land_valid_q;
+      spare_count_q <= spare_count_q - {1'b0, spare_take} + {1'b0, spare_keep};
+      if (spare_take)
+        spare_head_q <= ~spare_head_q;
       used_q <= used_q + {1'b0, act_read} - {1'b0, accept};
     end
   end
@@ -884,17 +936,18 @@ module odtu_rx_store
       land_fill_q <= sel_complete ? 4'd0 : sel_missing;
       land_trib_q <= sel_trib_q;
     end
-    if (load_out && out_from_spare) begin
-      fab_data <= spare_data_q;
-      fab_trib <= spare_trib_q;
+    if (load_out && spare_any) begin
+      fab_data <= spare_data_q[spare_head_q];
+      fab_trib <= spare_trib_q[spare_head_q];
     end else if (load_out) begin
       fab_data <= land_data;
       fab_trib <= land_trib_q;
     end
-    if (load_spare) begin
-      spare_data_q <= land_data;
-      spare_trib_q <= land_trib_q;
-    end
+    for (int k = 0; k < 2; k++)
+      if (land_valid_q && spare_tail == 1'(k)) begin
+        spare_data_q[k] <= land_data;
+        spare_trib_q[k] <= land_trib_q;
+      end
   end
 
   // Late words waiting to be counted, one per bank

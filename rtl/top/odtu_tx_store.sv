@@ -224,6 +224,7 @@ module odtu_tx_store
   logic [ROWS-1:0] region_first;
   logic [ROWS-1:0] region_final;
   logic [ROWS-1:0] assign_row;
+  logic [ROWS-1:0] release_row;
 
   // The region's row mask is made from the configuration as it arrives and registered with it,
   // to keep the adder and the row compares off the update of every row.
@@ -392,23 +393,26 @@ module odtu_tx_store
 
   // Rows of the beat's tributary
   // The 128 tributary compares are made on fab_trib a cycle ahead and registered with the beat,
-  // to keep them off the SRAM write enable. The configuration write of that cycle is applied
-  // to the result, so beat_same_q matches the rows as they are when the beat is written. It
-  // also holds the beat's valid, so no single valid flop fans out to every row.
-  logic [ROWS-1:0] beat_same_q;
-  logic            beat_taken;
-  logic            config_hits_beat;
+  // to keep them off the SRAM write enable. Each row compares fab_trib with its tributary as it
+  // will be after the configuration write of that cycle, so beat_same_q matches the rows as they
+  // are when the beat is written. The configuration's own compare with fab_trib is not sent to
+  // every row, since it limited the placed setup (run 59). beat_same_q also holds the beat's
+  // valid, so no single valid flop fans out to every row.
+  logic [ROWS-1:0]      beat_same_q;
+  logic                 beat_taken;
+  logic [ROWS-1:0][6:0] trib_next;
 
   assign beat_taken = rst_n & fab_valid & fab_ready;
-  assign config_hits_beat = cfg_trib_q == fab_trib;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++)
+      trib_next[r] = assign_row[r] ? cfg_trib_q : trib_q[r];
+  end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (assign_row[r])
-        beat_same_q[r] <= beat_taken & config_hits_beat;
-      else
-        beat_same_q[r] <= beat_taken & assigned_q[r] & (trib_q[r] == fab_trib) & ~(cfg_valid_q & config_hits_beat);
-    end
+    for (int r = 0; r < ROWS; r++)
+      beat_same_q[r] <= beat_taken & (assign_row[r] | (assigned_q[r] & ~release_row[r])) &
+                        (trib_next[r] == fab_trib);
   end
 
   always_comb begin
@@ -675,7 +679,6 @@ module odtu_tx_store
   logic [ROWS-1:0] step;
   logic [ROWS-1:0] step_follow;
   logic [ROWS-1:0] wrap_row;
-  logic [ROWS-1:0] release_row;
   logic [ROWS-1:0] restart_row;
 
   always_comb begin
