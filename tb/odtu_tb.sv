@@ -2666,6 +2666,51 @@ module odtu_tb;
     end
   endtask
 
+  // The one-row tributaries of tx rows 104, 106, 108 and 110 are disabled in tx and enabled again
+  // while the others run, with their sources held, so that each enable must send its init message
+  // and exactly one credit. The credits of running rows above them are being returned meanwhile.
+  task automatic reenable_check();
+    int again [4];
+    int inits [4];
+    again = '{67, 65, 63, 61};
+    foreach (again[i]) begin
+      tx_source_hold[again[i]] = 1;
+      tx_zero_ok[again[i]] = 1;
+      tx_resync_ok[again[i]] = 1;
+      progress_skip[again[i]] = 1;
+    end
+    wait_cycles(4);
+    foreach (again[i])
+      config_write(1, again[i], trib_ts[again[i]], trib_base_tx[again[i]], trib_rows_tx[again[i]], 0);
+    wait_cycles(200);
+    foreach (again[i]) begin
+      inits[i] = tx_credit_inits[again[i]];
+      config_write(1, again[i], trib_ts[again[i]], trib_base_tx[again[i]], trib_rows_tx[again[i]], 1);
+    end
+    wait_cycles(300);
+    foreach (again[i]) begin
+      if (tx_credit_inits[again[i]] != inits[i] + 1)
+        fail($sformatf("trib %0d enabled again: %0d init messages", again[i], tx_credit_inits[again[i]] - inits[i]));
+      if (tx_credit[again[i]] != trib_rows_tx[again[i]])
+        fail($sformatf("trib %0d enabled again: %0d credits for %0d rows", again[i], tx_credit[again[i]],
+                       trib_rows_tx[again[i]]));
+      tx_source_hold[again[i]] = 0;
+    end
+    wait_cycles(1000);
+    run_checked(1500, "tx enabled again");
+
+    // Words went out as zeros while the four were disabled, and a late write can be counted just
+    // after the enable, so their counters start afresh
+    foreach (again[i]) begin
+      reg_write(tx_trib_addr(again[i], T_UNDERRUNS), 32'h0);
+      reg_write(tx_trib_addr(again[i], T_LATE), 32'h0);
+      tx_zero_count[again[i]] = 0;
+      tx_zero_ok[again[i]] = 0;
+      tx_resync_ok[again[i]] = 0;
+      progress_skip[again[i]] = 0;
+    end
+  endtask
+
   // Small regions, so that every position wraps modulo 16 rows_t many times a multiframe.
   // Tributary 7 (slices 0 and 1, no skew) makes the two slices collide at the arbiter.
   task automatic run_wrap();
@@ -2761,6 +2806,7 @@ module odtu_tb;
                      late_trib, late_mf, rx_first_seq[late_trib], late_mf + 2, rx_seq_base[late_trib][late_mf + 2]));
     progress_skip[late_trib] = 0;
     wait_tx_traffic();
+    reenable_check();
     counters_clean("wrap");
     reg_expect(tx_trib_addr(50, T_TX_CM), 32'h3FF, 32'h2AA, "TX_TRIB_CM[50] with no rows");
     reg_expect(tx_trib_addr(59, T_TX_CM), 32'h3FF, 32'h155, "TX_TRIB_CM[59] with no rows");
