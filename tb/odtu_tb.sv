@@ -235,6 +235,7 @@ module odtu_tb;
   bit rx_expect_valid [TRIBS];
   int unsigned rx_first_seq [TRIBS];
   int unsigned rx_expect [TRIBS];
+  int unsigned rx_last_block [TRIBS];
   int rx_phase [TRIBS];
   int rx_blocks [TRIBS];
   int rx_gap_blocks [TRIBS];
@@ -315,6 +316,7 @@ module odtu_tb;
         rx_phase[trib] = int'((seq - w) & 3);
       end
       rx_expect[trib] = seq + 1;
+      rx_last_block[trib] = seq;
       rx_blocks[trib]++;
       if (rx_counting)
         rx_window_blocks++;
@@ -1915,44 +1917,44 @@ module odtu_tb;
     overflow_check();
   endtask
 
-  // With RX_STALL_LIMIT at its maximum a stall fills the bank lists, and each word that finds
-  // its list full is dropped and counted in RX_STATUS_COUNT and RX_DROP_COUNT. The top then
-  // handles the line as down, so once the fabric reads again the lists drain and the counts
-  // stand still. This ends the run, since the lines restart only after the next window.
-  task automatic overflow_check();
-    int overflows [LINES];
-    int drops [LINES];
+  // Timing of the short stall in overflow_check, found by simulation: lines 0, 2 and 3 are held
+  // back by STALL_HOLD cycles, and the stall starts STALL_LEAD cycles before line 1's next
+  // multiframe start. Leads of 76 to 82 cycles all put slice 1's last drop in the opening cycle.
+  localparam int STALL_HOLD = 5;
+  localparam int STALL_LEAD = 79;
+  localparam int STALL_SHORT = 250;
+  localparam int STALL_LONG = 1500;
+
+  // Staging counts of every slice before a stall
+  int overflow_base [LINES];
+  int drop_base [LINES];
+
+  task automatic overflow_mark();
     logic [31:0] value;
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
       reg_read(slice_addr(n, S_RX_OVERFLOW), value);
-      overflows[n] = int'(value[15:0]);
+      overflow_base[n] = int'(value[15:0]);
       reg_read(slice_addr(n, S_RX_DROP), value);
-      drops[n] = int'(value[15:0]);
+      drop_base[n] = int'(value[15:0]);
     end
-    for (int t = 0; t < TRIBS; t++) begin
-      rx_gap_ok[t] = 1;
-      rx_fill_ok[t] = 1;
-      rx_resync_ok[t] = 1;
-    end
-    reg_write(A_RX_STALL_LIMIT, 32'hFFFF);
+  endtask
 
-    // Started 20 cycles after the limit write, the stall fills bank 0's list of slice 2 to all
-    // 32 entries before its head moves, so the drain also covers a list that wrapped while full
-    wait_cycles(20);
-    rx_ready_on = 0;
-    wait_cycles(1500);
-    rx_ready_on = 1;
+  // Every slice counted overflows in the stall and dropped a word for each, and once the fabric
+  // reads again and the lists have drained its count stands still
+  task automatic overflow_verify(input int stall);
+    int overflows [LINES];
+    logic [31:0] value;
     wait_cycles(1500);
     for (int n = 0; n < LINES; n++) begin
       /*verilator unroll_disable*/
       reg_read(slice_addr(n, S_RX_OVERFLOW), value);
-      if (int'(value[15:0]) <= overflows[n])
-        fail($sformatf("slice %0d: no staging overflow counted in a stall of 1,500 cycles", n));
-      overflows[n] = int'(value[15:0]) - overflows[n];
+      if (int'(value[15:0]) <= overflow_base[n])
+        fail($sformatf("slice %0d: no staging overflow counted in a stall of %0d cycles", n, stall));
+      overflows[n] = int'(value[15:0]) - overflow_base[n];
       reg_read(slice_addr(n, S_RX_DROP), value);
-      if (int'(value[15:0]) - drops[n] < overflows[n])
-        fail($sformatf("slice %0d: %0d words dropped for %0d overflows", n, int'(value[15:0]) - drops[n],
+      if (int'(value[15:0]) - drop_base[n] < overflows[n])
+        fail($sformatf("slice %0d: %0d words dropped for %0d overflows", n, int'(value[15:0]) - drop_base[n],
                        overflows[n]));
       reg_read(slice_addr(n, S_RX_OVERFLOW), value);
       overflows[n] = int'(value[15:0]);
@@ -1964,6 +1966,62 @@ module odtu_tb;
                  $sformatf("RX_STATUS_COUNT of slice %0d after the fabric reads again", n));
       counter_clear_check(n);
     end
+  endtask
+
+  // With RX_STALL_LIMIT at its maximum a stall fills the bank lists, and each word that finds
+  // its list full is dropped and counted in RX_STATUS_COUNT and RX_DROP_COUNT. The top then
+  // handles the line as down until a window opening, so once the fabric reads again the lists
+  // drain and the counts stand still.
+  task automatic overflow_check();
+    int unsigned sent [TRIBS];
+    overflow_mark();
+    for (int t = 0; t < TRIBS; t++) begin
+      rx_gap_ok[t] = 1;
+      rx_fill_ok[t] = 1;
+      rx_resync_ok[t] = 1;
+    end
+    reg_write(A_RX_STALL_LIMIT, 32'hFFFF);
+
+    // Long stall
+    // Started 20 cycles after the limit write, the stall fills bank 0's list of slice 2 to all
+    // 32 entries before its head moves, so the drain also covers a list that wrapped while full
+    wait_cycles(20);
+    rx_ready_on = 0;
+    wait_cycles(STALL_LONG);
+    rx_ready_on = 1;
+    overflow_verify(STALL_LONG);
+
+    // Short stall
+    // Every line overflowed well before the next window opening, so the tributaries run again
+    // from the multiframe after it. Slice 1 then drops the last word of its overflow in the
+    // cycle in which the rx window opens, 133 cycles after the held lines' multiframe start at
+    // the pins. Line 1 must still count as down from the next cycle and be taken back only at
+    // the next opening.
+    wait_rx_mf(2);
+    overflow_mark();
+    rx_delay[0] = STALL_HOLD;
+    rx_delay[2] = STALL_HOLD;
+    rx_delay[3] = STALL_HOLD;
+    wait_rx_mf_point(MF_CYCLES - STALL_LEAD);
+    rx_ready_on = 0;
+    wait_cycles(STALL_SHORT);
+    rx_ready_on = 1;
+    for (int t = 0; t < TRIBS; t++) begin
+      sent[t] = 0;
+      for (int n = 0; n < LINES; n++)
+        if (trib_lines[t][n] && rx_sent_any[n][t] && rx_sent_last[n][t] > sent[t])
+          sent[t] = rx_sent_last[n][t];
+    end
+    overflow_verify(STALL_SHORT);
+
+    // Line 1's tributaries restart at the multiframe after the next, so until then they move no
+    // word sent after the stall
+    wait_rx_mf(1);
+    wait_cycles(1000);
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_lines[t][1] && rx_trib_on[t] && rx_expect_valid[t] && rx_last_block[t] > sent[t])
+        fail($sformatf("trib %0d: rx block %0d, sent after the stall, reached the fabric before line 1 restarted",
+                       t, rx_last_block[t]));
   endtask
 
   // Each counter of a slice is cleared by a write to it and by no other
