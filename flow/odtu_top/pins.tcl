@@ -27,12 +27,20 @@ proc top_ports {patterns} {
 }
 
 # Line side, in the same halves as the slice's own pins
+# Each slice's four scan chains leave at its middle. On the south edge, the
+# northern slices' scan outputs crossed 500 um of the top and missed their
+# functional-mode budget by up to 252 ps (run 62).
 for {set line 0} {$line < 4} {incr line} {
   set bottom [expr {$core_y0 + $line * $slice_pitch}]
   set middle [expr {$bottom + $slice_height / 2}]
   set top [expr {$bottom + $slice_height}]
-  set_io_pin_constraint -region left:$bottom-$middle -pin_names [top_ports "ln${line}_rx_*"]
-  set_io_pin_constraint -region left:$middle-$top -pin_names [top_ports "ln${line}_tx_*"]
+  set_io_pin_constraint -region left:$bottom-[expr {$middle - 3}] -pin_names [top_ports "ln${line}_rx_*"]
+  set_io_pin_constraint -region left:[expr {$middle + 3}]-$top -pin_names [top_ports "ln${line}_tx_*"]
+  set chains {}
+  for {set chain [expr {4 * $line}]} {$chain < 4 * $line + 4} {incr chain} {
+    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -region left:[expr {$middle - 3}]-[expr {$middle + 3}] -pin_names $chains
 }
 
 # Fabric side: each bank's word at its row of the store band
@@ -67,13 +75,16 @@ foreach {store patterns} {rx {fab_rx_trib* fab_rx_valid fab_rx_ready} tx {fab_tx
   set_io_pin_constraint -region right:[expr {$middle - 10}]-[expr {$middle + 10}] -pin_names [top_ports $patterns]
 }
 
-# South edge, east of the slices: clocks, resets and scan nearest the slices,
+# South edge, east of the slices: clocks, resets and the top's scan nearest the slices,
 # then AXI4-Lite. Pins under the slices could only leave over them on M7, and
 # their wires overflowed the slice rows at global routing.
 set slice_east [expr {[ord::dbu_to_microns [$core xMin]] + $::env(ODTU_SLICE_STRIP) + $slice_width}]
 set split [expr {$slice_east + 30}]
-set_io_pin_constraint -region bottom:[expr {$slice_east + 2}]-$split \
-  -pin_names [top_ports {clk rst_n scan_*}]
+set south [top_ports {clk rst_n scan_en scan_mode}]
+for {set chain 16} {$chain <= 20} {incr chain} {
+  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -region bottom:[expr {$slice_east + 2}]-$split -pin_names $south
 set_io_pin_constraint -region bottom:[expr {$split + 2}]-[expr {$width - 4}] \
   -pin_names [top_ports {s_axi_* irq axi_clk axi_rst_n}]
 

@@ -35,8 +35,9 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Serpentine order inside a band: rows of about 5 um, alternate rows reversed
-proc serpentine {insts} {
+# Serpentine order inside a band: rows of about 5 um, alternate rows reversed,
+# from south to north, or from north to south with south_last
+proc serpentine {insts {south_last 0}} {
   set rows {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
@@ -45,7 +46,11 @@ proc serpentine {insts} {
   }
   set order {}
   set reverse 0
-  foreach row [lsort -integer [dict keys $rows]] {
+  set row_order [lsort -integer [dict keys $rows]]
+  if {$south_last} {
+    set row_order [lreverse $row_order]
+  }
+  foreach row $row_order {
     set entries [lsort -integer -index 0 [dict get $rows $row]]
     if {$reverse} {
       set entries [lreverse $entries]
@@ -130,13 +135,18 @@ dict for {clock plan} $planned {
     utl::error FLW 921 "no scan flop on $clock"
   }
 
-  # Bands of equal size from south to north, one chain each
-  set flops [lsort -integer -index 1 [lmap inst [dict get $domains $clock] {list $inst [lindex [$inst getLocation] 1]}]]
+  # Bands of equal size from south to north, one chain each. With
+  # ODTU_CHAIN_BANDS = columns the bands run from west to east instead, and each
+  # chain ends in its band's southern row, next to the scan ports on the south
+  # edge, since the last flop's output is timed to its port in functional mode.
+  set columns [expr {[info exists ::env(ODTU_CHAIN_BANDS)] && $::env(ODTU_CHAIN_BANDS) eq "columns"}]
+  set axis [expr {$columns ? 0 : 1}]
+  set flops [lsort -integer -index 1 [lmap inst [dict get $domains $clock] {list $inst [lindex [$inst getLocation] $axis]}]]
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
     set start [expr {$chain * $total / $count}]
     set end [expr {($chain + 1) * $total / $count - 1}]
-    set order [serpentine [lmap entry [lrange $flops $start $end] {lindex $entry 0}]]
+    set order [serpentine [lmap entry [lrange $flops $start $end] {lindex $entry 0}] $columns]
 
     # A chain must not end on a synchronizer's first stage, or the scan output
     # would be timed from that stage.
