@@ -56,6 +56,7 @@ SLICE_LAYOUT_VARIANT ?= eco3
 slice_layout := $(BUILD)/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views
+slice_latency := $(slice_views)/odtu_slice_slow.latency
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ODTU_SRC)/flow/$(1)/config.mk \
@@ -95,7 +96,7 @@ slice-gp: views
 # Views of the slice for the top, one corner a session
 SLICE_VIEW_SOURCE ?= 6_final
 
-slice-views: $(slice_views)/odtu_slice.lef
+slice-views: $(slice_views)/odtu_slice.lef $(slice_latency)
 
 $(slice_views)/odtu_slice.lef: $(slice_layout)/$(SLICE_VIEW_SOURCE).odb $(ODTU_SRC)/flow/lib/views.tcl
 	for corner in slow fast typical; do \
@@ -104,6 +105,13 @@ $(slice_views)/odtu_slice.lef: $(slice_layout)/$(SLICE_VIEW_SOURCE).odb $(ODTU_S
 	    RUN_SCRIPT=$(ODTU_SRC)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(slice_views) || exit 1; \
 	done
+
+# Mean register clock arrival of the routed slice at the slow corner, where the
+# top's tree aims each slice clock pin
+$(slice_latency): $(slice_layout)/$(SLICE_VIEW_SOURCE).odb $(ODTU_SRC)/flow/lib/latency.tcl
+	$(call orfs,odtu_slice,1) run CORNERS=slow ODTU_TIMING_VIEW=1 FLOW_VARIANT=$(SLICE_LAYOUT_VARIANT) \
+	  RUN_SCRIPT=$(ODTU_SRC)/flow/lib/latency.tcl RUN_LOG_NAME_STEM=latency_slow \
+	  VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(slice_views)
 
 $(slice_results)/3_place.odb:
 	$(MAKE) slice-place

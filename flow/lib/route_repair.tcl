@@ -4,6 +4,12 @@
 # iterations. Setup repair is held to ODTU_GRT_SETUP_ITERATIONS, and none runs
 # where that is 0. Hold repair is held to ODTU_GRT_HOLD_ITERATIONS where it is set.
 estimate_parasitics -global_routing
+
+# Level's own clock work on the router's parasitics
+if {[info exists ::env(ODTU_GRT_CLOCK_TCL)]} {
+  source $::env(ODTU_GRT_CLOCK_TCL)
+}
+
 global_route -start_incremental
 repair_design_helper
 if {$::env(ODTU_GRT_SETUP_ITERATIONS) > 0} {

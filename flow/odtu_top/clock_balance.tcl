@@ -3,68 +3,24 @@
 # Each slice's clock pin left the tree before it was built. A chain of its own
 # from the clk port feeds it, so that the slice's registers, which sit the
 # slice's insertion delay behind its pin, are clocked with the top's. The
-# insertion delay is the midpoint of the clock tree paths in the slice's slow
-# view, and the chain is padded at the port end until the pin arrives that much
-# before the top's mean.
+# insertion delay is the mean clock arrival at the slice's registers at the
+# slow corner, from its pin (flow/lib/latency.tcl). The midpoint of the view's
+# shortest and longest tree paths, which run 62 aimed with, lay 34 ps above
+# that mean. The chain is padded at the port end until the pin arrives that
+# much before the top's mean.
+source $::env(ODTU_FLOW)/odtu_top/clock_procs.tcl
+
 set block [ord::get_db_block]
 set clk_net [[$block findBTerm clk] getNet]
 lassign [lrange [[lindex [$clk_net getBTerms] 0] getFirstPinLocation] 1 2] clk_x clk_y
 
-set view [open $::env(ODTU_SLICE_SLOW_LIB)]
-set view_text [read $view]
-close $view
-set tree_path_pattern {_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
-foreach kind {min max} {
-  if {![regexp $kind$tree_path_pattern $view_text -> tree_path($kind)]} {
-    utl::error FLW 960 "no $kind clock tree path in $::env(ODTU_SLICE_SLOW_LIB)"
-  }
+set latency_file [open $::env(ODTU_SLICE_LATENCY)]
+set latency_text [read $latency_file]
+close $latency_file
+if {![regexp {^clk ([0-9.]+)} $latency_text -> insertion]} {
+  utl::error FLW 960 "no clk latency in $::env(ODTU_SLICE_LATENCY)"
 }
-set insertion [expr {($tree_path(min) + $tree_path(max)) / 2.0}]
-utl::info FLW 961 [format "slice insertion delay %.1f ps (%.1f to %.1f)" $insertion $tree_path(min) $tree_path(max)]
-
-# Midway between the early and late arrival, as the registers' mean is taken
-proc pin_arrival {pin_name} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set found [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $found clk slow]} {
-    utl::error FLW 962 "no slow clk arrival at $pin_name ([dict keys $found])"
-  }
-  return [expr {[dict get $found clk slow] * 1e12}]
-}
-
-proc add_clock_buffer {block master name input_net output_net x y} {
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $output_net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-proc clock_net {block name} {
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-# Pads go between the port and the chain's first buffer. Each is a small
-# buffer, so that its step stays fine.
-proc add_trunk_pad {block master slice index clk_net x y} {
-  set first ""
-  foreach iterm [$clk_net getITerms] {
-    if {[string match "${slice}_*" [[$iterm getInst] getName]]} {
-      set first $iterm
-    }
-  }
-  if {$first eq ""} {
-    utl::error FLW 965 "no trunk of $slice on the clk port"
-  }
-  set net [clock_net $block ${slice}_pad_net_$index]
-  $first disconnect
-  $first connect $net
-  add_clock_buffer $block $master ${slice}_pad_$index $clk_net $net $x $y
-}
+utl::info FLW 961 [format "slice insertion delay %.1f ps" $insertion]
 
 set top_mean [mean_clock_arrival clk slow]
 set target [expr {$top_mean - $insertion}]
@@ -96,28 +52,6 @@ foreach entry $::odtu_block_clocks {
   $pin connect $input_net
   set trunk($slice_name) $count
   set pads($slice_name) 0
-}
-
-proc slice_arrivals {slices} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach slice_name $slices {
-    dict set arrivals $slice_name [pin_arrival $slice_name/$::env(ODTU_BLOCK_CLOCK_PIN)]
-  }
-  return $arrivals
-}
-
-# The top's own tree is held back when a trunk cannot arrive in time. A chain
-# between the port and the tree's roots does that, sized like the pads below.
-proc add_root_delay {block master index clk_net x y} {
-  set net [clock_net $block clk_root_delay_net_$index]
-  foreach iterm [$clk_net getITerms] {
-    if {![regexp {^u_slice[0-9]+_(trunk|pad)_} [[$iterm getInst] getName]]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  add_clock_buffer $block $master clk_root_delay_$index $clk_net $net $x [expr {$y + 1.0}]
 }
 
 set arrivals [slice_arrivals $slices]
@@ -192,20 +126,6 @@ foreach slice_name $slices {
 set port_net [[$block findBTerm axi_clk] getNet]
 lassign [lrange [[lindex [$port_net getBTerms] 0] getFirstPinLocation] 1 2] pin_x pin_y
 set chain_master [[ord::get_db] findMaster $::env(ODTU_CLOCK_CHAIN_CELL)]
-
-proc add_chain_buffer {block port_net master index x y} {
-  set buffer [odb::dbInst_create $block $master axi_clk_delay_$index]
-  set net [odb::dbNet_create $block axi_clk_delay_net_$index]
-  $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 3.0]}]
-  $buffer setPlacementStatus PLACED
-}
 
 set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
 utl::info FLW 950 [format "axi_clk arrives %.1f ps before clk at the slow corner" $gap]

@@ -118,19 +118,21 @@ export ODTU_SRAM_MASTERS = fakeregfile_128x64 fakeram7_128x64
 
 # The slices' clock pins leave the tree too and get trunks of their own from
 # the clk port, a BUFx12 each 60 um, padded until each pin leads the top's
-# registers by the slice's insertion delay.
+# registers by the slice's mean insertion delay. The pads and the axi_clk chain
+# are BUFx12 too, the tree's own cell, since BUFx2 chains slowed down at SS
+# against the tree by a tenth (run 62).
 export ODTU_BLOCK_MASTERS = odtu_slice
 export ODTU_BLOCK_CLOCK_PIN = clk
 export ODTU_TRUNK_CELL = BUFx12_ASAP7_75t_L
 export ODTU_TRUNK_SPACING = 60
-export ODTU_SLICE_SLOW_LIB = $(SLICE_VIEWS)/odtu_slice_slow.lib
+export ODTU_SLICE_LATENCY = $(SLICE_VIEWS)/odtu_slice_slow.latency
 export PRE_CTS_TCL = $(ODTU_FLOW)/lib/clock_pre.tcl
 export POST_CTS_TCL = $(ODTU_FLOW)/lib/clock.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
   -macro_clustering_max_diameter 15
 export ODTU_CLOCK_TCL = $(ODTU_FLOW)/odtu_top/clock_balance.tcl
-export ODTU_CLOCK_CHAIN_CELL = BUFx2_ASAP7_75t_L
+export ODTU_CLOCK_CHAIN_CELL = BUFx12_ASAP7_75t_L
 
 # Only hold is repaired after the tree. Setup repair there ran 130 passes in 15
 # minutes on paths 20 or more logic levels deep in the stores and left the
@@ -148,12 +150,21 @@ export PRE_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/odtu_top/route.tcl
 # followed the first and ran for over an hour without an end.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The flow's own repair at global routing is replaced by the hook, which repairs
-# slew, capacitance and hold on the router's parasitics. Setup is left alone
-# there, since its repair after the tree made no gain on the stores' deep paths.
+# The flow's own repair at global routing is replaced by the hook, which aims
+# the slice clock pins again and repairs slew, capacitance, setup and hold on
+# the router's parasitics. Setup repair after the tree made no gain on the
+# stores' deep paths of the older RTL.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
-export ODTU_GRT_SETUP_ITERATIONS = 0
+export ODTU_GRT_CLOCK_TCL = $(ODTU_FLOW)/odtu_top/clock_rebalance.tcl
+# With the rx and tx store steps of run 61 the worst register path placed at
+# -115.8 ps over 602 ends, so setup repair on the router's parasitics is
+# worth a bounded try.
+export ODTU_GRT_SETUP_ITERATIONS = 200
+# The router's parasitics left 468 pins over the 0.32 ns slew limit in the
+# extracted layout of run 62 (up to 0.49 ns), so repair_design aims lower.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
 # In run 55 the hold repair here took the TNS from -3.69 to -0.29 ns in about
 # 480 passes and then added a buffer a pass for over 300 more with no gain,
 # while u_tx_store.lines_q[251]/SI stayed at -26.3 ps, so it stops at 500.

@@ -1,0 +1,145 @@
+# Slice clock pins and axi_clk aimed again on the router's parasitics
+
+# The tree stage aims on placement parasitics. Against the extracted layout of
+# run 62 those put the top's registers 71 ps late and the slice pins 32 to
+# 72 ps early, so the slices' registers ran 69 to 108 ps behind the top's at
+# SS. After global routing each trunk has its layers, so the aim is taken
+# again here: root delays hold the top's tree back when a slice is late, pads
+# hold back an early slice, and the axi_clk chain follows the clk tree.
+source $::env(ODTU_FLOW)/odtu_top/clock_procs.tcl
+set ::odtu_clock_parasitics -global_routing
+
+# The SDC gives mean_clock_arrival and puts the budgets on the tree's mean.
+set ::clock_tree_built 1
+read_sdc $::env(ODTU_SDC)
+set_propagated_clock [all_clocks]
+
+proc count_insts {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# New cells are legalized and routed before the next measurement.
+proc route_new_cells {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+set latency_file [open $::env(ODTU_SLICE_LATENCY)]
+regexp {^clk ([0-9.]+)} [read $latency_file] -> insertion
+close $latency_file
+
+set block [ord::get_db_block]
+set clk_net [[$block findBTerm clk] getNet]
+lassign [lrange [[lindex [$clk_net getBTerms] 0] getFirstPinLocation] 1 2] clk_x clk_y
+set start_x [ord::dbu_to_microns $clk_x]
+set start_y [expr {[ord::dbu_to_microns $clk_y] + 2.0}]
+set master [[ord::get_db] findMaster $::env(ODTU_CLOCK_CHAIN_CELL)]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(ODTU_BLOCK_MASTERS)} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort $slices]
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+set top_mean [mean_clock_arrival clk slow]
+set arrivals [slice_arrivals $slices]
+foreach slice_name $slices {
+  utl::info FLW 971 [format "%s: pin at %.1f ps, due at %.1f (top registers at %.1f)" \
+    $slice_name [dict get $arrivals $slice_name] [expr {$top_mean - $insertion}] $top_mean]
+}
+
+# Root delays
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set late [expr {$latest - ($top_mean - $insertion)}]
+if {$late > 5.0} {
+  set index [count_insts clk_root_delay_*]
+  add_root_delay $block $master $index $clk_net $start_x $start_y
+  route_new_cells
+  set step [expr {[mean_clock_arrival clk slow] - $top_mean}]
+  if {$step < 1.0} {
+    utl::error FLW 972 [format "a root delay added only %.1f ps" $step]
+  }
+  set more [expr {int(round($late / $step)) - 1}]
+  for {set added 0} {$added < $more} {incr added} {
+    incr index
+    add_root_delay $block $master $index $clk_net $start_x $start_y
+  }
+  route_new_cells
+  set top_mean [mean_clock_arrival clk slow]
+  set arrivals [slice_arrivals $slices]
+  utl::info FLW 973 [format "%d root delays of %.1f ps, top registers at %.1f ps" \
+    [expr {$more + 1}] $step $top_mean]
+}
+
+# Pads, one round to measure the step and one to finish
+set target [expr {$top_mean - $insertion}]
+set padded {}
+foreach slice_name $slices {
+  if {[dict get $arrivals $slice_name] < $target - 5.0} {
+    add_trunk_pad $block $master $slice_name [count_insts ${slice_name}_pad_*] $clk_net $start_x $start_y
+    lappend padded $slice_name
+  }
+}
+if {[llength $padded]} {
+  set before $arrivals
+  route_new_cells
+  set arrivals [slice_arrivals $slices]
+  foreach slice_name $padded {
+    set step [expr {[dict get $arrivals $slice_name] - [dict get $before $slice_name]}]
+    if {$step < 1.0} {
+      utl::error FLW 974 [format "a pad on the %s trunk added only %.1f ps" $slice_name $step]
+    }
+    set more [expr {int(round(($target - [dict get $arrivals $slice_name]) / $step))}]
+    for {set added 0} {$added < $more} {incr added} {
+      add_trunk_pad $block $master $slice_name [count_insts ${slice_name}_pad_*] $clk_net $start_x $start_y
+    }
+  }
+  route_new_cells
+  set top_mean [mean_clock_arrival clk slow]
+  set target [expr {$top_mean - $insertion}]
+  set arrivals [slice_arrivals $slices]
+}
+foreach slice_name $slices {
+  utl::info FLW 975 [format "%s: %d pads, pin at %.1f ps for a target of %.1f" $slice_name \
+    [count_insts ${slice_name}_pad_*] [dict get $arrivals $slice_name] $target]
+}
+
+# axi_clk chain
+set port_net [[$block findBTerm axi_clk] getNet]
+lassign [lrange [[lindex [$port_net getBTerms] 0] getFirstPinLocation] 1 2] pin_x pin_y
+set gap [expr {$top_mean - [mean_clock_arrival axi_clk slow]}]
+utl::info FLW 976 [format "axi_clk arrives %.1f ps before clk" $gap]
+if {$gap > 5.0} {
+  set index [count_insts axi_clk_delay_*]
+  add_chain_buffer $block $port_net $master $index $pin_x $pin_y
+  route_new_cells
+  set step [expr {$gap - [mean_clock_arrival clk slow] + [mean_clock_arrival axi_clk slow]}]
+  if {$step < 1.0} {
+    utl::error FLW 977 [format "an axi_clk chain buffer added only %.1f ps" $step]
+  }
+  set more [expr {int(round($gap / $step)) - 1}]
+  for {set added 0} {$added < $more} {incr added} {
+    incr index
+    add_chain_buffer $block $port_net $master $index $pin_x $pin_y
+  }
+  route_new_cells
+  utl::info FLW 978 [format "%d more axi_clk buffers of %.1f ps leave %.1f ps" [expr {$more + 1}] $step \
+    [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]]
+}
+global_route -end_incremental
+
+# The budgets follow the tree's new mean.
+read_sdc $::env(ODTU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
