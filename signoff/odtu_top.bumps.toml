@@ -2,118 +2,230 @@
 
 [power.sources]
 VDD = [
-  ["M9", 51.08, 20.00],
-  ["M9", 51.08, 60.00],
-  ["M9", 51.08, 100.00],
-  ["M9", 51.08, 140.00],
-  ["M9", 51.08, 180.00],
-  ["M9", 51.08, 220.00],
-  ["M9", 51.08, 260.00],
-  ["M9", 51.08, 300.00],
-  ["M9", 51.08, 340.00],
-  ["M9", 51.08, 380.00],
-  ["M9", 51.08, 420.00],
-  ["M9", 51.08, 460.00],
-  ["M9", 51.08, 500.00],
-  ["M9", 51.08, 540.00],
-  ["M9", 131.08, 20.00],
-  ["M9", 131.08, 60.00],
-  ["M9", 131.08, 100.00],
-  ["M9", 131.08, 140.00],
-  ["M9", 131.08, 180.00],
-  ["M9", 131.08, 220.00],
-  ["M9", 131.08, 260.00],
-  ["M9", 131.08, 300.00],
-  ["M9", 131.08, 340.00],
-  ["M9", 131.08, 380.00],
-  ["M9", 131.08, 420.00],
-  ["M9", 131.08, 460.00],
-  ["M9", 131.08, 500.00],
-  ["M9", 131.08, 540.00],
-  ["M9", 211.08, 20.00],
-  ["M9", 211.08, 60.00],
-  ["M9", 211.08, 100.00],
-  ["M9", 211.08, 140.00],
-  ["M9", 211.08, 180.00],
-  ["M9", 211.08, 220.00],
-  ["M9", 211.08, 260.00],
-  ["M9", 211.08, 300.00],
-  ["M9", 211.08, 340.00],
-  ["M9", 211.08, 380.00],
-  ["M9", 211.08, 420.00],
-  ["M9", 211.08, 460.00],
-  ["M9", 211.08, 500.00],
-  ["M9", 211.08, 540.00],
-  ["M9", 291.08, 20.00],
-  ["M9", 291.08, 60.00],
-  ["M9", 291.08, 100.00],
-  ["M9", 291.08, 140.00],
-  ["M9", 291.08, 180.00],
-  ["M9", 291.08, 220.00],
-  ["M9", 291.08, 260.00],
-  ["M9", 291.08, 300.00],
-  ["M9", 291.08, 340.00],
-  ["M9", 291.08, 380.00],
-  ["M9", 291.08, 420.00],
-  ["M9", 291.08, 460.00],
-  ["M9", 291.08, 500.00],
-  ["M9", 291.08, 540.00],
+  ["M9", 55.00, 20.00],
+  ["M9", 61.40, 20.00],
+  ["M9", 55.00, 60.00],
+  ["M9", 61.40, 60.00],
+  ["M9", 55.00, 100.00],
+  ["M9", 61.40, 100.00],
+  ["M9", 55.00, 140.00],
+  ["M9", 61.40, 140.00],
+  ["M9", 55.00, 180.00],
+  ["M9", 61.40, 180.00],
+  ["M9", 55.00, 220.00],
+  ["M9", 61.40, 220.00],
+  ["M9", 55.00, 260.00],
+  ["M9", 61.40, 260.00],
+  ["M9", 55.00, 300.00],
+  ["M9", 61.40, 300.00],
+  ["M9", 55.00, 340.00],
+  ["M9", 61.40, 340.00],
+  ["M9", 55.00, 380.00],
+  ["M9", 61.40, 380.00],
+  ["M9", 55.00, 420.00],
+  ["M9", 61.40, 420.00],
+  ["M9", 55.00, 460.00],
+  ["M9", 61.40, 460.00],
+  ["M9", 55.00, 500.00],
+  ["M9", 61.40, 500.00],
+  ["M9", 55.00, 540.00],
+  ["M9", 61.40, 540.00],
+  ["M9", 135.00, 20.00],
+  ["M9", 141.40, 20.00],
+  ["M9", 135.00, 60.00],
+  ["M9", 141.40, 60.00],
+  ["M9", 135.00, 100.00],
+  ["M9", 141.40, 100.00],
+  ["M9", 135.00, 140.00],
+  ["M9", 141.40, 140.00],
+  ["M9", 135.00, 180.00],
+  ["M9", 141.40, 180.00],
+  ["M9", 135.00, 220.00],
+  ["M9", 141.40, 220.00],
+  ["M9", 135.00, 260.00],
+  ["M9", 141.40, 260.00],
+  ["M9", 135.00, 300.00],
+  ["M9", 141.40, 300.00],
+  ["M9", 135.00, 340.00],
+  ["M9", 141.40, 340.00],
+  ["M9", 135.00, 380.00],
+  ["M9", 141.40, 380.00],
+  ["M9", 135.00, 420.00],
+  ["M9", 141.40, 420.00],
+  ["M9", 135.00, 460.00],
+  ["M9", 141.40, 460.00],
+  ["M9", 135.00, 500.00],
+  ["M9", 141.40, 500.00],
+  ["M9", 135.00, 540.00],
+  ["M9", 141.40, 540.00],
+  ["M9", 215.00, 20.00],
+  ["M9", 221.40, 20.00],
+  ["M9", 215.00, 60.00],
+  ["M9", 221.40, 60.00],
+  ["M9", 215.00, 100.00],
+  ["M9", 221.40, 100.00],
+  ["M9", 215.00, 140.00],
+  ["M9", 221.40, 140.00],
+  ["M9", 215.00, 180.00],
+  ["M9", 221.40, 180.00],
+  ["M9", 215.00, 220.00],
+  ["M9", 221.40, 220.00],
+  ["M9", 215.00, 260.00],
+  ["M9", 221.40, 260.00],
+  ["M9", 215.00, 300.00],
+  ["M9", 221.40, 300.00],
+  ["M9", 215.00, 340.00],
+  ["M9", 221.40, 340.00],
+  ["M9", 215.00, 380.00],
+  ["M9", 221.40, 380.00],
+  ["M9", 215.00, 420.00],
+  ["M9", 221.40, 420.00],
+  ["M9", 215.00, 460.00],
+  ["M9", 221.40, 460.00],
+  ["M9", 215.00, 500.00],
+  ["M9", 221.40, 500.00],
+  ["M9", 215.00, 540.00],
+  ["M9", 221.40, 540.00],
+  ["M9", 295.00, 20.00],
+  ["M9", 301.40, 20.00],
+  ["M9", 295.00, 60.00],
+  ["M9", 301.40, 60.00],
+  ["M9", 295.00, 100.00],
+  ["M9", 301.40, 100.00],
+  ["M9", 295.00, 140.00],
+  ["M9", 301.40, 140.00],
+  ["M9", 295.00, 180.00],
+  ["M9", 301.40, 180.00],
+  ["M9", 295.00, 220.00],
+  ["M9", 301.40, 220.00],
+  ["M9", 295.00, 260.00],
+  ["M9", 301.40, 260.00],
+  ["M9", 295.00, 300.00],
+  ["M9", 301.40, 300.00],
+  ["M9", 295.00, 340.00],
+  ["M9", 301.40, 340.00],
+  ["M9", 295.00, 380.00],
+  ["M9", 301.40, 380.00],
+  ["M9", 295.00, 420.00],
+  ["M9", 301.40, 420.00],
+  ["M9", 295.00, 460.00],
+  ["M9", 301.40, 460.00],
+  ["M9", 295.00, 500.00],
+  ["M9", 301.40, 500.00],
+  ["M9", 295.00, 540.00],
+  ["M9", 301.40, 540.00],
 ]
 VSS = [
-  ["M9", 11.08, 20.00],
-  ["M9", 11.08, 60.00],
-  ["M9", 11.08, 100.00],
-  ["M9", 11.08, 140.00],
-  ["M9", 11.08, 180.00],
-  ["M9", 11.08, 220.00],
-  ["M9", 11.08, 260.00],
-  ["M9", 11.08, 300.00],
-  ["M9", 11.08, 340.00],
-  ["M9", 11.08, 380.00],
-  ["M9", 11.08, 420.00],
-  ["M9", 11.08, 460.00],
-  ["M9", 11.08, 500.00],
-  ["M9", 11.08, 540.00],
-  ["M9", 91.08, 20.00],
-  ["M9", 91.08, 60.00],
-  ["M9", 91.08, 100.00],
-  ["M9", 91.08, 140.00],
-  ["M9", 91.08, 180.00],
-  ["M9", 91.08, 220.00],
-  ["M9", 91.08, 260.00],
-  ["M9", 91.08, 300.00],
-  ["M9", 91.08, 340.00],
-  ["M9", 91.08, 380.00],
-  ["M9", 91.08, 420.00],
-  ["M9", 91.08, 460.00],
-  ["M9", 91.08, 500.00],
-  ["M9", 91.08, 540.00],
-  ["M9", 171.08, 20.00],
-  ["M9", 171.08, 60.00],
-  ["M9", 171.08, 100.00],
-  ["M9", 171.08, 140.00],
-  ["M9", 171.08, 180.00],
-  ["M9", 171.08, 220.00],
-  ["M9", 171.08, 260.00],
-  ["M9", 171.08, 300.00],
-  ["M9", 171.08, 340.00],
-  ["M9", 171.08, 380.00],
-  ["M9", 171.08, 420.00],
-  ["M9", 171.08, 460.00],
-  ["M9", 171.08, 500.00],
-  ["M9", 171.08, 540.00],
-  ["M9", 251.08, 20.00],
-  ["M9", 251.08, 60.00],
-  ["M9", 251.08, 100.00],
-  ["M9", 251.08, 140.00],
-  ["M9", 251.08, 180.00],
-  ["M9", 251.08, 220.00],
-  ["M9", 251.08, 260.00],
-  ["M9", 251.08, 300.00],
-  ["M9", 251.08, 340.00],
-  ["M9", 251.08, 380.00],
-  ["M9", 251.08, 420.00],
-  ["M9", 251.08, 460.00],
-  ["M9", 251.08, 500.00],
-  ["M9", 251.08, 540.00],
+  ["M9", 15.00, 20.00],
+  ["M9", 21.40, 20.00],
+  ["M9", 15.00, 60.00],
+  ["M9", 21.40, 60.00],
+  ["M9", 15.00, 100.00],
+  ["M9", 21.40, 100.00],
+  ["M9", 15.00, 140.00],
+  ["M9", 21.40, 140.00],
+  ["M9", 15.00, 180.00],
+  ["M9", 21.40, 180.00],
+  ["M9", 15.00, 220.00],
+  ["M9", 21.40, 220.00],
+  ["M9", 15.00, 260.00],
+  ["M9", 21.40, 260.00],
+  ["M9", 15.00, 300.00],
+  ["M9", 21.40, 300.00],
+  ["M9", 15.00, 340.00],
+  ["M9", 21.40, 340.00],
+  ["M9", 15.00, 380.00],
+  ["M9", 21.40, 380.00],
+  ["M9", 15.00, 420.00],
+  ["M9", 21.40, 420.00],
+  ["M9", 15.00, 460.00],
+  ["M9", 21.40, 460.00],
+  ["M9", 15.00, 500.00],
+  ["M9", 21.40, 500.00],
+  ["M9", 15.00, 540.00],
+  ["M9", 21.40, 540.00],
+  ["M9", 95.00, 20.00],
+  ["M9", 101.40, 20.00],
+  ["M9", 95.00, 60.00],
+  ["M9", 101.40, 60.00],
+  ["M9", 95.00, 100.00],
+  ["M9", 101.40, 100.00],
+  ["M9", 95.00, 140.00],
+  ["M9", 101.40, 140.00],
+  ["M9", 95.00, 180.00],
+  ["M9", 101.40, 180.00],
+  ["M9", 95.00, 220.00],
+  ["M9", 101.40, 220.00],
+  ["M9", 95.00, 260.00],
+  ["M9", 101.40, 260.00],
+  ["M9", 95.00, 300.00],
+  ["M9", 101.40, 300.00],
+  ["M9", 95.00, 340.00],
+  ["M9", 101.40, 340.00],
+  ["M9", 95.00, 380.00],
+  ["M9", 101.40, 380.00],
+  ["M9", 95.00, 420.00],
+  ["M9", 101.40, 420.00],
+  ["M9", 95.00, 460.00],
+  ["M9", 101.40, 460.00],
+  ["M9", 95.00, 500.00],
+  ["M9", 101.40, 500.00],
+  ["M9", 95.00, 540.00],
+  ["M9", 101.40, 540.00],
+  ["M9", 175.00, 20.00],
+  ["M9", 181.40, 20.00],
+  ["M9", 175.00, 60.00],
+  ["M9", 181.40, 60.00],
+  ["M9", 175.00, 100.00],
+  ["M9", 181.40, 100.00],
+  ["M9", 175.00, 140.00],
+  ["M9", 181.40, 140.00],
+  ["M9", 175.00, 180.00],
+  ["M9", 181.40, 180.00],
+  ["M9", 175.00, 220.00],
+  ["M9", 181.40, 220.00],
+  ["M9", 175.00, 260.00],
+  ["M9", 181.40, 260.00],
+  ["M9", 175.00, 300.00],
+  ["M9", 181.40, 300.00],
+  ["M9", 175.00, 340.00],
+  ["M9", 181.40, 340.00],
+  ["M9", 175.00, 380.00],
+  ["M9", 181.40, 380.00],
+  ["M9", 175.00, 420.00],
+  ["M9", 181.40, 420.00],
+  ["M9", 175.00, 460.00],
+  ["M9", 181.40, 460.00],
+  ["M9", 175.00, 500.00],
+  ["M9", 181.40, 500.00],
+  ["M9", 175.00, 540.00],
+  ["M9", 181.40, 540.00],
+  ["M9", 255.00, 20.00],
+  ["M9", 261.40, 20.00],
+  ["M9", 255.00, 60.00],
+  ["M9", 261.40, 60.00],
+  ["M9", 255.00, 100.00],
+  ["M9", 261.40, 100.00],
+  ["M9", 255.00, 140.00],
+  ["M9", 261.40, 140.00],
+  ["M9", 255.00, 180.00],
+  ["M9", 261.40, 180.00],
+  ["M9", 255.00, 220.00],
+  ["M9", 261.40, 220.00],
+  ["M9", 255.00, 260.00],
+  ["M9", 261.40, 260.00],
+  ["M9", 255.00, 300.00],
+  ["M9", 261.40, 300.00],
+  ["M9", 255.00, 340.00],
+  ["M9", 261.40, 340.00],
+  ["M9", 255.00, 380.00],
+  ["M9", 261.40, 380.00],
+  ["M9", 255.00, 420.00],
+  ["M9", 261.40, 420.00],
+  ["M9", 255.00, 460.00],
+  ["M9", 261.40, 460.00],
+  ["M9", 255.00, 500.00],
+  ["M9", 261.40, 500.00],
+  ["M9", 255.00, 540.00],
+  ["M9", 261.40, 540.00],
 ]
