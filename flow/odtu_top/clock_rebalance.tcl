@@ -6,6 +6,11 @@
 # SS. After global routing each trunk has its layers, so the aim is taken
 # again here: root delays hold the top's tree back when a slice is late, pads
 # hold back an early slice, and the axi_clk chain follows the clk tree.
+#
+# The router's parasitics still differ from extraction. On run 62's global
+# route they put the top's registers 38.8 ps late (ODTU_GRT_TREE_BIAS), and
+# each 54 um trunk segment on M5 7 ps early, about 3.5 ps a trunk buffer
+# over both slices measured (ODTU_GRT_TRUNK_BIAS). Both are added here.
 source $::env(ODTU_FLOW)/odtu_top/clock_procs.tcl
 set ::odtu_clock_parasitics -global_routing
 
@@ -22,6 +27,35 @@ proc count_insts {pattern} {
     }
   }
   return $count
+}
+
+# Clock arrivals as extraction will give them
+proc top_mean {} {
+  return [expr {[mean_clock_arrival clk slow] + $::env(ODTU_GRT_TREE_BIAS)}]
+}
+
+proc pin_arrivals {slices} {
+  set arrivals {}
+  dict for {slice_name arrival} [slice_arrivals $slices] {
+    set trunk [count_insts ${slice_name}_trunk_*]
+    dict set arrivals $slice_name [expr {$arrival + $trunk * $::env(ODTU_GRT_TRUNK_BIAS)}]
+  }
+  return $arrivals
+}
+
+# The newest pad of a trunk, next to the port, is taken out again.
+proc remove_trunk_pad {block slice_name clk_net} {
+  set index [expr {[count_insts ${slice_name}_pad_*] - 1}]
+  set pad [$block findInst ${slice_name}_pad_$index]
+  set net [[$pad findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $clk_net
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
 }
 
 # New cells are legalized and routed before the next measurement.
@@ -52,8 +86,8 @@ set slices [lsort $slices]
 
 global_route -start_incremental
 estimate_parasitics -global_routing
-set top_mean [mean_clock_arrival clk slow]
-set arrivals [slice_arrivals $slices]
+set top_mean [top_mean]
+set arrivals [pin_arrivals $slices]
 foreach slice_name $slices {
   utl::info FLW 971 [format "%s: pin at %.1f ps, due at %.1f (top registers at %.1f)" \
     $slice_name [dict get $arrivals $slice_name] [expr {$top_mean - $insertion}] $top_mean]
@@ -66,7 +100,7 @@ if {$late > 5.0} {
   set index [count_insts clk_root_delay_*]
   add_root_delay $block $master $index $clk_net $start_x $start_y
   route_new_cells
-  set step [expr {[mean_clock_arrival clk slow] - $top_mean}]
+  set step [expr {[top_mean] - $top_mean}]
   if {$step < 1.0} {
     utl::error FLW 972 [format "a root delay added only %.1f ps" $step]
   }
@@ -76,13 +110,14 @@ if {$late > 5.0} {
     add_root_delay $block $master $index $clk_net $start_x $start_y
   }
   route_new_cells
-  set top_mean [mean_clock_arrival clk slow]
-  set arrivals [slice_arrivals $slices]
+  set top_mean [top_mean]
+  set arrivals [pin_arrivals $slices]
   utl::info FLW 973 [format "%d root delays of %.1f ps, top registers at %.1f ps" \
     [expr {$more + 1}] $step $top_mean]
 }
 
-# Pads, one round to measure the step and one to finish
+# Pads: one round measures each trunk's step, the next adds the rest, and a
+# last one trims each pin to within half a step of the target.
 set target [expr {$top_mean - $insertion}]
 set padded {}
 foreach slice_name $slices {
@@ -94,21 +129,40 @@ foreach slice_name $slices {
 if {[llength $padded]} {
   set before $arrivals
   route_new_cells
-  set arrivals [slice_arrivals $slices]
+  set top_mean [top_mean]
+  set target [expr {$top_mean - $insertion}]
+  set arrivals [pin_arrivals $slices]
   foreach slice_name $padded {
-    set step [expr {[dict get $arrivals $slice_name] - [dict get $before $slice_name]}]
-    if {$step < 1.0} {
-      utl::error FLW 974 [format "a pad on the %s trunk added only %.1f ps" $slice_name $step]
+    set pad_step($slice_name) [expr {[dict get $arrivals $slice_name] - [dict get $before $slice_name]}]
+    if {$pad_step($slice_name) < 1.0} {
+      utl::error FLW 974 [format "a pad on the %s trunk added only %.1f ps" $slice_name $pad_step($slice_name)]
     }
-    set more [expr {int(round(($target - [dict get $arrivals $slice_name]) / $step))}]
+    set more [expr {int(round(($target - [dict get $arrivals $slice_name]) / $pad_step($slice_name)))}]
     for {set added 0} {$added < $more} {incr added} {
       add_trunk_pad $block $master $slice_name [count_insts ${slice_name}_pad_*] $clk_net $start_x $start_y
     }
   }
   route_new_cells
-  set top_mean [mean_clock_arrival clk slow]
+  set top_mean [top_mean]
   set target [expr {$top_mean - $insertion}]
-  set arrivals [slice_arrivals $slices]
+  set arrivals [pin_arrivals $slices]
+  set trimmed 0
+  foreach slice_name $padded {
+    set error [expr {[dict get $arrivals $slice_name] - $target}]
+    if {$error < -0.5 * $pad_step($slice_name)} {
+      add_trunk_pad $block $master $slice_name [count_insts ${slice_name}_pad_*] $clk_net $start_x $start_y
+      incr trimmed
+    } elseif {$error > 0.5 * $pad_step($slice_name) && [count_insts ${slice_name}_pad_*] > 0} {
+      remove_trunk_pad $block $slice_name $clk_net
+      incr trimmed
+    }
+  }
+  if {$trimmed} {
+    route_new_cells
+    set top_mean [top_mean]
+    set target [expr {$top_mean - $insertion}]
+    set arrivals [pin_arrivals $slices]
+  }
 }
 foreach slice_name $slices {
   utl::info FLW 975 [format "%s: %d pads, pin at %.1f ps for a target of %.1f" $slice_name \
@@ -118,13 +172,13 @@ foreach slice_name $slices {
 # axi_clk chain
 set port_net [[$block findBTerm axi_clk] getNet]
 lassign [lrange [[lindex [$port_net getBTerms] 0] getFirstPinLocation] 1 2] pin_x pin_y
-set gap [expr {$top_mean - [mean_clock_arrival axi_clk slow]}]
+set gap [expr {[top_mean] - [mean_clock_arrival axi_clk slow]}]
 utl::info FLW 976 [format "axi_clk arrives %.1f ps before clk" $gap]
 if {$gap > 5.0} {
   set index [count_insts axi_clk_delay_*]
   add_chain_buffer $block $port_net $master $index $pin_x $pin_y
   route_new_cells
-  set step [expr {$gap - [mean_clock_arrival clk slow] + [mean_clock_arrival axi_clk slow]}]
+  set step [expr {$gap - [top_mean] + [mean_clock_arrival axi_clk slow]}]
   if {$step < 1.0} {
     utl::error FLW 977 [format "an axi_clk chain buffer added only %.1f ps" $step]
   }
@@ -135,7 +189,7 @@ if {$gap > 5.0} {
   }
   route_new_cells
   utl::info FLW 978 [format "%d more axi_clk buffers of %.1f ps leave %.1f ps" [expr {$more + 1}] $step \
-    [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]]
+    [expr {[top_mean] - [mean_clock_arrival axi_clk slow]}]]
 }
 global_route -end_incremental
 

@@ -157,6 +157,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
 export ODTU_GRT_CLOCK_TCL = $(ODTU_FLOW)/odtu_top/clock_rebalance.tcl
+# Extraction less the router's estimate on run 62, in ps: the top's mean clock
+# arrival, and each slice pin's per trunk buffer
+export ODTU_GRT_TREE_BIAS = -38.8
+export ODTU_GRT_TRUNK_BIAS = 3.5
 # With the rx and tx store steps of run 61 the worst register path placed at
 # -115.8 ps over 602 ends, so setup repair on the router's parasitics is
 # worth a bounded try.
