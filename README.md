@@ -30,11 +30,12 @@ RTL. Its setup misses at SS by about a quarter of the period (-262.4 ps after th
 in the flow's report), so the top stays open on timing. Sign-off has judged it in parts only
 (see below), since its whole run needs more memory than the route left free.
 
-The RTL is frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
+The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
-placed timing is such a reason: run 61, on its own branch, reworks the rx and tx stores' worst
-paths and places at a worst register path of -115.8 ps and a TNS of -18.0 ns, against -199.4 ps
-and -64.5 ns in run 59. It is not on main, because no layout of it exists yet.
+placed and routed timing gave one: at f07a592 the top's rx and tx stores took the steps of run 61,
+which placed at a worst register path of -115.8 ps and a TNS of -18.0 ns, against -199.4 ps and
+-64.5 ns for the frozen RTL in run 59. The slice's RTL is unchanged. Run 65 lays out the new top
+RTL; the top's figures below are still those of the frozen RTL unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
