@@ -640,21 +640,30 @@ rows, since the macros block only M1 to M4.
 
 Slices route M1 to M6 and the top to M7, and M8 and M9 carry only power. The top's grid is fed at
 bump sites on M9 (VDD and VSS alternating on a 40 um pitch) and steps down through M7 to the
-slices' M6 supply pins and to the macros' M4 supply straps. The static IR-drop limit of 3% per
+slices' M6 supply pins and to the macros' M4 supply straps. Each bump column stands on a pair of
+2 um M9 straps (the kit's widest), and M8 has a 2 um strap of each rail every 8 um. With single
+1.6 um straps, M8 every 40 um and M9 every 80 um a rail, run 62 dropped 9.3% on VSS, most of it
+along M8. The static IR-drop limit of 3% per
 rail is split into 1% in the slice and 2% in the top, because the slice's drop adds to the top's.
 
 Clock plan
 ----------
 
 Port budgets count from the mean clock arrival at the port registers. The top's ``clk`` tree
-therefore reaches each slice's clock pin early by the slice's own insertion delay, taken from the
-slice's Liberty view, so that slice and top registers are clocked together. The slices' pins are
+therefore reaches each slice's clock pin early by the slice's own insertion delay, the mean clock
+arrival at the routed slice's registers at SS measured from its pin (254.2 ps for the eco3
+slice), so that slice and top registers are clocked together. The slices' pins are
 not sinks of the tree builder's tree. On its macro tree, with the clock gates, they were reached
 late, and the register tree was padded to about 900 ps to wait for them (run 21). Each slice pin
 has a trunk of its own instead, a BUFx12 about every 60 um from the ``clk`` port, padded with
-small buffers at the port end until the pin leads the top's mean register arrival by the
-midpoint of the slice view's clock tree paths. Where the longest trunk (to slice 3, about 500 um)
-cannot arrive that early, buffers before the tree builder's roots hold the top's own tree back. The slice's clock pin
+BUFx12 buffers at the port end until the pin leads the top's mean register arrival by that
+insertion delay. Where the longest trunk (to slice 3, about 500 um)
+cannot arrive that early, buffers before the tree builder's roots hold the top's own tree back.
+The tree stage aims on placement parasitics, and the aim is taken again after the global route on
+the router's parasitics, corrected by the difference between those and extraction that run 62
+showed. Run 62 aimed by the midpoint of the view's tree paths (34 ps above the mean), with BUFx2
+pads, and on placement parasitics alone, and its slice registers ran 69 to 108 ps behind the
+top's at SS. The slice's clock pin
 sits on its east edge near mid-height, close to the top's slice-side logic. SRAM clock pins are
 sinks of the register tree like flip-flops, so macro paths see ordinary skew and no macro has an
 early or late branch. The ``axi_clk`` tree exists only in the top and is built to the same
