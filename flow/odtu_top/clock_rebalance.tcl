@@ -14,10 +14,14 @@
 source $::env(ODTU_FLOW)/odtu_top/clock_procs.tcl
 set ::odtu_clock_parasitics -global_routing
 
-# The SDC gives mean_clock_arrival and puts the budgets on the tree's mean.
-set ::clock_tree_built 1
-read_sdc $::env(ODTU_SDC)
-set_propagated_clock [all_clocks]
+# mean_clock_arrival comes from the helper that the SDC sources. Reading the
+# SDC itself again here left the parasitics in a state that repair_design
+# refused (EST-0104). The port budgets count from a register near the mean,
+# so they move with the tree without it.
+set sdc_file [open $::env(ODTU_SDC)]
+regexp -line {^source\s+(\S+)} [read $sdc_file] -> helper
+close $sdc_file
+source $helper
 
 proc count_insts {pattern} {
   set count 0
@@ -58,12 +62,16 @@ proc remove_trunk_pad {block slice_name clk_net} {
   odb::dbNet_destroy $net
 }
 
-# New cells are legalized and routed before the next measurement.
+# Edits go between the two: new cells are legalized and routed, and the
+# parasitics estimated again, before the next measurement.
+proc begin_edit {} {
+  global_route -start_incremental
+}
+
 proc route_new_cells {} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  global_route -start_incremental
 }
 
 set latency_file [open $::env(ODTU_SLICE_LATENCY)]
@@ -84,7 +92,6 @@ foreach inst [$block getInsts] {
 }
 set slices [lsort $slices]
 
-global_route -start_incremental
 estimate_parasitics -global_routing
 set top_mean [top_mean]
 set arrivals [pin_arrivals $slices]
@@ -98,6 +105,7 @@ set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set late [expr {$latest - ($top_mean - $insertion)}]
 if {$late > 5.0} {
   set index [count_insts clk_root_delay_*]
+  begin_edit
   add_root_delay $block $master $index $clk_net $start_x $start_y
   route_new_cells
   set step [expr {[top_mean] - $top_mean}]
@@ -105,6 +113,7 @@ if {$late > 5.0} {
     utl::error FLW 972 [format "a root delay added only %.1f ps" $step]
   }
   set more [expr {int(round($late / $step)) - 1}]
+  begin_edit
   for {set added 0} {$added < $more} {incr added} {
     incr index
     add_root_delay $block $master $index $clk_net $start_x $start_y
@@ -120,18 +129,20 @@ if {$late > 5.0} {
 # last one trims each pin to within half a step of the target.
 set target [expr {$top_mean - $insertion}]
 set padded {}
+begin_edit
 foreach slice_name $slices {
   if {[dict get $arrivals $slice_name] < $target - 5.0} {
     add_trunk_pad $block $master $slice_name [count_insts ${slice_name}_pad_*] $clk_net $start_x $start_y
     lappend padded $slice_name
   }
 }
+set before $arrivals
+route_new_cells
 if {[llength $padded]} {
-  set before $arrivals
-  route_new_cells
   set top_mean [top_mean]
   set target [expr {$top_mean - $insertion}]
   set arrivals [pin_arrivals $slices]
+  begin_edit
   foreach slice_name $padded {
     set pad_step($slice_name) [expr {[dict get $arrivals $slice_name] - [dict get $before $slice_name]}]
     if {$pad_step($slice_name) < 1.0} {
@@ -147,6 +158,7 @@ if {[llength $padded]} {
   set target [expr {$top_mean - $insertion}]
   set arrivals [pin_arrivals $slices]
   set trimmed 0
+  begin_edit
   foreach slice_name $padded {
     set error [expr {[dict get $arrivals $slice_name] - $target}]
     if {$error < -0.5 * $pad_step($slice_name)} {
@@ -157,8 +169,8 @@ if {[llength $padded]} {
       incr trimmed
     }
   }
+  route_new_cells
   if {$trimmed} {
-    route_new_cells
     set top_mean [top_mean]
     set target [expr {$top_mean - $insertion}]
     set arrivals [pin_arrivals $slices]
@@ -176,6 +188,7 @@ set gap [expr {[top_mean] - [mean_clock_arrival axi_clk slow]}]
 utl::info FLW 976 [format "axi_clk arrives %.1f ps before clk" $gap]
 if {$gap > 5.0} {
   set index [count_insts axi_clk_delay_*]
+  begin_edit
   add_chain_buffer $block $port_net $master $index $pin_x $pin_y
   route_new_cells
   set step [expr {$gap - [top_mean] + [mean_clock_arrival axi_clk slow]}]
@@ -183,6 +196,7 @@ if {$gap > 5.0} {
     utl::error FLW 977 [format "an axi_clk chain buffer added only %.1f ps" $step]
   }
   set more [expr {int(round($gap / $step)) - 1}]
+  begin_edit
   for {set added 0} {$added < $more} {incr added} {
     incr index
     add_chain_buffer $block $port_net $master $index $pin_x $pin_y
@@ -191,9 +205,3 @@ if {$gap > 5.0} {
   utl::info FLW 978 [format "%d more axi_clk buffers of %.1f ps leave %.1f ps" [expr {$more + 1}] $step \
     [expr {[top_mean] - [mean_clock_arrival axi_clk slow]}]]
 }
-global_route -end_incremental
-
-# The budgets follow the tree's new mean.
-read_sdc $::env(ODTU_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
