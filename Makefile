@@ -256,8 +256,22 @@ top-netlist: views
 top-synth top-floorplan top-place top-cts top-finish: top-%: views slice-views
 	+$(call orfs,odtu_top,$(TOP_CORES)) $*
 
-top-route: views slice-views
+# The top aims its slice clock pins again after the global route, and its
+# repairs then run in a session of their own on the saved database.
+top-route: views slice-views $(top_results)/5_1_grt.repaired
 	+$(route_env) $(call orfs,odtu_top,$(TOP_CORES)) route
+
+$(top_results)/5_1_grt.repaired: $(top_results)/5_1_grt.odb $(ODTU_SRC)/flow/lib/route_repair_session.tcl
+	$(call orfs,odtu_top,$(TOP_CORES)) run RUN_SCRIPT=$(ODTU_SRC)/flow/lib/route_repair_session.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair
+	touch $@
+
+# The flow decides from its own prerequisites whether the global route is due.
+$(top_results)/5_1_grt.odb: FORCE
+	$(call orfs,odtu_top,$(TOP_CORES)) $@
+
+.PHONY: FORCE
+FORCE:
 
 top-gp: views slice-views
 	+$(call orfs,odtu_top,$(TOP_CORES)) $(top_results)/3_3_place_gp.odb

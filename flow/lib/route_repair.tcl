@@ -6,8 +6,12 @@
 estimate_parasitics -global_routing
 
 # Level's own clock work on the router's parasitics
-if {[info exists ::env(ODTU_GRT_CLOCK_TCL)]} {
+# Its netlist edits leave the estimator with parasitics that repair_design
+# refuses (EST-0104), so the repairs then follow in a session of their own
+# (flow/lib/route_repair_session.tcl) on the saved database.
+if {[info exists ::env(ODTU_GRT_CLOCK_TCL)] && ![info exists ::odtu_repair_session]} {
   source $::env(ODTU_GRT_CLOCK_TCL)
+  return
 }
 
 global_route -start_incremental
