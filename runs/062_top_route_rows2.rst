@@ -208,3 +208,38 @@ the GDS and final netlist of this run:
          fail hold/func/SS: -0.057553 ns (at least 0), ln2_tx_req to u_slice2/ln_tx_req; 688 of 38140 endpoints miss, by 17.9 ns in all
    ERROR ir           0 of 2 items passed, 1402 s
          error drop/VDD: power.sources: ['M9', 11.88, 20.0] lies on no wire of VDD
+
+The checks that had not run or not finished were run on the same layout in the next session, each
+in a run of its own, with the tree, global and detailed route of run 65 beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - drc
+     - pass, on 383 of the die's 1,914 windows of 10 um; 185,499 markers in 17 rules that stock
+       blocks break too are not judged; the SRAMs are black boxes taken as their LEF pins
+     - ``top_drc`` (6,787 s at 3 jobs)
+   * - gatesim, rtl
+     - pass (24 and 6 items); the RTL match compared the outputs with ``scan_en`` and
+       ``scan_mode`` at 0 and left the 21 scan outputs out
+     - ``top_rest``
+   * - exceptions, clocks, constrained, sdc, levels
+     - pass; ``rst_n`` and ``axi_rst_n`` are timed by ``set_max_delay`` alone
+     - ``top_rest``
+   * - routing
+     - pass (6 items); nets with a non-default rule were held to the LEF's spacing. The first
+       two tries were ended by the OOM killer at about 13 to 15 GB while other runs shared the
+       machine
+     - ``top_routing`` (2,386 s)
+   * - goals
+     - not judged in these partial runs, which had no bench to measure ``rx_gbps`` and
+       ``tx_gbps`` (the bench gives 414.59 and 418.84)
+     - ``top_rest``
+
+With these, every check of the top has now run on this layout. It fails on slack, electrical
+(slew) and IR, and is open on size and mutants (23 of 30 in CI); the rest pass or do not apply
+(frozen, antenna, rebuilt, faults).
+

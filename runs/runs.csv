@@ -65,4 +65,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 61,809e3d9 (not on main),odtu_top,placement,-213.1,-18.0,,not routed,not routed,116839,142427,"RTL steps on the rx and tx stores in the rows2 layout (variant s10); worst register end u_rx_store.sel_onehot_q[54] at -115.8 ps; WNS is scan_out[19] through 15 buffers from its chain's last flop; 602 failing ends against 1625 in run 59"
 62,8b26d36 with 56fbb13,odtu_top,detailed route,-262.4 (after global route),-304.8 (after global route),,0 (5 extra iterations),0 (detailed router),176345,136506,"flow variant rows2 from run 59's placement; 6841 hold buffers in the tree stage and 986 after the global route (hold -10.7 ps at SS in the flow); detailed route 2 h 36 min at 8 threads, peak 42.4 GB, 2.48 m of wire; area is the flow's instance area with fill and macros"
 63,40cb236,odtu_slice,sign-off (full run of the eco3 layout),0.8,0,0.2,0,0,11055,65315,"SIGNOFF PASS, 28 checks (slice_full4); the run before (slice_full3 at fa376ae, with --record) failed only the record check on its stale pending row; IR 0.97%, 34.4 mW, port skew 42.5 ps; area is cell area"
-64,60cdd4c,odtu_top,sign-off in parts (the routed top of run 62; recorded in run 62),-347.0,-280.3,-53.3,0,not run (DRC stopped),,122260,"slack, slew (468 pins at SS) and IR (9.29% VSS) fail; lock design placement equiv structure crossings grid power macros parasitics corners lvs pass; size open; routing clocks sdc constrained exceptions levels drc bench coverage mutants gatesim rtl not finished; hold is the FF figure"
+64,60cdd4c,odtu_top,sign-off in parts (the routed top of run 62; recorded in run 62),-347.0,-280.3,-53.3,0,0 (383 of 1914 windows; stock classes not judged),,122260,"slack, slew (468 pins at SS) and IR (9.29% VSS) fail; size and mutants (23 of 30) open; lock design placement equiv structure crossings grid power macros parasitics corners lvs drc routing gatesim rtl exceptions clocks constrained sdc levels pass, the last eight in runs of their own in the next session; hold is the FF figure"

@@ -28,7 +28,7 @@ The top is routed for the first time (run 62). In two rows of four SRAMs a store
 after 10 iterations, 2 h 36 min, 42.4 GB at 8 threads) ran through to fill and GDS from main's
 RTL. Its setup misses at SS by about a quarter of the period (-262.4 ps after the global route
 in the flow's report), so the top stays open on timing. Sign-off has judged it in parts only
-(see below), since its whole run needs more memory than the route left free.
+(see below), since its whole run needs more memory than the machine had free beside other runs.
 
 The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
@@ -63,14 +63,15 @@ modes, the flow to GDS at both levels with scan swap and stitching, the slice's 
 the top's detailed route without violations (run 62), and the own checks (floorplan and scan, scan
 shift simulation, four-state reset, targets, flat timing and the clock report across the levels).
 
-Open: the top's timing (about -260 ps after the global route; run 61's RTL steps are the next
-layout), the top's cell count (more than twice its ceiling, run 19 shows where the cells go), the
-top's mutant score, bench time, a whole sign-off run of the top (run 62 ran it in parts: lock,
-design, structure, crossings, equivalence, placement, grid, power, macros, parasitics, corners
-and LVS pass; size, slack, slew and IR fail (9.29% on VSS against 2%, once the bump sites were put on the straps); DRC, routing,
-the rest of timing, gate simulation and the RTL match did not finish), the slices' clock offset
-in the top (68.8 to 108.3 ps at SS) and the one rebudget after it, the combined IR drop, and
-`make signoff` from a clean checkout.
+Open: the top's timing (about -260 ps after the global route in run 62; run 65 lays out the new
+store RTL with a corrected clock aim), the top's cell count (more than twice its ceiling, run 19
+shows where the cells go), the top's mutant score, bench time, the top's sign-off (every check has
+now run on run 62's layout, in parts: it fails on slack, slew and IR (9.29% on VSS against 2%) and
+is open on size and mutants; lock, design, structure, crossings, equivalence, placement, grid,
+power, macros, parasitics, corners, LVS, DRC, routing, gate simulation, the RTL match, clocks, sdc,
+constrained, exceptions and levels pass), the slices' clock offset in the top (68.8 to 108.3 ps at
+SS in run 62) and the one rebudget after it, the combined IR drop, and `make signoff` from a clean
+checkout.
 
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
