@@ -4,6 +4,16 @@
 # iterations. Setup repair is held to ODTU_GRT_SETUP_ITERATIONS, and none runs
 # where that is 0. Hold repair is held to ODTU_GRT_HOLD_ITERATIONS where it is set.
 estimate_parasitics -global_routing
+
+# Level's own clock work on the router's parasitics
+# Its netlist edits leave the estimator with parasitics that repair_design
+# refuses (EST-0104), so the repairs then follow in a session of their own
+# (flow/lib/route_repair_session.tcl) on the saved database.
+if {[info exists ::env(ODTU_GRT_CLOCK_TCL)] && ![info exists ::odtu_repair_session]} {
+  source $::env(ODTU_GRT_CLOCK_TCL)
+  return
+}
+
 global_route -start_incremental
 repair_design_helper
 if {$::env(ODTU_GRT_SETUP_ITERATIONS) > 0} {
