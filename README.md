@@ -52,9 +52,9 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice) | run 62 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 161 s of RTL simulation in the slice's sign-off, 1,547,742 cycles; the frame-phase cases outside them pass | runs 54 and 63 |
+| testbench | 12 runs pass, under 40 s together | 12 pass; 143 s of RTL simulation in the top's sign-off (136 s before run 65 on the same machine), 1,627,885 cycles; the frame-phase cases outside them pass | run 65 (bench tests) |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 63); top 99.1% and 98.2% | run 63 and the CI trial of 697e40b |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 23 and 14 (run 60's checks reach 26 at the top but cost the slice one, so they are not on main) | runs 63, 54 and 60 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 26 and 14 with the store RTL of f07a592 (met, but one of the 26 is caught only through the timing of a stall in `rx_stall`) | run 65 (bench tests) |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
@@ -65,13 +65,13 @@ shift simulation, four-state reset, targets, flat timing and the clock report ac
 
 Open: the top's timing (about -260 ps after the global route in run 62; run 65 lays out the new
 store RTL with a corrected clock aim), the top's cell count (more than twice its ceiling, run 19
-shows where the cells go), the top's mutant score, bench time, the top's sign-off (every check has
-now run on run 62's layout, in parts: it fails on slack, slew and IR (9.29% on VSS against 2%) and
-is open on size and mutants; lock, design, structure, crossings, equivalence, placement, grid,
-power, macros, parasitics, corners, LVS, DRC, routing, gate simulation, the RTL match, clocks, sdc,
-constrained, exceptions and levels pass), the slices' clock offset in the top (68.8 to 108.3 ps at
-SS in run 62) and the one rebudget after it, the combined IR drop, and `make signoff` from a clean
-checkout.
+shows where the cells go), a top mutant score that does not rest on a stall's timing, bench time,
+the top's sign-off (every check has now run on run 62's layout, in parts: it fails on slack, slew
+and IR (9.29% on VSS against 2%) and is open on size and mutants; lock, design, structure,
+crossings, equivalence, placement, grid, power, macros, parasitics, corners, LVS, DRC, routing, gate
+simulation, the RTL match, clocks, sdc, constrained, exceptions and levels pass), the slices' clock
+offset in the top (68.8 to 108.3 ps at SS in run 62) and the one rebudget after it, the combined IR
+drop, and `make signoff` from a clean checkout.
 
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
