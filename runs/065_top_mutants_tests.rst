@@ -62,11 +62,12 @@ Mutant 17
 ---------
 
 By our reading of sign-off's netlist, mutant 17 holds one of the 36 compares of the scheduler's
-best-exchange search at 0 (``gain_q[8] >= gain_q[6]``). Exchange 8, which swaps the banks of slices 0 and 3 and of slices 1
-and 2 together, is then never taken, and exchange 6 can win where 8 gains more. We wrote that
-change into a copy of the RTL (not committed) and looked for a specified bound that it breaks.
-Besides ``workload`` and ``aligned`` we tried trial plans with a 20-slot or 40-slot tributary
-across slices 0 and 3 and another across slices 1 and 2, so that exchange 8 is often the best.
+best-exchange search at 0 (``gain_q[8] >= gain_q[6]``). Exchange 8, which swaps the banks of slices
+0 and 3 and of slices 1 and 2 together, is then never taken, and exchange 6 can win where 8 gains
+more. We wrote that change into a copy of the RTL (not committed) and looked for a specified bound
+that it breaks. Besides ``workload`` and ``aligned`` we tried trial plans with a 20-slot or 40-slot
+tributary across slices 0 and 3 and another across slices 1 and 2, so that exchange 8 is often the
+best.
 
 .. list-table::
    :header-rows: 1
