@@ -820,8 +820,9 @@ cycles.
      - 378
      - 528
 
-The reset value of 256 therefore suits only spread idle cycles without ODU0 tributaries.
-Software must set at least 512 with spread framers and ODU0, and 640 with back-to-back framers.
+The reset value of 1024 covers every row of the table. Software may lower it, but 256 suits
+only spread idle cycles without ODU0 tributaries, spread framers with ODU0 need at least 512, and
+back-to-back framers at least 640.
 Note that a row held up to the fill limit can block a bank list for longer than the staging rides
 out, so the fill path is a last resort for a word lost in a line transition and not a normal
 event. Words lost to a staging overflow do not take this path, since the overflow takes the

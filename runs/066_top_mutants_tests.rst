@@ -1,4 +1,4 @@
-Run 65: both rx_stall stalls, and the top's mutants on run 61's store RTL
+Run 66: both rx_stall stalls, and the top's mutants on run 61's store RTL
 =========================================================================
 
 Run 60's bench checks caught top mutants 5 and 24, but its 250-cycle overflow stall replaced the

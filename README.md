@@ -52,9 +52,9 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice) | run 62 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 143 s of RTL simulation in the top's sign-off (136 s before run 65 on the same machine), 1,627,885 cycles; the frame-phase cases outside them pass | run 65 (bench tests) |
+| testbench | 12 runs pass, under 40 s together | 12 pass; 143 s of RTL simulation in the top's sign-off (136 s before run 66 on the same machine), 1,627,885 cycles; the frame-phase cases outside them pass | run 66 |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 63); top 99.1% and 98.2% | run 63 and the CI trial of 697e40b |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 26 and 14 with the store RTL of f07a592 (met, but one of the 26 is caught only through the timing of a stall in `rx_stall`) | run 65 (bench tests) |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 26 and 14 with the store RTL of f07a592 (met, but one of the 26 is caught only through the timing of a stall in `rx_stall`) | run 66 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
