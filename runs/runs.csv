@@ -66,5 +66,6 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 62,8b26d36 with 56fbb13,odtu_top,detailed route,-262.4 (after global route),-304.8 (after global route),,0 (5 extra iterations),0 (detailed router),176345,136506,"flow variant rows2 from run 59's placement; 6841 hold buffers in the tree stage and 986 after the global route (hold -10.7 ps at SS in the flow); detailed route 2 h 36 min at 8 threads, peak 42.4 GB, 2.48 m of wire; area is the flow's instance area with fill and macros"
 63,40cb236,odtu_slice,sign-off (full run of the eco3 layout),0.8,0,0.2,0,0,11055,65315,"SIGNOFF PASS, 28 checks (slice_full4); the run before (slice_full3 at fa376ae, with --record) failed only the record check on its stale pending row; IR 0.97%, 34.4 mW, port skew 42.5 ps; area is cell area"
 64,60cdd4c,odtu_top,sign-off in parts (the routed top of run 62; recorded in run 62),-347.0,-280.3,-53.3,0,0 (383 of 1914 windows; stock classes not judged),,122260,"slack, slew (468 pins at SS) and IR (9.29% VSS) fail; size and mutants (23 of 30) open; lock design placement equiv structure crossings grid power macros parasitics corners lvs drc routing gatesim rtl exceptions clocks constrained sdc levels pass, the last eight in runs of their own in the next session; hold is the FF figure"
+65,60ac814,odtu_top,global route (after the tree and the second clock aim; repairs in their own session),-176.7 (worst functional end; -303.9 at u_slice3/scan_in[3] in the flow's mode),-71.3,-52.5 (SS in the flow),0,not routed,,142427,"flow variant r65: run 61's store RTL, paired M9 and dense M8 straps, slice scan ports on the west edge, slice pins aimed by the mean insertion (254.2 ps) with BUFx12 pads and again after the global route (5 root delays, pins within 11 ps); requests +3.8 and -31.6 ps; 7196 + 1448 hold buffers; wire 3.15 m; placed -163.9 ps / -29.8 ns; the arbiter move of variant r65a placed at -395.7 ps and was dropped; not detail routed"
 66,4b54ad5,odtu_top,mutants,,,,not routed,not routed,,,"wrap and both rx_stall stalls (1,500 cycles as before, then 250 cycles timed to the rx window's opening): 26 of 30 and 14 of 20 (23 and 14 before), 2,514 s at -j 4; 5 and 24 caught by the checks, 14 only through the short stall's timing; 17 has no check; bench 143 s against 136 s, 1,627,885 cycles"
 66,4b54ad5,odtu_slice,mutants,,,,not routed,not routed,,,"shared bench of this run: 26 of 30 and 18 of 20, run 63's survivors, 1,186 s at -j 4"

@@ -30,6 +30,12 @@ RTL. Its setup misses at SS by about a quarter of the period (-262.4 ps after th
 in the flow's report), so the top stays open on timing. Sign-off has judged it in parts only
 (see below), since its whole run needs more memory than the machine had free beside other runs.
 
+Run 65 takes that RTL, a wider grid, west-edge scan ports for the slices and a second aim of the
+slice clock pins after the global route through the tree and global route (no overflow). On the
+router's parasitics the requests into the arbiters now meet (+3.8 ps rx, -31.6 ps tx), the line
+inputs meet hold, and the worst functional path is in the tx store at -176.7 ps, where the top's
+own tree skew costs 123 ps. It is not yet routed in detail or judged by sign-off.
+
 The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
 placed and routed timing gave one: at f07a592 the top's rx and tx stores took the steps of run 61,
@@ -39,7 +45,7 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report | runs 63, 59 and 62 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report (run 62); new store RTL after the global route: -176.7 ps functional, TNS -71.3 ns in the flow's mode (run 65) | runs 63, 59, 62 and 65 |
 | hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top after the global route: -10.7 ps at SS in the flow (6,841 and 986 hold buffers) | runs 63 and 62 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,315 synthesized, `RETRY_DEPTH` 4 | run 63 |
@@ -50,7 +56,7 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 | SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
 | static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top 9.29% on VSS and 6.69% on VDD in sign-off (fails); both levels added 10.25% and 7.61% against 3% (own IR sum) | runs 63 and 62 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
-| slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice) | run 62 |
+| slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice, run 62); pins within 11 ps of their aim on the router's parasitics with extraction's offsets (run 65, not extracted yet) | runs 62 and 65 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
 | testbench | 12 runs pass, under 40 s together | 12 pass; 143 s of RTL simulation in the top's sign-off (136 s before run 66 on the same machine), 1,627,885 cycles; the frame-phase cases outside them pass | run 66 |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4% (run 63); top 99.1% and 98.2% | run 63 and the CI trial of 697e40b |
