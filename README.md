@@ -30,11 +30,13 @@ RTL. Its setup misses at SS by about a quarter of the period (-262.4 ps after th
 in the flow's report), so the top stays open on timing. Sign-off has judged it in parts only
 (see below), since its whole run needs more memory than the machine had free beside other runs.
 
-Run 65 takes that RTL, a wider grid, west-edge scan ports for the slices and a second aim of the
-slice clock pins after the global route through the tree and global route (no overflow). On the
-router's parasitics the requests into the arbiters now meet (+3.8 ps rx, -31.6 ps tx), the line
-inputs meet hold, and the worst functional path is in the tx store at -176.7 ps, where the top's
-own tree skew costs 123 ps. It is not yet routed in detail or judged by sign-off.
+Run 65 takes the top's new store RTL (see the next paragraph), a wider grid, west-edge scan ports
+for the slices and a second aim of the slice clock pins after the global route, through the tree
+and global route (no overflow). On the router's parasitics the requests into the arbiters now
+meet or nearly meet (+3.8 ps rx, -31.6 ps tx), the line inputs meet hold, and the worst functional
+path is in the tx store at -176.7 ps, whose launch and capture clocks differ by 123 ps at SS with
+derates (73 ps of it given back as common path). It is not yet routed in detail or judged by
+sign-off.
 
 The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
