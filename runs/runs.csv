@@ -76,3 +76,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 69,6b3a38c,odtu_top,global route and repair session from run 68's tree,-315.6 (router's parasitics before the repairs; -200.8 after setup repair and the SLVT round),-1.69 (after the SLVT round),-72.6 (hold repair's last figure),0 (9 extra iterations),not routed,,142427,"clock aim: 6 root delays of 22.8 ps, top registers at 809.7 ps, slice pins 542.0 to 554.8 ps for 553.6; 1,068 repair_design buffers; SLVT round 7,374 cells (15.6%); the incremental route after the repairs stopped with GRT-0116 and the session's database was not written (75 min of repair lost); function checks of the top pass (mutants 26 of 30 and 14 of 20)"
 69,6b3a38c,odtu_top,global route study of run 69's tree database (three settings side by side),-114.5 (resistance-aware and 30% critical nets; -335.6 as run 69),-18.3 (-141.4 as run 69),,not judged,not routed,,,"before the clock aim and the repairs, SS, router's parasitics; 3.22 m of wire against 3.28 m; 30 min against 16; critical nets alone -458.9 ps (u_slice3/scan_out) and -114.9 ns; main takes both settings (ab32d95)"
 70,10b5843 (to the tree) and ab32d95,odtu_top,global route and clock aim (rebuilt from synthesis),-123.4 (after the aim; router's parasitics; before the repairs),-38.4,-56.5 (SS),0 (10 extra iterations),not routed,,,"flow-mode multicycles on scan_mode and SI; resistance-aware route with 30% critical nets: 3.05 m of wire, 37 min with pin access; tree 60 min, 7,125 hold buffers; aim: 6 root delays of 22.0 ps, top registers at 751.7 ps, slice pins 492.6 to 506.6 ps for 496.8; repair session started (438 slew violations, 558 buffers, 1,105 setup ends) and did not end in the session"
+71,c61d403 (inputs of ab32d95),odtu_top,repair session and detailed route (from run 70's database after the clock aim),-91.3 (router's parasitics after the repairs; u_slice1/scan_in[1]),-3.61 (endpoint TNS after the repairs and the incremental route),-31.2 (SS; hold repair's last figure),0 (incremental route after the repairs; no congestion report),not ended (7 violations at the 52nd of 64 iterations when stopped),,,"repair session 72 min: 558 repair_design buffers; setup repair 200 passes (1,105 ends at -40.7 ns to 498 at -8.0 ns; scan_out[11] held the WNS at -112.0 ps); SLVT round 2,431 cells (12.7%); hold repair 22 buffers (RSZ-0064); detailed route 74,100 / 15,530 / 13,447 / 375 / 55 violations in its first five iterations, peak 42.6 GB at 8 threads; the late iterations ran on one thread for up to 10 min each (peak 46.6 GB), and the route was stopped at 14:36 before its end for the landing, so its database was not written"
+72,c61d403,odtu_top,bench profile,,,,not routed,not routed,,,"95% of the bench's time in the design's evaluation (perf), 1.8% in the bench's own code (--prof-cfuncs); checks cut down 10.10 s against 10.03 s; 41% of the 1,627,885 cycles before traffic; sign-off bench 138.1 s (top) and 131.1 s (slice) at two cores; nothing changed"

@@ -49,9 +49,13 @@ the same tree database routed at -114.5 ps and -18.3 ns before any repair, again
 incremental routes allowed congestion, and with the flow's own mode giving `scan_mode` and the scan
 flops' SI pins the shift clock's 10 ns for setup as it gave `scan_en`. In run 70 the top's global route
 left no overflow with 3.05 m of wire, and after the clock aim, before any repair, it read -123.4 ps
-and -38.4 ns at SS on the router's parasitics (our own reading). Its repairs and detailed route
-had not run when this was written; the saved database after the aim is where `make top-finish`
-goes on.
+and -38.4 ns at SS on the router's parasitics (our own reading). Run 71 went on from that
+database: the repair session left -91.3 ps, an endpoint TNS of -3.6 ns and a hold miss of -31.2 ps
+on the router's parasitics, with 12.7% SLVT, and its worst ends are the scan port paths
+(`scan_in[1]` into slice 1, `scan_out[11]`), which the top's `func` mode times against their
+500 ps budgets. Its detailed route came down to 7 violations in 50 iterations (74,100 after the
+first) but had not ended when the session's time ran out, and was stopped before it wrote its
+database, so `make top-finish` goes on from the repaired database after the global route (run 71).
 
 The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
@@ -62,7 +66,7 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report (run 62); new store RTL after the global route: -176.7 ps functional, TNS -71.3 ns in the flow's mode (run 65); -123.4 ps and TNS -38.4 ns after the resistance-aware global route and the clock aim, before the repairs (run 70, our own reading) | runs 63, 59, 62, 65 and 70 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report (run 62); new store RTL after the global route: -176.7 ps functional, TNS -71.3 ns in the flow's mode (run 65); -123.4 ps and TNS -38.4 ns after the resistance-aware global route and the clock aim, before the repairs (run 70, our own reading); -91.3 ps (`scan_in[1]` into slice 1) and endpoint TNS -3.6 ns after the repairs, in the flow's mode on the router's parasitics (run 71) | runs 63, 59, 62, 65, 70 and 71 |
 | hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top after the global route: -10.7 ps at SS in the flow (6,841 and 986 hold buffers) | runs 63 and 62 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,315 synthesized, `RETRY_DEPTH` 4 | run 63 |
@@ -75,7 +79,7 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice, run 62); pins within 11 ps of their aim on the router's parasitics with extraction's offsets (run 65, not extracted yet) | runs 62 and 65 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass; 188 s of RTL simulation in the top's sign-off and 216 s in the slice's, each beside layout runs (143 s in run 66), 1,627,885 cycles; the frame-phase cases outside them pass | runs 69 and 66 |
+| testbench | 12 runs pass, under 40 s together | 12 pass, 1,627,885 cycles; 188 s of RTL simulation in the top's sign-off and 216 s in the slice's beside layout runs, 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s; the frame-phase cases outside them pass | runs 69 and 72 |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.1% and 98.2% | run 69 |
 | mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 26 and 14 with the store RTL of f07a592 (met, but mutant 14 is caught only through the timing of a stall in `rx_stall`; survivors 6, 17, 22 and 23, and 91, 98, 99, 100, 105 and 107 in control logic) | runs 66 and 69 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
@@ -86,10 +90,10 @@ modes, the flow to GDS at both levels with scan swap and stitching, the slice's 
 the top's detailed route without violations (run 62), and the own checks (floorplan and scan, scan
 shift simulation, four-state reset, targets, flat timing and the clock report across the levels).
 
-Open: the top's timing (about -260 ps after the global route in run 62; run 70 lays out the new
-store RTL with run 67's grid, the SLVT round and the router settings of run 69, and has no detailed
-route yet), the top's cell count (more than twice its ceiling, run 19
-shows where the cells go), a top mutant score that does not rest on a stall's timing, bench time,
+Open: the top's timing (about -260 ps after the global route in run 62; run 71's repairs on the
+new store RTL, run 67's grid and run 69's router settings leave -91.3 ps and hold -31.2 ps on the
+router's parasitics, and its detailed route has not ended yet), the top's cell count (more than twice its ceiling, run 19
+shows where the cells go), a top mutant score that does not rest on a stall's timing, bench time (the design's RTL, not the bench, takes 95% of it, run 72),
 the top's sign-off (every check has now run on run 62's layout, in parts: it fails on slack, slew
 and IR (9.29% on VSS against 2%) and is open on size and mutants; lock, design, structure,
 crossings, equivalence, placement, grid, power, macros, parasitics, corners, LVS, DRC, routing, gate
