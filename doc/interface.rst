@@ -153,7 +153,9 @@ Top level ports
    * - ``scan_in[20:0]``, ``scan_out[20:0]``
      - in, out
      - clk
-     - scan chains: 0 to 15 in the slices (4 each, slice n has 4n to 4n+3), 16 to 19 top ``clk``, 20 top ``axi_clk``
+     - scan chains: 0 to 15 in the slices (4 each, slice n has 4n to 4n+3), 16 to 19 top ``clk``, 20 top ``axi_clk``;
+       used in ``shift`` only (in ``func``, ``scan_in`` is ignored and ``scan_out`` follows each chain's last
+       register and must not be sampled)
 
 ``s_axi_*`` directions follow AXI4-Lite (the block is the slave). ``s_axi_awprot``, ``s_axi_arprot``
 and ``s_axi_wstrb`` are accepted and ignored: every write writes the whole register.

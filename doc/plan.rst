@@ -993,11 +993,24 @@ The top's own ports keep the specification's budgets, and sign-off measures them
    * - ``s_axi_*``, ``irq``
      - 1.0 ns of the 2.0 ns ``axi_clk``
    * - ``scan_in``, ``scan_out``
-     - 500 ps in and out
+     - 500 ps in and out against the 10 ns clock of ``shift``; in ``func`` only their hold is checked
    * - ``scan_en``, ``scan_mode``
      - input delay 0, since they change only between patterns
 
 ``scan_mode`` is a static mode pin held by case analysis (0 in ``func``, 1 in ``shift``).
+
+The scan ports belong to ``clk`` in ``shift``, and in ``func`` they carry nothing that is
+specified. There ``scan_en`` is 0, so every scan flip-flop loads D (its Liberty next state is
+``!D`` in the inverted state bit when SE is 0), and a value on an SI pin reaches no register.
+``scan_out`` carries the last register of each chain, which the RTL ties low and which is read
+only while shifting. Sign-off's ``func`` mode therefore reads a second file,
+``constraints/odtu_top_func.sdc``, which removes the setup check to every SI pin, to the slices'
+``scan_in`` pins and to the ``scan_out`` ports, and keeps their hold. The flow's own mode does
+not read it, so the layout is built against the tighter budget. ``make scan-func`` proves the two
+facts that the exception rests on, on the final netlists of both levels linked flat: every scan
+flip-flop's SE pin holds 0 under ``func``'s case analysis, and every ``scan_in`` port reaches only
+SI pins, through buffers and inverters and across the slices' pins. Flat timing reads the same
+file in ``func``.
 ``rst_n`` and ``axi_rst_n`` at the top are asynchronous to the clocks and enter only the first
 stage of their synchronizers, so each keeps a ``set_max_delay`` bound of one clock period with
 ``-ignore_clock_latency`` and has its hold check removed by ``set_false_path -hold``.

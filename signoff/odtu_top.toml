@@ -17,9 +17,10 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # Modes
+# In func, the second file leaves the scan data paths' setup unchecked (its reasons in the file).
 [[mode]]
 name = "func"
-sdc = ["constraints/odtu_top.sdc"]
+sdc = ["constraints/odtu_top.sdc", "constraints/odtu_top_func.sdc"]
 
 [[mode]]
 name = "shift"

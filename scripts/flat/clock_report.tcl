@@ -8,6 +8,9 @@ source $script_dir/arrivals.tcl
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC_FUNC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 

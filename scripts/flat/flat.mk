@@ -1,6 +1,6 @@
 # Flat timing across the levels, clock report, full sign-off and hand-off
 
-.PHONY: flat-timing flat-timing-case clock-report clock-report-case top-views signoff signoff-verdict handoff
+.PHONY: flat-timing flat-timing-case clock-report clock-report-case scan-func scan-func-case top-views signoff signoff-verdict handoff
 
 # Inputs of the flat sessions
 # In a path, {corner} stands for slow or fast and {CORNER} for sign-off's SS or FF.
@@ -38,6 +38,7 @@ flat_inputs = mkdir -p $(FLAT_DIR); missing=""; \
 
 # $(1) script, $(2) mode, $(3) session report
 flat_session = FLAT_MODE=$(2) FLAT_CORNER=$$corner FLAT_OUT=$(3) FLAT_SDC=constraints/odtu_top.sdc \
+	FLAT_SDC_FUNC=constraints/odtu_top_func.sdc \
 	FLAT_LIBS="$(flat_libs)" \
 	FLAT_TOP_NETLIST=$(call flat_corner,$(FLAT_TOP_NETLIST)) FLAT_SLICE_NETLIST=$(call flat_corner,$(FLAT_SLICE_NETLIST)) \
 	FLAT_TOP_SPEF=$(call flat_corner,$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(call flat_corner,$(FLAT_SLICE_SPEF)) \
@@ -74,8 +75,48 @@ clock-report:
 	tclsh scripts/flat/clock_summary.tcl $(FLAT_DIR)/clock-report.txt $(clock_window_ps) $$sessions > /dev/null; \
 	status=$$?; tail -1 $(FLAT_DIR)/clock-report.txt; exit $$status
 
+# Scan data in func
+# No SPEF is read: the check holds the mode's case analysis against the final
+# netlists of both levels.
+scan_func_dir := $(FLAT_DIR)/scan_func
+
+# $(1) folder, $(2) top netlist
+scan_func_run = mkdir -p $(1); rm -f $(1)/scan-func.txt; corner=slow; \
+	FLAT_LIBS="$(flat_libs)" FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(2) \
+	FLAT_SDC=constraints/odtu_top.sdc FLAT_SDC_FUNC=constraints/odtu_top_func.sdc FLAT_OUT=$(1)/scan-func.txt \
+	sta -no_splash -exit -threads 1 scripts/flat/scan_func.tcl > $(1)/scan-func.log 2>&1; \
+	flops=$$(sed -n 's/^flops //p' $(1)/scan-func.txt 2>/dev/null); \
+	failures=$$(sed -n 's/^failures //p' $(1)/scan-func.txt 2>/dev/null)
+
+scan-func:
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST); do \
+	  [ -s "$$file" ] || { echo "scan-func FAIL: missing input $$file"; exit 1; }; \
+	done; \
+	$(call scan_func_run,$(scan_func_dir),$(FLAT_TOP_NETLIST)); \
+	if [ "$$failures" = 0 ] && [ -n "$$flops" ] && [ "$$flops" -gt 0 ]; then \
+	  echo "scan-func PASS: $$flops scan flip-flops hold SE at 0 in func, and every scan_in port reaches only SI pins"; \
+	else \
+	  echo "scan-func FAIL: $${failures:-no result} failures, see $(scan_func_dir)/scan-func.txt"; exit 1; \
+	fi
+
 # Failing cases
 -include tests/cases/flat_cases.mk
+
+# A copy of the top's netlist with one scan enable on rst_n and one scan_in port
+# on a D pin must fail in both ways.
+scan-func-case:
+	@[ -s "$(FLAT_TOP_NETLIST)" ] || { echo "scan-func-case FAIL: missing input $(FLAT_TOP_NETLIST)"; exit 1; }; \
+	mkdir -p $(scan_func_dir)/case; \
+	python3 tests/cases/top_bad_scan_func.py $(FLAT_TOP_NETLIST) $(scan_func_dir)/case/top_bad.v || \
+	  { echo "scan-func-case FAIL: the damaged copy was not made"; exit 1; }; \
+	$(call scan_func_run,$(scan_func_dir)/case,$(scan_func_dir)/case/top_bad.v); \
+	enables=$$(grep -c "^FAIL enable .* is X in func" $(scan_func_dir)/case/scan-func.txt); \
+	reaches=$$(grep -c "^FAIL scan_in\[16\] reaches .*/D " $(scan_func_dir)/case/scan-func.txt); \
+	if [ "$$enables" = 1 ] && [ "$$reaches" = 1 ]; then \
+	  echo "scan-func-case PASS: the enable on rst_n and scan_in[16] on a D pin were both found ($$failures failures)"; \
+	else \
+	  echo "scan-func-case FAIL: $$enables enable and $$reaches data failures found, see $(scan_func_dir)/case"; exit 1; \
+	fi
 
 flat-timing-case:
 	@rm -f $(BUILD)/flat/case/flat-timing.txt; \
@@ -163,6 +204,7 @@ signoff:
 	-$(MAKE) --no-print-directory xcheck > $(BUILD)/signoff/xcheck.log 2>&1
 	-$(MAKE) --no-print-directory flat-timing $(signoff_flat) > $(BUILD)/signoff/flat-timing.log 2>&1
 	-$(MAKE) --no-print-directory clock-report $(signoff_flat) > $(BUILD)/signoff/clock-report.log 2>&1
+	-$(MAKE) --no-print-directory scan-func $(signoff_flat) > $(BUILD)/signoff/scan-func.log 2>&1
 	@$(MAKE) --no-print-directory signoff-verdict
 
 # Verdicts of the last full sign-off, from its logs
@@ -170,7 +212,7 @@ signoff-verdict:
 	@echo "odtu_slice: $(call signoff_verdict,odtu_slice)"; \
 	echo "odtu_top: $(call signoff_verdict,odtu_top)"; \
 	own=""; result=PASS; \
-	for check in scan-sim xcheck targets-check flat-timing clock-report; do \
+	for check in scan-sim xcheck targets-check flat-timing clock-report scan-func; do \
 	  word=$$(grep -h -o -m1 "^$$check \(PASS\|FAIL\)" $(BUILD)/signoff/$$check.log 2>/dev/null | cut -d' ' -f2); \
 	  [ "$$word" = PASS ] || result=FAIL; \
 	  own="$$own $$check $${word:-no result},"; \

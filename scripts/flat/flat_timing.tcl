@@ -12,6 +12,11 @@ source $script_dir/arrivals.tcl
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(FLAT_SDC)
+if {$mode eq "func"} {
+  foreach sdc $::env(FLAT_SDC_FUNC) {
+    read_sdc $sdc
+  }
+}
 set_propagated_clock [all_clocks]
 
 # Test enables in shift

@@ -155,6 +155,7 @@ under 11 GB on the slice.
 | `make scan-sim-case`, `make xcheck-case`, `make targets-check-case` | each own check on its damaged input from `tests/cases/`; each passes only when the check fails |
 | `make flat-timing`, `make clock-report` | the top linked flat with its four slice copies and each level's SPEF: slack in both modes at SS and FF with the worst slack through every slice port, and the clock arrivals of each level and across the levels; the inputs are make variables (`FLAT_TOP_NETLIST`, `FLAT_SLICE_NETLIST`, `FLAT_TOP_SPEF`, `FLAT_SLICE_SPEF`, `FLAT_SLICE_VIEW`) that default to the routed results; reports in `build/flat`, one verdict line each |
 | `make flat-timing-case`, `make clock-report-case` | both on their bad inputs from `tests/cases/flat_cases.mk`; each passes only when the check fails |
+| `make scan-func`, `make scan-func-case` | the proof behind the func mode's scan exceptions (`constraints/odtu_top_func.sdc`): on both levels' final netlists linked flat, every scan flip-flop's SE pin holds 0 under func's case analysis, and every `scan_in` port reaches only SI pins through buffers and inverters; the case damages one enable and one D pin in a copy of the top's netlist and passes only when both are found |
 | `make signoff` | every level built to GDS, `signoff run` at both levels and the own scripts; from a clean checkout with an empty `build/` that rebuilds everything, and over a kept `build/` it goes on from the last saved stage, since a stage is redone only when its inputs' content changed; it takes longer than a working day (run 68 gives the time of each stage), and its last lines give one verdict per level and one for the own scripts |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
 
