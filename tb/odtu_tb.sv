@@ -245,10 +245,16 @@ module odtu_tb;
   bit rx_counting;
   longint rx_window_blocks;
 
+  // Rows of each region that reached the fabric with fill, by the beat's place in the region
+  bit fill_track_on;
+  int fill_track_beats [TRIBS];
+  bit [STORE_ROWS-1:0] fill_track_rows [TRIBS];
+
   initial begin
     fab_rx_ready = 0;
     rx_ready_on = 1;
     rx_counting = 0;
+    fill_track_on = 0;
     for (int t = 0; t < TRIBS; t++) begin
       rx_trib_on[t] = 0;
       rx_gap_ok[t] = 0;
@@ -325,6 +331,11 @@ module odtu_tb;
       rx_fill_rows[trib]++;
       if (!rx_fill_ok[trib])
         fail($sformatf("fabric rx trib %0d: row completed with fill", trib));
+    end
+    if (fill_track_on) begin
+      if (filled)
+        fill_track_rows[trib][fill_track_beats[trib] % trib_rows_rx[trib]] = 1;
+      fill_track_beats[trib]++;
     end
   endtask
 
@@ -1451,6 +1462,35 @@ module odtu_tb;
     report_throughput("aligned");
     if (rx_gbps < 400.0 || tx_gbps < 400.0)
       fail($sformatf("aligned: throughput below 400 Gb/s (rx %0.2f, tx %0.2f)", rx_gbps, tx_gbps));
+    fill_limit_check();
+  endtask
+
+  // With RX_FILL_LIMIT at 16, a row of a one-slot tributary, whose words come at least 20 cycles
+  // apart, stays partly written long enough to be completed with fill on nearly every lap. Every
+  // row of such a region must then reach the fabric with fill within 1,000 cycles.
+  task automatic fill_limit_check();
+    int rows;
+    for (int t = 0; t < TRIBS; t++) begin
+      rx_fill_ok[t] = 1;
+      fill_track_beats[t] = 0;
+      fill_track_rows[t] = '0;
+    end
+    reg_write(A_RX_FILL_LIMIT, 32'd16);
+    fill_track_on = 1;
+    wait_cycles(1000);
+    fill_track_on = 0;
+    reg_write(A_RX_FILL_LIMIT, 32'd1024);
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && trib_ts[t] == 1) begin
+        rows = 0;
+        for (int r = 0; r < trib_rows_rx[t]; r++)
+          rows += int'(fill_track_rows[t][r]);
+        if (rows != trib_rows_rx[t])
+          fail($sformatf("trib %0d: %0d of its %0d rows reached the fabric with fill while RX_FILL_LIMIT was 16",
+                         t, rows, trib_rows_rx[t]));
+      end
+    wait_cycles(300);
+    fills_match("aligned");
   endtask
 
   // Frame of the multiframe that carries a tributary's JC bytes: the index of its last slot
@@ -1915,6 +1955,32 @@ module odtu_tb;
       fail($sformatf("IRQ_STATUS %h: rows discarded not flagged", value));
     wait_tx_traffic();
     overflow_check();
+    fills_match("rx stall");
+  endtask
+
+  // RX_TRIB_FILLS of every tributary against the rows with fill at the fabric. A row is counted
+  // as it leaves the store, a few cycles before its beat, so the count may lead the fabric.
+  task automatic fills_match(input string where);
+    logic [31:0] value;
+    int low [TRIBS];
+    int counted [TRIBS];
+    int rows;
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t]) begin
+        low[t] = rx_fill_rows[t];
+        reg_read(rx_trib_addr(t, T_FILLS), value);
+        counted[t] = int'(value[15:0]);
+      end
+    wait_cycles(16);
+    rows = 0;
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t]) begin
+        if (counted[t] < low[t] || counted[t] > rx_fill_rows[t])
+          fail($sformatf("%s: RX_TRIB_FILLS[%0d] = %0d, the fabric had %0d to %0d rows with fill", where, t,
+                         counted[t], low[t], rx_fill_rows[t]));
+        rows += rx_fill_rows[t];
+      end
+    $display("%s: %0d rows with fill at the fabric", where, rows);
   endtask
 
   // Timing of the short stall in overflow_check, found by simulation: lines 0, 2 and 3 are held
@@ -2052,13 +2118,15 @@ module odtu_tb;
     reg_late[trib] = int'(value[15:0]);
   endtask
 
-  // Two tx tributaries starved for two multiframes while the others run at full rate: trib 33 on
-  // lines 2 and 3, and trib 27 on slots 9, 11 and 13 of line 0
+  // Three tx tributaries starved for two multiframes while the others run at full rate: trib 33 on
+  // lines 2 and 3, trib 27 on slots 9, 11 and 13 of line 0, and the one-slot trib 39 on slot 12 of
+  // line 3. Meanwhile rx line 1 loses multiframe lock under full load and relocks.
   task automatic run_tx_starve();
-    int starved [2];
-    int zero_before [2];
-    int late_before [2];
+    int starved [3];
+    int zero_before [3];
+    int late_before [3];
     int filler;
+    longint unsigned starve_start;
     logic [31:0] value;
     workload_plan();
 
@@ -2078,7 +2146,7 @@ module odtu_tb;
     slot_trib[0][11] = 27;
 
     // Tributary 33 grows to five slots: 0, 1 and 8 of line 3, and 17 and 18 of line 2 instead of
-    // 10. The starved slots of the four slices then cover slot positions 0, 1, 8, 9, 11, 13, 17
+    // 10. The slots of 33 and 27 in the four slices then cover slot positions 0, 1, 8, 9, 11, 13, 17
     // and 18, with two neighbours in one slice. Its fifth row comes from the one-slot tributary that
     // gives up slot 18.
     filler = slot_trib[2][17];
@@ -2096,7 +2164,7 @@ module odtu_tb;
         trib_cm_min[t] = rx_cm[t][0];
         trib_cm_max[t] = rx_cm[t][0];
       end
-    starved = '{33, 27};
+    starved = '{33, 27, 39};
     lines_start_aligned();
     bring_up(1024);
     wait_cycles(3000);
@@ -2119,7 +2187,29 @@ module odtu_tb;
       tx_source_hold[starved[i]] = 1;
     end
     progress_mark();
-    wait_cycles(2 * MF_CYCLES);
+    starve_start = cycle;
+
+    // Line 1 loss of lock
+    // The OMFI goes bad 7,500 cycles before a multiframe start, so that the line relocks before
+    // the next window opening and its tributaries restart a multiframe later, inside the
+    // starving. Started later in the multiframe, the restart came after the starving, where the
+    // checks are strict again. The loss drops the words staged in slice 1, some of them with
+    // their writes still in flight.
+    wait_rx_mf_point(MF_CYCLES - 7500);
+    if (cycle > starve_start + 5000)
+      fail($sformatf("line 1 loses lock %0d cycles into the starving, too late for its restart",
+                     cycle - starve_start));
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && trib_lines[t][1]) begin
+        rx_gap_ok[t] = 1;
+        rx_fill_ok[t] = 1;
+        rx_resync_ok[t] = 1;
+        progress_skip[t] = 1;
+      end
+    rx_omfi_bad[1] = 1;
+    wait_cycles(4 * 1163);
+    rx_omfi_bad[1] = 0;
+    wait_cycles(int'(starve_start + 2 * MF_CYCLES - cycle));
     progress_check("while starving");
 
     // Every row that the fabric wrote before the hold has been read or consumed by now, and a
@@ -2131,8 +2221,8 @@ module odtu_tb;
     foreach (starved[i])
       tx_source_hold[starved[i]] = 0;
     wait_cycles(4000);
-    foreach (starved[i])
-      progress_skip[starved[i]] = 0;
+    for (int t = 0; t < TRIBS; t++)
+      progress_skip[t] = 0;
     strict_on();
     run_checked(MF_CYCLES / 2, "after starving");
     foreach (starved[i]) begin
@@ -2166,7 +2256,7 @@ module odtu_tb;
 
     // A consume counts for the tributary that the slot names, so the running ones count nothing
     for (int t = 0; t < TRIBS; t++)
-      if (trib_used[t] && t != starved[0] && t != starved[1]) begin
+      if (trib_used[t] && !(t inside {starved})) begin
         tx_counters_read(t);
         if (reg_underruns[t] != tx_zero_count[t])
           fail($sformatf("trib %0d: TX_TRIB_UNDERRUNS %0d, the lines carried %0d zero words", t,
