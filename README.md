@@ -8,7 +8,7 @@ ODU tributaries by GMP into the 80 tributary slots of an ODUC4 and back. One sli
 the tributary contexts, the Cm computation, the 512-bit fabric interface and the AXI4-Lite
 registers. The block has 34 SRAM macros.
 
-<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top" width="170">
+<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73)" width="170">
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 protocol models in `doc/models.rst` and the review table in `doc/design_review.rst`.
@@ -53,9 +53,16 @@ and -38.4 ns at SS on the router's parasitics (our own reading). Run 71 went on 
 database: the repair session left -91.3 ps, an endpoint TNS of -3.6 ns and a hold miss of -31.2 ps
 on the router's parasitics, with 12.7% SLVT, and its worst ends are the scan port paths
 (`scan_in[1]` into slice 1, `scan_out[11]`), which the top's `func` mode times against their
-500 ps budgets. Its detailed route came down to 7 violations in 50 iterations (74,100 after the
-first) but had not ended when the session's time ran out, and was stopped before it wrote its
-database, so `make top-finish` goes on from the repaired database after the global route (run 71).
+500 ps budgets. Run 73 went on from run 71's repaired database with the detailed route ended after its 8th
+iteration (16 violations left at the east edge of slices 2 and 3, 4 h at 8 threads), then fill
+and GDS. On the extracted layout the top's registers are clocked at 785.5 ps at SS against the
+aim's 751.7 ps, and the slice copies within 36 ps of them either way (69 to 108 ps late in run
+62). Sign-off in parts found setup met at TT (+82.7 ps) and FF (+147.9 ps) in `func`, hold -27.0
+ps at FF and -21.1 ps at TT, and one short in LVS from the router's violations; its SS session
+had not finished when the session's time ran out. From 30fed22 the top's `func` mode no longer
+checks setup on the scan data paths, since the scan ports belong to `clk` in `shift` only, and
+`make scan-func` proves on the final netlists that `scan_en` holds every scan flip-flop on D in
+`func` and that the scan inputs reach only SI pins.
 
 The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
@@ -66,8 +73,8 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report (run 62); new store RTL after the global route: -176.7 ps functional, TNS -71.3 ns in the flow's mode (run 65); -123.4 ps and TNS -38.4 ns after the resistance-aware global route and the clock aim, before the repairs (run 70, our own reading); -91.3 ps (`scan_in[1]` into slice 1) and endpoint TNS -3.6 ns after the repairs, in the flow's mode on the router's parasitics (run 71) | runs 63, 59, 62, 65, 70 and 71 |
-| hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top after the global route: -10.7 ps at SS in the flow (6,841 and 986 hold buffers) | runs 63 and 62 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report (run 62); new store RTL after the global route: -176.7 ps functional, TNS -71.3 ns in the flow's mode (run 65); -123.4 ps and TNS -38.4 ns after the resistance-aware global route and the clock aim, before the repairs (run 70, our own reading); -91.3 ps (`scan_in[1]` into slice 1) and endpoint TNS -3.6 ns after the repairs, in the flow's mode on the router's parasitics (run 71); routed and extracted: met at TT (+82.7 ps) and FF (+147.9 ps) in sign-off's `func`, SS not yet judged (run 73) | runs 63, 59, 62, 65, 70, 71 and 73 |
+| hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top routed: -27.0 ps at FF and -21.1 ps at TT in `func`, -12.4 ps at SS in `shift` (sign-off in parts, SS `func` not finished) | runs 63 and 73 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,315 synthesized, `RETRY_DEPTH` 4 | run 63 |
 | top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from the frozen RTL (122,260 without buffers and ties in sign-off's size check); 142,427 for run 61's RTL | runs 45, 62 and 61 |
@@ -77,11 +84,11 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 | SLVT share | at most 32% | slice 11.7% after its third ECO (counted from its netlist, not by the targets check), top 10.0% after the tree (slice copies counted) | runs 58 and 37 |
 | static IR drop | 1% slice, 2% top | slice 0.97% (sign-off); top 9.29% on VSS and 6.69% on VDD in sign-off (fails); both levels added 10.25% and 7.61% against 3% (own IR sum); the grid of run 67 gives 2.15% on VSS and 2.60% on VDD in our own estimate of a placement at the default activity (not sign-off) | runs 63, 62 and 67 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
-| slice and top registers clocked together | each slice copy within 30 ps of the top's mean | copies 68.8 to 108.3 ps late at SS and 1.6 to 69.2 ps at FF; `axi_clk` 31.2 ps late at SS (routed top, eco3 slice, run 62); pins within 11 ps of their aim on the router's parasitics with extraction's offsets (run 65, not extracted yet) | runs 62 and 65 |
+| slice and top registers clocked together | each slice copy within 30 ps of the top's mean | at SS, u_slice0 35.4 ps and u_slice1 32.7 ps early, u_slice2 2.5 ps early, u_slice3 18.5 ps late, `axi_clk` 41.1 ps early (routed top, eco3 slice, slow session only, no verdict, run 73); copies 68.8 to 108.3 ps late at SS in run 62 | runs 62 and 73 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass, 1,627,885 cycles; 188 s of RTL simulation in the top's sign-off and 216 s in the slice's beside layout runs, 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s; the frame-phase cases outside them pass | runs 69 and 72 |
-| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.1% and 98.2% | run 69 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 26 and 14 with the store RTL of f07a592 (met, but mutant 14 is caught only through the timing of a stall in `rx_stall`; survivors 6, 17, 22 and 23, and 91, 98, 99, 100, 105 and 107 in control logic) | runs 66 and 69 |
+| testbench | 12 runs pass, under 40 s together | 12 pass, 1,631,736 cycles (run 74); 188 s of RTL simulation in the top's sign-off and 216 s in the slice's beside layout runs, 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s; the frame-phase cases outside them pass | runs 69 and 72 |
+| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.2% and 98.3% | runs 69 and 74 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 26 and 18 (met, but mutant 14 is caught only through the timing of a stall in `rx_stall`; survivors 6, 17, 22 and 23, and 91 (equivalent) and 105 in control logic) | runs 66 and 74 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
@@ -90,16 +97,18 @@ modes, the flow to GDS at both levels with scan swap and stitching, the slice's 
 the top's detailed route without violations (run 62), and the own checks (floorplan and scan, scan
 shift simulation, four-state reset, targets, flat timing and the clock report across the levels).
 
-Open: the top's timing (about -260 ps after the global route in run 62; run 71's repairs on the
-new store RTL, run 67's grid and run 69's router settings leave -91.3 ps and hold -31.2 ps on the
-router's parasitics, and its detailed route has not ended yet), the top's cell count (more than twice its ceiling, run 19
-shows where the cells go), a top mutant score that does not rest on a stall's timing, bench time (the design's RTL, not the bench, takes 95% of it, run 72),
-the top's sign-off (every check has now run on run 62's layout, in parts: it fails on slack, slew
-and IR (9.29% on VSS against 2%) and is open on size and mutants; lock, design, structure,
-crossings, equivalence, placement, grid, power, macros, parasitics, corners, LVS, DRC, routing, gate
-simulation, the RTL match, clocks, sdc, constrained, exceptions and levels pass), the slices' clock
-offset in the top (68.8 to 108.3 ps at SS in run 62) and the one rebudget after it, the combined IR
-drop, and `make signoff` from a clean checkout.
+Open: the top's timing (run 73's routed top meets setup at TT and FF, its SS session has not
+finished, and hold misses by up to 27 ps), the 16 router violations and the LVS short they
+cause, the top's ECO, the top's cell count (more than twice its ceiling, run 19 shows where the
+cells go), a top mutant score that does not rest on a stall's timing, bench time (the design's RTL,
+not the bench, takes 95% of it, run 72), two faults that probes found on the unmutated RTL (a
+tributary's underrun count off by one or two under a full fabric stall, and uncounted zeros
+before a tx restart that the specification does not settle, run 74), the top's whole sign-off
+(run 73 judged it in parts: structure, equivalence, crossings, placement, grid, power, macros and
+levels pass, size is open, LVS fails on the short; run 62's layout failed on slack, slew and IR,
+9.29% on VSS against 2%), flat timing of run 73's layout (ended by the out-of-memory killer), the
+slices' clock offsets in the top and the one rebudget after them, the combined IR drop, and
+`make signoff` from a clean checkout.
 
 Two tx failures that depended on where in the frame an event falls (run 30) were RTL faults and
 are fixed (run 40). A restarted tributary's slots now start afresh in every slice, and a lost tx
