@@ -134,15 +134,28 @@ folder under ``build/signoff``, at 30fed22 (the func mode's second SDC included)
      - fail: one short, ``cfg_rdata[119]`` to ``net55538``, one of the router's 16 violations
        (pending ``odtu_top:lvs:shorts``)
      - ``top73_l``
-   * - slack, func at TT and FF, shift at SS and TT
-     - setup met at TT (+82.7 ps) and FF (+147.9 ps) in func and at SS (+942.4 ps) in shift;
-       hold -27.0 ps at FF (``u_slice0`` into ``u_rx_store.req_data_q[10]``) and -21.1 ps at TT in
-       func, -12.4 ps at SS and -21.1 ps at TT in shift
+   * - slack
+     - fail: func setup -127.1 ps at SS (``u_tx_store.written_q[56]`` to
+       ``u_tx_store.mark_valid_q[3]``, 1,157 of 21,065 ends, 27.3 ns in all), met at TT (+82.7 ps)
+       and FF (+147.9 ps); shift setup met (+942.4 ps at SS); hold in both modes -12.4 ps at SS
+       (42 ends), -21.1 ps at TT (82 ends) and -27.0 ps at FF (270 ends), all from ``u_slice0``'s
+       ``rxw_data`` into ``u_rx_store.req_data_q``; no output misses setup in func any more, so
+       the pending row for output setup was removed
+     - ``top73_t``
+   * - electrical
+     - fail: slew over 0.32 ns at 109 pins at SS (worst ``wire55535/A``, 0.402 ns), 13 at TT and
+       37 at FF, in both modes (run 62: 468 at SS)
+     - ``top73_t``
+   * - parasitics, corners
+     - pass
      - ``top73_t``
 
-The func session at SS, the shift session at FF, the electrical and clocks checks, the routing
-check (the sign-off router's own tiles) and the IR part had not finished when the session's time
-ran out, so this record has no sign-off figure for setup at SS. The run was stopped there.
+At SS the extracted layout reads 36 ps worse than the router's estimate after run 71's repairs
+(-91.3 ps), and the worst ends are now the top's own tx store paths, since the scan port paths no
+longer count in func. The hold misses come from the two slices whose registers are clocked
+33 to 35 ps before the top's, as the clock report shows. The clocks check, the routing check (the
+sign-off router's own tiles) and the IR part had not finished when the session's time ran out,
+and were stopped there.
 
 What failed or was not run
 --------------------------
@@ -157,6 +170,6 @@ What failed or was not run
   did not run.
 * The flow's own final report gave a static drop of 2.54% on VDD and 2.84% on VSS with its own
   supply model, not with the bumps that sign-off uses, so it is no measure of the 2% limit.
-* The hold misses are all under 30 ps where they were read. The ECO (``make top-eco``) repairs
+* The hold misses are all under 30 ps. The ECO (``make top-eco``) repairs
   hold at SS, TT and FF on the extracted layout and routes the 16 violations again, and is the
   next step on this database.

@@ -78,5 +78,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 70,10b5843 (to the tree) and ab32d95,odtu_top,global route and clock aim (rebuilt from synthesis),-123.4 (after the aim; router's parasitics; before the repairs),-38.4,-56.5 (SS),0 (10 extra iterations),not routed,,,"flow-mode multicycles on scan_mode and SI; resistance-aware route with 30% critical nets: 3.05 m of wire, 37 min with pin access; tree 60 min, 7,125 hold buffers; aim: 6 root delays of 22.0 ps, top registers at 751.7 ps, slice pins 492.6 to 506.6 ps for 496.8; repair session started (438 slew violations, 558 buffers, 1,105 setup ends) and did not end in the session"
 71,c61d403 (inputs of ab32d95),odtu_top,repair session and detailed route (from run 70's database after the clock aim),-91.3 (router's parasitics after the repairs; u_slice1/scan_in[1]),-3.61 (endpoint TNS after the repairs and the incremental route),-31.2 (SS; hold repair's last figure),0 (incremental route after the repairs; no congestion report),not ended (7 violations at the 52nd of 64 iterations when stopped),,,"repair session 72 min: 558 repair_design buffers; setup repair 200 passes (1,105 ends at -40.7 ns to 498 at -8.0 ns; scan_out[11] held the WNS at -112.0 ps); SLVT round 2,431 cells (12.7%); hold repair 22 buffers (RSZ-0064); detailed route 74,100 / 15,530 / 13,447 / 375 / 55 violations in its first five iterations, peak 42.6 GB at 8 threads; the late iterations ran on one thread for up to 10 min each (peak 46.6 GB), and the route was stopped at 14:36 before its end for the landing, so its database was not written"
 72,c61d403,odtu_top,bench profile,,,,not routed,not routed,,,"95% of the bench's time in the design's evaluation (perf), 1.8% in the bench's own code (--prof-cfuncs); checks cut down 10.10 s against 10.03 s; 41% of the 1,627,885 cycles before traffic; sign-off bench 138.1 s (top) and 131.1 s (slice) at two cores; nothing changed"
-73,d80a707 (inputs of ab32d95); sign-off at 30fed22,odtu_top,"detailed route (ended after its 8th iteration), fill and GDS; sign-off in parts","not judged (SS session unfinished; +82.7 at TT, +147.9 at FF)",,-27.0,0 (global route of run 70),16 router violations (LVS: 1 short),21949,142427,"2.71 m of wire, 2.34 million vias, 4 h 0 min at 8 threads, 46.6 GB peak; extracted clock: top registers 785.5 ps at SS (aim 751.7), slice copies -35.4 to +18.5 ps from them; 215.0 mW; hold -21.1 ps at TT; flat timing ended by the out-of-memory killer"
+73,d80a707 (inputs of ab32d95); sign-off at 30fed22,odtu_top,"detailed route (ended after its 8th iteration), fill and GDS; sign-off in parts","-127.1 (u_tx_store.written_q[56] to mark_valid_q[3]; +82.7 at TT, +147.9 at FF)",-27.26,-27.0,0 (global route of run 70),16 router violations (LVS: 1 short),21949,142427,"2.71 m of wire, 2.34 million vias, 4 h 0 min at 8 threads, 46.6 GB peak; extracted clock: top registers 785.5 ps at SS (aim 751.7), slice copies -35.4 to +18.5 ps from them; 215.0 mW; hold -12.4 / -21.1 ps at SS / TT; 109 slew pins at SS; flat timing ended by the out-of-memory killer"
 74,735dd4d,odtu_top,mutants,,,,not routed,not routed,,,"bench checks for control survivors: 26 of 30 and 18 of 20 (26 and 14 before), 3,066 s at -j 4; 98, 99 (aligned), 100, 107 (tx_starve) caught; 91 equivalent (Yosys induction); 6 and 105 without a check; 1,631,736 cycles (+0.24%); two probes fail on the unmutated RTL (tributary underrun counts under a fabric stall, zeros before a restart)"

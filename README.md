@@ -57,9 +57,10 @@ on the router's parasitics, with 12.7% SLVT, and its worst ends are the scan por
 iteration (16 violations left at the east edge of slices 2 and 3, 4 h at 8 threads), then fill
 and GDS. On the extracted layout the top's registers are clocked at 785.5 ps at SS against the
 aim's 751.7 ps, and the slice copies within 36 ps of them either way (69 to 108 ps late in run
-62). Sign-off in parts found setup met at TT (+82.7 ps) and FF (+147.9 ps) in `func`, hold -27.0
-ps at FF and -21.1 ps at TT, and one short in LVS from the router's violations; its SS session
-had not finished when the session's time ran out. From 30fed22 the top's `func` mode no longer
+62). Sign-off in parts found `func` setup at -127.1 ps at SS (the top's tx store paths, 1,157 ends,
+27.3 ns in all) and met at TT (+82.7 ps) and FF (+147.9 ps), hold at -12.4, -21.1 and -27.0 ps at
+SS, TT and FF (slice 0's outputs into the rx store), 109 slew pins at SS, and one short in LVS
+from the router's violations. From 30fed22 the top's `func` mode no longer
 checks setup on the scan data paths, since the scan ports belong to `clk` in `shift` only, and
 `make scan-func` proves on the final netlists that `scan_en` holds every scan flip-flop on D in
 `func` and that the scan inputs reach only SI pins.
@@ -73,8 +74,8 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report (run 62); new store RTL after the global route: -176.7 ps functional, TNS -71.3 ns in the flow's mode (run 65); -123.4 ps and TNS -38.4 ns after the resistance-aware global route and the clock aim, before the repairs (run 70, our own reading); -91.3 ps (`scan_in[1]` into slice 1) and endpoint TNS -3.6 ns after the repairs, in the flow's mode on the router's parasitics (run 71); routed and extracted: met at TT (+82.7 ps) and FF (+147.9 ps) in sign-off's `func`, SS not yet judged (run 73) | runs 63, 59, 62, 65, 70, 71 and 73 |
-| hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top routed: -27.0 ps at FF and -21.1 ps at TT in `func`, -12.4 ps at SS in `shift` (sign-off in parts, SS `func` not finished) | runs 63 and 73 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: met, WNS +0.8 ps (`txr_rdata_q[29]`), outputs +3.0 ps, signed off; top: -199.4 ps placed (run 59), -262.4 ps and TNS -304.8 ns after the tree and global route in the flow's report (run 62); new store RTL after the global route: -176.7 ps functional, TNS -71.3 ns in the flow's mode (run 65); -123.4 ps and TNS -38.4 ns after the resistance-aware global route and the clock aim, before the repairs (run 70, our own reading); -91.3 ps (`scan_in[1]` into slice 1) and endpoint TNS -3.6 ns after the repairs, in the flow's mode on the router's parasitics (run 71); routed and extracted: -127.1 ps at SS (`u_tx_store.written_q[56]` to `mark_valid_q[3]`, TNS -27.3 ns), met at TT (+82.7 ps) and FF (+147.9 ps) in sign-off's `func` (run 73) | runs 63, 59, 62, 65, 70, 71 and 73 |
+| hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top routed: -12.4, -21.1 and -27.0 ps at SS, TT and FF in both modes (42, 82 and 270 ends, slice 0's outputs into the rx store) | runs 63 and 73 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,315 synthesized, `RETRY_DEPTH` 4 | run 63 |
 | top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from the frozen RTL (122,260 without buffers and ties in sign-off's size check); 142,427 for run 61's RTL | runs 45, 62 and 61 |
@@ -97,8 +98,8 @@ modes, the flow to GDS at both levels with scan swap and stitching, the slice's 
 the top's detailed route without violations (run 62), and the own checks (floorplan and scan, scan
 shift simulation, four-state reset, targets, flat timing and the clock report across the levels).
 
-Open: the top's timing (run 73's routed top meets setup at TT and FF, its SS session has not
-finished, and hold misses by up to 27 ps), the 16 router violations and the LVS short they
+Open: the top's timing (run 73's routed top misses setup by 127.1 ps at SS and meets it at TT
+and FF, misses hold by up to 27 ps and slew at 109 pins), the 16 router violations and the LVS short they
 cause, the top's ECO, the top's cell count (more than twice its ceiling, run 19 shows where the
 cells go), a top mutant score that does not rest on a stall's timing, bench time (the design's RTL,
 not the bench, takes 95% of it, run 72), two faults that probes found on the unmutated RTL (a
