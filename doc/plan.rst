@@ -328,6 +328,17 @@ into one increment. With tributaries 33 and 27 starved together, the store then 
 9,420 events whose bank still held an earlier one, and slices 0 and 3 merged 2 and 7 coinciding
 pairs.
 
+The context's single port takes a counter flush (a read and a write of one counter row, two
+tributaries) at most every third cycle, and only while no register or engine access waits, so
+the pending counters must hold what arrives meanwhile. A row whose counter is three quarters
+full goes first, then one half full. With 4 bits that left three events of room above the
+first mark, and under a full fabric stall of 1,500 cycles tributary 5 (20 slots, about 0.8
+underruns a cycle) saturated its counter and lost 17 of its 1,477 underruns. The tx counters
+now have 8 bits. A row then turns critical at 192, which leaves 63 events, or 15 cycles at the
+most that four banks can bring in one cycle, and the same stall took tributary 5 to 96 at most.
+The rx context gets one event a cycle at most, and its 6 bits leave a critical row 15 cycles
+as well.
+
 A slot whose reads are refused three times in a row parks its new words as they are fetched,
 without asking for them. From the sixth refusal in a row (about 120 cycles without data) the
 slot counts as starved, and it asks again for its oldest parked word in every second scanner

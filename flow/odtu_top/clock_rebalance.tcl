@@ -7,10 +7,10 @@
 # again here: root delays hold the top's tree back when a slice is late, pads
 # hold back an early slice, and the axi_clk chain follows the clk tree.
 #
-# The router's parasitics still differ from extraction. On run 62's global
-# route they put the top's registers 38.8 ps late (ODTU_GRT_TREE_BIAS), and
-# each 54 um trunk segment on M5 7 ps early, about 3.5 ps a trunk buffer
-# over both slices measured (ODTU_GRT_TRUNK_BIAS). Both are added here.
+# The router's parasitics still differ from extraction, by the offsets in the
+# level's settings: one for the top's register mean (ODTU_GRT_TREE_BIAS), one
+# for each trunk buffer of a slice pin (ODTU_GRT_TRUNK_BIAS) and one for every
+# slice pin (ODTU_GRT_PIN_BIAS, zero where unset). All are added here.
 source $::env(ODTU_FLOW)/odtu_top/clock_procs.tcl
 set ::odtu_clock_parasitics -global_routing
 
@@ -39,10 +39,14 @@ proc top_mean {} {
 }
 
 proc pin_arrivals {slices} {
+  set pin_bias 0.0
+  if {[info exists ::env(ODTU_GRT_PIN_BIAS)] && $::env(ODTU_GRT_PIN_BIAS) ne ""} {
+    set pin_bias $::env(ODTU_GRT_PIN_BIAS)
+  }
   set arrivals {}
   dict for {slice_name arrival} [slice_arrivals $slices] {
     set trunk [count_insts ${slice_name}_trunk_*]
-    dict set arrivals $slice_name [expr {$arrival + $trunk * $::env(ODTU_GRT_TRUNK_BIAS)}]
+    dict set arrivals $slice_name [expr {$arrival + $trunk * $::env(ODTU_GRT_TRUNK_BIAS) + $pin_bias}]
   }
   return $arrivals
 }

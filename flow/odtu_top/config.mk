@@ -171,19 +171,32 @@ export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ODTU_FLOW)/lib/route_repair.tcl
 export ODTU_GRT_CLOCK_TCL = $(ODTU_FLOW)/odtu_top/clock_rebalance.tcl
-# Extraction less the router's estimate on run 62, in ps: the top's mean clock
-# arrival, and each slice pin's per trunk buffer
-export ODTU_GRT_TREE_BIAS = -38.8
-export ODTU_GRT_TRUNK_BIAS = 3.5
+# Extraction less the router's estimate, in ps, on run 73's layout, the first
+# extracted one with the route settings above: the top's mean clock arrival,
+# then each slice pin per trunk buffer and once more at every pin. The aim put
+# the top's registers at 751.7 ps with run 62's offsets (-38.8 and 3.5), and
+# extraction read 785.5 ps. It put the pins within 492.6 to 506.6 ps of a
+# 496.8 ps target, and extraction read 503.7, 506.7, 536.3 and 558.0 ps for
+# slices 0 to 3, whose trunks have about 1.5, 4, 6.5 and 9 buffers. A line
+# through those errors gives 7.7 ps more a buffer and -10.7 ps at each pin.
+# Each copy's registers also sit 246.4 ps behind its pin in the top, where the
+# slice view gives 254.9 ps, so the pin offset takes 8.5 ps more to centre the
+# slices on the top's registers.
+export ODTU_GRT_TREE_BIAS = -5.0
+export ODTU_GRT_TRUNK_BIAS = 11.2
+export ODTU_GRT_PIN_BIAS = -19.2
 # With the rx and tx store steps of run 61 the worst register path placed at
 # -115.8 ps over 602 ends, so setup repair on the router's parasitics is
 # worth a bounded try.
 export ODTU_GRT_SETUP_ITERATIONS = 200
-# After that repair the cells on paths still under 10 ps at SS take SLVT, up to
+# After that repair the cells on paths still under 40 ps at SS take SLVT, up to
 # a quarter of the top's own cells (the specification allows 32%). On run 67's
 # placement with ideal clocks one such round took 1,546 cells to SLVT (11.0 to
-# 12.0%) and the worst path from -125.7 ps to met, with hold unchanged.
-export ODTU_GRT_VT_MARGIN = 10
+# 12.0%) and the worst path from -125.7 ps to met, with hold unchanged. In run
+# 71 a margin of 10 ps left a TNS of -1.0 ns on the router's parasitics, and
+# the extracted layout of run 73 then read the tx store's paths 36 ps worse
+# (-127.1 ps, TNS -27.3 ns), so the margin covers that gap.
+export ODTU_GRT_VT_MARGIN = 40
 export ODTU_GRT_VT_SHARE = 25
 # The router's parasitics left 468 pins over the 0.32 ns slew limit in the
 # extracted layout of run 62 (up to 0.49 ns), so repair_design aims lower.
