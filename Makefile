@@ -55,6 +55,7 @@ slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
 SLICE_LAYOUT_VARIANT ?= eco3
 slice_layout := $(BUILD)/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
+top_reports := $(BUILD)/odtu_top/reports/asap7/odtu_top/base
 slice_views := $(BUILD)/odtu_slice/views
 slice_latency := $(slice_views)/odtu_slice_slow.latency
 
@@ -302,7 +303,8 @@ top-eco-place: $(top_eco)/6_eco.odb
 
 $(top_eco)/6_eco.odb: $(top_results)/6_final.odb $(ODTU_SRC)/flow/lib/eco_place.tcl $(ODTU_SRC)/flow/odtu_top/config.mk
 	$(top_eco_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_place.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(top_results)/6_final
+	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(top_results)/6_final \
+	  ECO_DRC_REPORT=$(top_reports)/5_route_drc.rpt
 
 $(top_eco)/6_eco_grt.odb: $(top_eco)/6_eco.odb $(ODTU_SRC)/flow/lib/eco_access.tcl
 	rm -f $(top_eco)/6_eco_stopped_pins.txt

@@ -237,6 +237,32 @@ dict for {name pins} $nets_after {
     lappend changed_nets $name
   }
 }
+
+# Nets of the route's own violations
+# Where the source's detailed route left violations (ECO_DRC_REPORT), their
+# nets lose their wires with the changed ones, so that the ECO's detailed
+# route takes them afresh.
+set drc_nets {}
+if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+  set stream [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach token [lrange [split [string trim $line] " "] 1 end] {
+      if {[regexp {^net:(.+)$} $token -> name] && [$block findNet $name] ne "NULL"} {
+        dict set drc_nets $name 1
+      }
+    }
+  }
+  close $stream
+  foreach name [dict keys $drc_nets] {
+    if {$name ni $changed_nets} {
+      lappend changed_nets $name
+    }
+  }
+  utl::info FLW 966 "[dict size $drc_nets] nets of the route's violations are routed again"
+}
 foreach name $changed_nets {
   set net [$block findNet $name]
   if {[$net isSpecial]} {
