@@ -334,10 +334,13 @@ the pending counters must hold what arrives meanwhile. A row whose counter is th
 full goes first, then one half full. With 4 bits that left three events of room above the
 first mark, and under a full fabric stall of 1,500 cycles tributary 5 (20 slots, about 0.8
 underruns a cycle) saturated its counter and lost 17 of its 1,477 underruns. The tx counters
-now have 8 bits. A row then turns critical at 192, which leaves 63 events, or 15 cycles at the
-most that four banks can bring in one cycle, and the same stall took tributary 5 to 96 at most.
-The rx context gets one event a cycle at most, and its 6 bits leave a critical row 15 cycles
-as well.
+now have 6 bits, and the same stall took tributary 5 to 38 of 63. A row turns urgent at 32, and
+the flushes then come fast enough that the counters settle just above that mark (7 bits gave
+70 of 127 and 8 bits 96 of 255 in the same stall). One tributary of all 80 slots is the only
+busy row, so it is flushed every third cycle and stayed at 12 or less. The rx context gets one
+event a cycle at most, and its 5 bits leave a critical row (24 and more) 7 cycles to reach the
+port. At synthesis these widths cost the top 5,959 cells over 4 bits (148,386 against 142,427),
+and 8 tx and 6 rx bits would have cost 9,012, so the widths stop there.
 
 A slot whose reads are refused three times in a row parks its new words as they are fetched,
 without asking for them. From the sixth refusal in a row (about 120 cycles without data) the

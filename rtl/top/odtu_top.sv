@@ -798,11 +798,11 @@ module odtu_top (
   logic        rx_send_restart;
   logic        rx_send_ready;
 
-  // Pending counters: rx events come one a cycle at most, and 6 bits leave a critical row
-  // (48 and more) 15 cycles to reach the port before it saturates.
+  // Pending counters: rx events come one a cycle at most, and 5 bits leave a critical row
+  // (24 and more) 7 cycles to reach the port before it saturates.
   odtu_context #(
     .TX           (1'b0),
-    .PENDING_BITS (6)
+    .PENDING_BITS (5)
   ) u_rx_context (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -916,10 +916,10 @@ module odtu_top (
 
   // Pending counters: up to four underruns of one tributary come in a cycle. With 4 bits a
   // 20-slot tributary under a full fabric stall saturated its counter and lost 17 of 1,477
-  // underruns; 8 bits leave a critical row (192 and more) 15 cycles at four events a cycle.
+  // underruns. With 6 bits the same stall took it to 38 of 63.
   odtu_context #(
     .TX           (1'b1),
-    .PENDING_BITS (8),
+    .PENDING_BITS (6),
     .A_PORTS      (4)
   ) u_tx_context (
     .clk             (clk),
