@@ -301,9 +301,19 @@ top_eco_route_log := $(BUILD)/odtu_top/logs/asap7/odtu_top/eco/6_eco_route.log
 top-eco: $(top_eco)/6_final.gds
 top-eco-place: $(top_eco)/6_eco.odb
 
-$(top_eco)/6_eco.odb: $(top_results)/6_final.odb $(ODTU_SRC)/flow/lib/eco_place.tcl $(ODTU_SRC)/flow/odtu_top/config.mk
+# The flavour swaps come first, on the extracted layout at SS, and the SPEF of
+# the routed top stays valid for them.
+top_eco_sdc := $(ODTU_SRC)/constraints/odtu_top_eco.sdc
+
+$(top_eco)/6_vt.odb: $(top_results)/6_final.odb $(ODTU_SRC)/flow/odtu_top/eco_vt.tcl $(ODTU_SRC)/flow/lib/vt_round.tcl \
+  $(top_eco_sdc) $(ODTU_SRC)/constraints/odtu_top.sdc $(ODTU_SRC)/constraints/odtu_top_func.sdc
+	$(top_eco_orfs) run CORNERS=slow RUN_SCRIPT=$(ODTU_SRC)/flow/odtu_top/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_vt ECO_SOURCE=$(top_results)/6_final ODTU_SDC=$(top_eco_sdc)
+	cp $(top_results)/6_final.spef $(top_eco)/6_vt.spef
+
+$(top_eco)/6_eco.odb: $(top_eco)/6_vt.odb $(ODTU_SRC)/flow/lib/eco_place.tcl $(ODTU_SRC)/flow/odtu_top/config.mk
 	$(top_eco_orfs) run CORNERS="slow typical fast" RUN_SCRIPT=$(ODTU_SRC)/flow/lib/eco_place.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(top_results)/6_final \
+	  RUN_LOG_NAME_STEM=6_eco_place ECO_SOURCE=$(top_eco)/6_vt ODTU_SDC=$(top_eco_sdc) \
 	  ECO_DRC_REPORT=$(top_reports)/5_route_drc.rpt
 
 $(top_eco)/6_eco_grt.odb: $(top_eco)/6_eco.odb $(ODTU_SRC)/flow/lib/eco_access.tcl

@@ -211,15 +211,19 @@ export ODTU_GRT_HOLD_ITERATIONS = 500
 export PRE_FINAL_REPORT_TCL = $(ODTU_FLOW)/odtu_top/final_pre.tcl
 
 # ECO on the routed top (make top-eco, flow variant eco, flow/lib/eco_place.tcl)
-# It times the extracted layout at SS, TT and FF. Input buffers of ports with
-# less than ECO_PORT_MARGIN (ps) of setup move to their pins as ECO_PORT_BUFFER,
-# drivers of nets over the slew limit at SS take the strongest cell of their
-# family, setup is repaired by sizing and Vt only, to ECO_SETUP_MARGIN, and hold
-# to ECO_HOLD_MARGIN at all three corners.
+# It times the extracted layout at SS, TT and FF, with the func mode's setup
+# exceptions on the scan data paths (constraints/odtu_top_eco.sdc). Input
+# buffers of ports with less than ECO_PORT_MARGIN (ps) of setup move to their
+# pins as ECO_PORT_BUFFER, drivers of nets over the slew limit at SS take the
+# strongest cell of their family, setup is repaired by sizing and Vt only, to
+# ECO_SETUP_MARGIN, and hold to ECO_HOLD_MARGIN at all three corners.
 export ECO_PORT_BUFFER = BUFx6f_ASAP7_75t_SL
 export ECO_PORT_MARGIN = 20
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_ITERATIONS = 150
+# Before the repairs, every LVT or RVT cell on a path under ECO_VT_MARGIN (ps)
+# at SS takes SLVT (flow/odtu_top/eco_vt.tcl), within ODTU_GRT_VT_SHARE.
+export ECO_VT_MARGIN = 10
 export ECO_REPORT_INPUTS = ln0_rx_data*
 export ECO_REPORT_OUTPUTS = scan_out*
