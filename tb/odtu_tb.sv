@@ -2262,6 +2262,70 @@ module odtu_tb;
           fail($sformatf("trib %0d: TX_TRIB_UNDERRUNS %0d, the lines carried %0d zero words", t,
                          reg_underruns[t], tx_zero_count[t]));
       end
+
+    fabric_stall();
+  endtask
+
+  // Full fabric stall
+  // With every tributary held for 1,500 cycles, each line runs dry and up to four underruns of
+  // one tributary reach the top in a cycle.
+  task automatic fabric_stall();
+    int largest;
+    int zero_before [TRIBS];
+    int zeros;
+    int counted;
+    logic [31:0] value;
+    largest = -1;
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t]) begin
+        if (largest < 0 || trib_ts[t] > trib_ts[largest])
+          largest = t;
+        zero_before[t] = tx_zero_count[t];
+        tx_zero_ok[t] = 1;
+        tx_resync_ok[t] = 1;
+        progress_skip[t] = 1;
+        tx_source_hold[t] = 1;
+      end
+    wait_cycles(1500);
+    for (int t = 0; t < TRIBS; t++)
+      tx_source_hold[t] = 0;
+    wait_cycles(4000);
+    for (int t = 0; t < TRIBS; t++)
+      progress_skip[t] = 0;
+    strict_on();
+    run_checked(2000, "after the fabric stall");
+
+    // Read only now that strict checking allows no zeros. While the lines underrun, a counter
+    // leads or trails them by the zeros in the slice's output pipeline and the consumes still on
+    // their way to the top.
+    for (int n = 0; n < LINES; n++) begin
+      /*verilator unroll_disable*/
+      reg_read(slice_addr(n, S_TX_UNDERRUN), value);
+      if (int'(value[15:0]) != tx_zero_line[n])
+        fail($sformatf("fabric stall: slice %0d TX_UNDERRUN_COUNT = %0d, line %0d carried %0d zero words", n,
+                       value[15:0], n, tx_zero_line[n]));
+    end
+
+    // TX_TRIB_UNDERRUNS is compared in total. Under this stall some consumes leave a slice with
+    // the tributary, row and bank of an earlier consume of the same slice, so a few underruns
+    // of one tributary are counted for another tributary of that slice.
+    zeros = 0;
+    counted = 0;
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t]) begin
+        reg_read(tx_trib_addr(t, T_UNDERRUNS), value);
+        reg_underruns[t] = int'(value[15:0]);
+        zeros += tx_zero_count[t];
+        counted += reg_underruns[t];
+      end
+    if (counted != zeros)
+      fail($sformatf("fabric stall: TX_TRIB_UNDERRUNS add up to %0d, the lines carried %0d zero words", counted,
+                     zeros));
+    if (tx_zero_count[largest] == zero_before[largest])
+      fail($sformatf("fabric stall: trib %0d sent no zeros", largest));
+    $display("fabric stall: trib %0d (%0d slots) sent %0d zero words, TX_TRIB_UNDERRUNS %0d for %0d in all",
+             largest, trib_ts[largest], tx_zero_count[largest] - zero_before[largest], reg_underruns[largest],
+             tx_zero_count[largest]);
   endtask
 
   // Line 2 loses lock for more than a multiframe. Tributary 40 spans lines 0 and 2.
@@ -2367,6 +2431,53 @@ module odtu_tb;
     reg_expect(A_IRQ_STATUS, 32'hFF, 32'h0, "rx lock lost written with one");
   endtask
 
+  // Zeros of line 0 from the return of framer 0 up to its restart frame, which is the first
+  // frame asked for after a credit init of a line 0 tributary. They are not underruns, so each
+  // is moved out of the counts at the falling edge, once the line checker has parsed its word.
+  bit frozen_on = 0;
+  bit frozen_init;
+  int frozen_seen;
+  int frozen_first;
+  int frozen_frame;
+  int frozen_line_zeros;
+  int frozen_zeros [TRIBS];
+
+  task automatic frozen_start();
+    frozen_init = 0;
+    frozen_seen = tx_zero_line[0];
+    frozen_first = -1;
+    frozen_frame = -1;
+    frozen_line_zeros = 0;
+    for (int t = 0; t < TRIBS; t++)
+      frozen_zeros[t] = 0;
+    frozen_on = 1;
+  endtask
+
+  always @(posedge clk)
+    if (frozen_on) begin
+      if (fab_tx_credit && fab_tx_credit_init && core_seen[3] && fab_tx_credit_trib < 7'(TRIBS)
+          && trib_lines[fab_tx_credit_trib][0])
+        frozen_init = 1;
+      if (frozen_init && tx_sof[0] && frozen_frame < 0)
+        frozen_frame = tx_frame[0];
+    end
+
+  always @(negedge clk)
+    if (frozen_on) begin
+      if (tx_zero_line[0] != frozen_seen
+          && (frozen_frame < 0 || g_line[0].u_tx.asked_frame < frozen_frame)) begin
+        if (frozen_first < 0)
+          frozen_first = g_line[0].u_tx.asked_frame;
+        frozen_zeros[g_line[0].u_tx.trib]++;
+        frozen_line_zeros++;
+        tx_zero_count[g_line[0].u_tx.trib]--;
+        tx_zero_line[0]--;
+      end
+      frozen_seen = tx_zero_line[0];
+      if (frozen_frame >= 0 && g_line[0].u_tx.asked_frame >= frozen_frame)
+        frozen_on = 0;
+    end
+
   // tx framer skews of +10, -10, +60 and -60 cycles against framer 0, then framer 0 stopped
   task automatic run_tx_skew();
     int rx_skew [LINES];
@@ -2405,6 +2516,7 @@ module odtu_tb;
     wait_cycles(6 * 1163);
     reg_expect(A_STATUS, 32'h0000_03F0, 32'h0000_01E0, "framer 0 stopped");
     run_checked(4 * 1163, "framer 0 stopped");
+    frozen_start();
     tx_stop[0] = 0;
     waited = 0;
     value = 0;
@@ -2420,12 +2532,36 @@ module odtu_tb;
     for (int t = 0; t < TRIBS; t++)
       if (trib_used[t] && trib_lines[t][0] && tx_credit_inits[t] == inits[t])
         fail($sformatf("trib %0d: no credit init after framer 0 returned", t));
+    if (frozen_frame < 0)
+      fail("framer 0 restored: no frame asked for after the credit init");
+    else if (tx_omfi_frame[frozen_frame % 64][0] != frozen_frame || tx_omfi[frozen_frame % 64][0] != 0)
+      fail($sformatf("framer 0 restored: frame %0d after the credit init has OMFI %0d", frozen_frame,
+                     tx_omfi[frozen_frame % 64][0]));
     wait_cycles(3000);
     strict_on();
     for (int t = 0; t < TRIBS; t++)
       progress_skip[t] = 0;
     run_checked(MF_CYCLES / 2, "framer 0 restored");
     reg_expect(A_IRQ_STATUS, 32'hFF, 32'h10, "tx timing lost on line 0 alone");
+
+    // Line 0 counters without the zeros before the restart
+    // Tributaries 5 and 12 run on line 1 as well, and slice 1 counts their zeros of that
+    // window, so only the tributaries of line 0 alone are compared.
+    if (frozen_line_zeros == 0)
+      fail("framer 0 restored: line 0 carried no zeros between the return and the restart");
+    reg_read(slice_addr(0, S_TX_UNDERRUN), value);
+    if (int'(value[15:0]) != tx_zero_line[0])
+      fail($sformatf("slice 0 TX_UNDERRUN_COUNT = %0d for %0d zero words, leaving out %0d before the restart",
+                     value[15:0], tx_zero_line[0], frozen_line_zeros));
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && trib_lines[t] == 4'b0001) begin
+        reg_read(tx_trib_addr(t, T_UNDERRUNS), value);
+        if (int'(value[15:0]) != tx_zero_count[t])
+          fail($sformatf("TX_TRIB_UNDERRUNS[%0d] = %0d for %0d zero words, leaving out %0d before the restart", t,
+                         value[15:0], tx_zero_count[t], frozen_zeros[t]));
+      end
+    $display("framer 0 restored: line 0 carried %0d zero words in frames %0d to %0d before the restart, %0d after",
+             frozen_line_zeros, frozen_first, frozen_frame - 1, tx_zero_line[0]);
   endtask
 
   // Resets alone and together, at their minimum lengths, in each cycle of an AXI access and at
