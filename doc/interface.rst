@@ -394,9 +394,11 @@ multiframe start that follows that opening: rows cleared, the words of the first
 before the restart position marked consumed, and credits sent afresh with an init message. For
 example, a framer whose timing becomes valid 8,000 cycles before the next tx multiframe start has
 its tributaries restarted at that start, and one that becomes valid 7,000 cycles before it one
-multiframe later. The zeros that a line carries for such a tributary between the return of its
-timing and the restart are not underruns, and neither TX_UNDERRUN_COUNT nor TX_TRIB_UNDERRUNS
-counts them, because the tributary is not running there and the fabric owes no word for them. The slots keep their Cm registers through the loss, so the restart multiframe
+multiframe later. The zeros that the returning line carries for its tributaries between the
+return of its timing and their restart are not underruns, and neither its slice's
+TX_UNDERRUN_COUNT nor TX_TRIB_UNDERRUNS counts them, because the tributaries are not running on
+that line yet. The other lines of a tributary that spans several lines keep running through the
+freeze, and the zeros that they carry for it count as underruns. The slots keep their Cm registers through the loss, so the restart multiframe
 carries payload with the Cm announced in the multiframe before it. The JC bytes of a frame are
 sent whenever the framer asks for the frame, also before the line runs again, so the far end
 decodes the Cm that the restart multiframe is mapped with.

@@ -36,19 +36,21 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 	printf '%-12s %-10s %6.1f s\n' $* "$$(grep '^BENCH' $(BENCH_DIR)/log/$*.log | tail -n 1 | cut -c1-10)" \
 	  $$(echo "$$end - $$start" | bc)
 
-# Frame phases outside the 12 runs: framer 0 stopped 150 cycles later in tx_skew, and starving
-# started 50 cycles later in tx_starve (with the starving of run 42). Both failed on the RTL
-# before run 40. BENCH_KNOWN may be set on the command line to sweep other phases (TEST:DELAY
-# pairs).
-BENCH_KNOWN ?= tx_skew:150 tx_starve:50
+# Known cases outside the 12 runs, as TEST:DELAY or TEST:DELAY:FLAG (FLAG=1 is passed as a
+# plusarg): framer 0 stopped 150 cycles later in tx_skew and starving started 50 cycles later
+# in tx_starve (with the starving of run 42), which failed on the RTL before run 40, and the
+# full fabric stall of tx_starve compared per tributary. The first and the last fail on this
+# RTL. BENCH_KNOWN may be set on the command line to sweep other phases.
+BENCH_KNOWN ?= tx_skew:150 tx_starve:50 tx_starve:0:stall_exact
 
 .PHONY: bench-known
 
 bench-known: bench-build
 	@mkdir -p $(BENCH_DIR)/log
 	@for case in $(BENCH_KNOWN); do \
-	  test=$${case%%:*}; delay=$${case##*:}; \
-	  $(BENCH_DIR)/obj/Vodtu_tb +test=$$test +phase_delay=$$delay +period_ns=1 \
-	    > $(BENCH_DIR)/log/$$test-$$delay.log 2>&1; \
-	  printf '%-16s %s\n' "$$test +$$delay" "$$(grep '^BENCH' $(BENCH_DIR)/log/$$test-$$delay.log | tail -n 1 | cut -c1-10)"; \
+	  test=$${case%%:*}; rest=$${case#*:}; delay=$${rest%%:*}; flag=; \
+	  if [ "$$rest" != "$$delay" ]; then flag="+$${rest#*:}=1"; fi; \
+	  log=$(BENCH_DIR)/log/$$(echo $$case | tr ':' '-').log; \
+	  $(BENCH_DIR)/obj/Vodtu_tb +test=$$test +phase_delay=$$delay $$flag +period_ns=1 > $$log 2>&1; \
+	  printf '%-28s %s\n' "$$test +$$delay $$flag" "$$(grep '^BENCH' $$log | tail -n 1 | cut -c1-10)"; \
 	done

@@ -629,6 +629,7 @@ module odtu_tb;
   // Moves the stop of framer 0 in tx_skew and the start of starving in tx_starve, to repeat a
   // failure that depends on where in the frame it falls
   int phase_delay;
+  int stall_exact;
   longint unsigned watchdog_cycles;
   int traffic_timeout;
   bit traffic_missing;
@@ -2321,6 +2322,14 @@ module odtu_tb;
     if (counted != zeros)
       fail($sformatf("fabric stall: TX_TRIB_UNDERRUNS add up to %0d, the lines carried %0d zero words", counted,
                      zeros));
+
+    // Per tributary (+stall_exact=1, a known case): every underrun must count for the tributary
+    // that its slot names, which this RTL misses by a few words here.
+    if (stall_exact)
+      for (int t = 0; t < TRIBS; t++)
+        if (trib_used[t] && reg_underruns[t] != tx_zero_count[t])
+          fail($sformatf("fabric stall: TX_TRIB_UNDERRUNS[%0d] = %0d, the lines carried %0d zero words", t,
+                         reg_underruns[t], tx_zero_count[t]));
     if (tx_zero_count[largest] == zero_before[largest])
       fail($sformatf("fabric stall: trib %0d sent no zeros", largest));
     $display("fabric stall: trib %0d (%0d slots) sent %0d zero words, TX_TRIB_UNDERRUNS %0d for %0d in all",
@@ -3144,6 +3153,8 @@ module odtu_tb;
       traffic_timeout = 4 * MF_CYCLES;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("stall_exact=%d", stall_exact))
+      stall_exact = 0;
     if (!$value$plusargs("phase_delay=%d", phase_delay))
       phase_delay = 0;
     void'($urandom(seed));
