@@ -78,7 +78,7 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 | hold at FF | no violation | slice: met, +0.2 ps (+1.0 ps at SS, +1.9 ps at TT), signed off; top routed: -12.4, -21.1 and -27.0 ps at SS, TT and FF in both modes (42, 82 and 270 ends, slice 0's outputs into the rx store) | runs 63 and 73 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | 65,315 synthesized, `RETRY_DEPTH` 4 | run 63 |
-| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from the frozen RTL (122,260 without buffers and ties in sign-off's size check); 142,427 for run 61's RTL | runs 45, 62 and 61 |
+| top cells of its own | about 18,000 (sign-off ceiling 54,000) | 136,506 synthesized from the frozen RTL (122,260 without buffers and ties in sign-off's size check); 142,427 for run 61's RTL; 148,386 with the wider pending counters of 438f5aa | runs 45, 62, 61 and 75 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
 | slice utilization | 56% after the tree | 55.7% routed (sign-off's figure) | run 63 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
@@ -87,7 +87,7 @@ RTL; the top's figures below are still those of the frozen RTL unless a row says
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | at SS, u_slice0 35.4 ps and u_slice1 32.7 ps early, u_slice2 2.5 ps early, u_slice3 18.5 ps late, `axi_clk` 41.1 ps early (routed top, eco3 slice, slow session only, no verdict, run 73); copies 68.8 to 108.3 ps late at SS in run 62 | runs 62 and 73 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload) | bench at 00ba1ea, run 40 |
-| testbench | 12 runs pass, under 40 s together | 12 pass, 1,631,736 cycles (run 74); 188 s of RTL simulation in the top's sign-off and 216 s in the slice's beside layout runs, 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s; the frame-phase cases outside them pass | runs 69 and 72 |
+| testbench | 12 runs pass, under 40 s together | 12 pass, 1,640,268 cycles (run 75); 188 s of RTL simulation in the top's sign-off and 216 s in the slice's beside layout runs, 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s; the frame-phase cases outside them pass | runs 69 and 72 |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 99.2% and 98.3% | runs 69 and 74 |
 | mutants | 26 of 30 and 14 of 20 | slice 26 and 18 (met); top 26 and 18 (met, but mutant 14 is caught only through the timing of a stall in `rx_stall`; survivors 6, 17, 22 and 23, and 91 (equivalent) and 105 in control logic) | runs 66 and 74 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
@@ -102,9 +102,9 @@ Open: the top's timing (run 73's routed top misses setup by 127.1 ps at SS and m
 and FF, misses hold by up to 27 ps and slew at 109 pins), the 16 router violations and the LVS short they
 cause, the top's ECO, the top's cell count (more than twice its ceiling, run 19 shows where the
 cells go), a top mutant score that does not rest on a stall's timing, bench time (the design's RTL,
-not the bench, takes 95% of it, run 72), two faults that probes found on the unmutated RTL (a
-tributary's underrun count off by one or two under a full fabric stall, and uncounted zeros
-before a tx restart that the specification does not settle, run 74), the top's whole sign-off
+not the bench, takes 95% of it, run 72), the two RTL faults of the known cases (the underrun
+counts per tributary after a full fabric stall, and zeros counted before a late tx restart, run
+75), the top's whole sign-off
 (run 73 judged it in parts: structure, equivalence, crossings, placement, grid, power, macros and
 levels pass, size is open, LVS fails on the short; run 62's layout failed on slack, slew and IR,
 9.29% on VSS against 2%), flat timing of run 73's layout (ended by the out-of-memory killer), the
@@ -118,6 +118,23 @@ the phases 0, 50, 100, 150, 200, 300 and 600 pass in both runs. With the wider s
 `tx_starve` failed at +50, 200, 400 and 550 on the RTL before those fixes, and passes at all of
 them on the merged RTL of fc68285.
 
+Two faults of the unmutated RTL stand as listed misses in `bench-known` (run 75):
+
+- After `tx_starve`'s full fabric stall of 1,500 cycles, 18 tributaries' TX_TRIB_UNDERRUNS differ
+  from the zeros that the lines carried for them by up to 9 words (tributary 5 counts 1,817 for
+  1,826), while every slice's TX_UNDERRUN_COUNT and the sum over all tributaries are exact. A
+  word that finds its slot's ring entry still taken is consumed through one of the tx fetch's 8
+  spare entries, and these are reused in turn with no check that the last consume listed through
+  one has left. Under the stall up to 20 such consumes wait in one slice, so a consume can leave
+  with a newer owner's row and tributary, and the rows that lost their consume empty late. A fix
+  (a busy flag per spare, 32 spares and one more bit in the entry number) passes the known case
+  and the 12 runs in a copy of the RTL. It needs the signed-off slice laid out and closed again,
+  so main keeps the frozen slice for now. The 12 runs compare the stall's counts per slice and in
+  total.
+- With framer 0 stopped 150 cycles later in `tx_skew`, the restart comes one multiframe after
+  line 0 runs again, and slice 0 counts 19,038 of the 22,815 zeros that line 0 carries before it,
+  which the interface says are not underruns. At the run's own phase none of the 7,616 is counted.
+
 Known weaknesses that no run shows yet:
 
 - In the rx store, a written flag that lands on the selected row in the cycle that row is dropped
@@ -125,13 +142,14 @@ Known weaknesses that no run shows yet:
   written row can meet this.
 - The tx side runs with thin margins: the credit scanner is busy about 90% of the time at full
   load, and some words reach staging 1 to 3 cycles before the line needs them.
-- The tx context's 4-bit pending underrun count per tributary could saturate if a many-slot
-  tributary starves at line rate while the context's SRAM port is busy. No run does this.
 - The interface leaves a configuration change of an enabled tributary undefined, but the region
   check clears its flag on a LINES write, which only matters while the tributary is enabled.
 - At a tx restart, a word of the old stream that the line reaches after its slice has started the
   restart multiframe is still consumed. If its row, bank and lap match an unread word of the new
   stream, that word goes out as zeros.
+- In the slice's tx fetch, a consume listed through a spare entry that loses arbitration while
+  the retry FIFO is full is dropped, so its row would empty only on a later lap. No run has
+  reached this (run 75 traced 18 such losses, all taken by the FIFO).
 - No tx or rx request has a bound on its wait. The scheduler can keep a slice's short bank list
   from its bank while other slices hold more work for it. In `tx_starve`, slice 0 sends about 97 tx
   requests in 100 cycles and loses about one in six (run 40).
@@ -149,7 +167,7 @@ under 11 GB on the slice.
 | `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks at both levels, the slice through global placement with its gate, the floorplan and scan check and its damaged case, sign-off's early check at both levels, and the four-state reset check with its damaged case; the last line counts the steps (44 minutes in a clean-clone trial of ab32d95 with an empty HOME, 9 of 9 steps passed, beside the top's tree stage; 31 minutes at 9b46ef9 beside lighter work; most of it the top's mutants) |
 | `make model` | both protocol models (about 3 minutes, outside CI) |
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
-| `make -f tb/bench.mk bench-known` | two frame phases outside the 12 runs, `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 50 cycles later (with the starving of run 42), both failing on the RTL before run 40; `BENCH_KNOWN="tx_skew:300 tx_starve:200"` runs other phases |
+| `make -f tb/bench.mk bench-known` | known cases outside the 12 runs: `tx_skew` with framer 0 stopped 150 cycles later and `tx_starve` with starving started 50 cycles later (with the starving of run 42), both failing on the RTL before run 40, and `tx_starve`'s full fabric stall compared per tributary (`+stall_exact=1`); the first and the last fail on main's RTL and are listed misses (run 75); `BENCH_KNOWN="tx_skew:300 tx_starve:200"` runs other phases |
 | `make slice-place`, `make top-place` | each level through placement; `make cells` prints the synthesized cell counts |
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS (through `make slice-route`, so that the detailed router runs with jemalloc), then its LEF and Liberty for the top, one corner a session |
