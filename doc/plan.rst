@@ -674,8 +674,11 @@ BUFx12 buffers at the port end until the pin leads the top's mean register arriv
 insertion delay. Where the longest trunk (to slice 3, about 500 um)
 cannot arrive that early, buffers before the tree builder's roots hold the top's own tree back.
 The tree stage aims on placement parasitics, and the aim is taken again after the global route on
-the router's parasitics, corrected by the difference between those and extraction that run 62
-showed. Run 62 aimed by the midpoint of the view's tree paths (34 ps above the mean), with BUFx2
+the router's parasitics, corrected by the difference between those and extraction that the last
+extracted layout showed: an offset for the top's register mean, one for each trunk buffer and
+one for every slice pin. Run 73's extraction put the slice pins 11 to 61 ps later than that aim
+expected, more on the longer trunks, and the top's registers 34 ps later, so its slices ran
+from 35 ps before to 19 ps after the top's registers. Run 62 aimed by the midpoint of the view's tree paths (34 ps above the mean), with BUFx2
 pads, and on placement parasitics alone, and its slice registers ran 69 to 108 ps behind the
 top's at SS. The slice's clock pin
 sits on its east edge near mid-height, close to the top's slice-side logic. SRAM clock pins are
