@@ -99,7 +99,7 @@ slice:
 Tributary 7 then counts two more and tributary 5 two fewer, and tributary 5's rows 103 and 111
 lose their consumes and empty late. A fix in a copy of the RTL (a busy flag for each spare that
 clears when its consume settles, the lowest free spare taken, 32 spares, and entry numbers of 8
-bits instead of 7, about 600 more flip-flops a slice by estimate, not synthesized) passed the
+bits instead of 7; the slice synthesizes to 66,460 cells with it, against 65,319) passed the
 known case below, the 12 runs with the same throughput figures, and ``tx_starve:50``;
 ``tx_starve`` then carried 22,682 zero words instead of 23,808, the difference being the rows
 that had lost their consumes. A spare consume that loses arbitration while the retry FIFO is
@@ -134,3 +134,7 @@ restarted there, which was not traced further:
 
 The 12 runs pass with 1,640,268 cycles (1,631,736 before), ``tx_starve`` growing from 141,636
 to 149,986 and ``tx_skew`` from 147,248 to 147,430.
+
+The top's logic timing before placement (``make top-logic-timing``, SS, slices cut out) puts
+the wider counters' paths into the contexts' SRAM ports at 318 ps of slack, 17 levels deep, well
+behind the stores' worst groups (174 ps).

@@ -174,17 +174,17 @@ export ODTU_GRT_CLOCK_TCL = $(ODTU_FLOW)/odtu_top/clock_rebalance.tcl
 # Extraction less the router's estimate, in ps, on run 73's layout, the first
 # extracted one with the route settings above: the top's mean clock arrival,
 # then each slice pin per trunk buffer and once more at every pin. The aim put
-# the top's registers at 751.7 ps with run 62's offsets (-38.8 and 3.5), and
-# extraction read 785.5 ps. It put the pins within 492.6 to 506.6 ps of a
-# 496.8 ps target, and extraction read 503.7, 506.7, 536.3 and 558.0 ps for
-# slices 0 to 3, whose trunks have about 1.5, 4, 6.5 and 9 buffers. A line
-# through those errors gives 7.7 ps more a buffer and -10.7 ps at each pin.
-# Each copy's registers also sit 246.4 ps behind its pin in the top, where the
-# slice view gives 254.9 ps, so the pin offset takes 8.5 ps more to centre the
-# slices on the top's registers.
-export ODTU_GRT_TREE_BIAS = -5.0
+# the pins within 492.6 to 506.6 ps of a 496.8 ps target, with run 62's offsets
+# (-38.8 and 3.5), so the top's registers at 751.0 ps for the slice's 254.2 ps,
+# and extraction read them at 785.5 ps. It read the pins at 503.7, 506.7, 536.3
+# and 558.0 ps for slices 0 to 3, whose trunks have about 1.5, 4, 6.5 and 9
+# buffers. A line through those errors gives 7.7 ps more a buffer and -10.7 ps
+# at each pin. Each copy's registers also sit 246.4 ps behind its pin in the
+# top, 7.8 ps less than the slice view's 254.2 ps, so the pin offset takes that
+# too, to centre the slices on the top's registers.
+export ODTU_GRT_TREE_BIAS = -4.3
 export ODTU_GRT_TRUNK_BIAS = 11.2
-export ODTU_GRT_PIN_BIAS = -19.2
+export ODTU_GRT_PIN_BIAS = -18.5
 # With the rx and tx store steps of run 61 the worst register path placed at
 # -115.8 ps over 602 ends, so setup repair on the router's parasitics is
 # worth a bounded try.
