@@ -65,6 +65,18 @@ checks setup on the scan data paths, since the scan ports belong to `clk` in `sh
 `make scan-func` proves on the final netlists that `scan_en` holds every scan flip-flop on D in
 `func` and that the scan inputs reach only SI pins.
 
+Run 75 found the machine without `build/` and rebuilt from synthesis. The slice's layout with its
+ECOs came out as run 58's again (sign-off's slack, electrical and clocks checks pass, setup
++0.802 ps at SS and hold +0.243 ps, as in run 69). Before the top was laid out anew, its RTL
+took wider pending counters in the tx and rx contexts (6 and 5 bits), because a full fabric stall
+saturated the 4-bit tx counter of a 20-slot tributary and lost 17 of its 1,477 underruns. The
+bench now ends `tx_starve` with such a stall, and two faults that the new checks find stay in as
+failing known cases (below). The top's clock aim after the global route takes run 73's
+extraction offsets, its SLVT round covers paths under 40 ps, and its ECO gained a first SLVT
+stage on the extracted layout and reroutes the nets of the route's own violations. The top had
+reached its placement when the session's time ran out, so no top figure here is of the new RTL
+yet.
+
 The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
 placed and routed timing gave one: at f07a592 the top's rx and tx stores took the steps of run 61,
@@ -172,7 +184,7 @@ under 11 GB on the slice.
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS (through `make slice-route`, so that the detailed router runs with jemalloc), then its LEF and Liberty for the top, one corner a session |
 | `make top-route`, `make top-finish` | the top through the global route (resistance-aware, the 30% least-slack nets first, since run 70), the repairs in their own session on the saved database, and the detailed route with jemalloc, then to GDS; before run 68 `make top-finish` went from the global route straight to the detailed route and left the repairs out |
-| `make top-eco` | the ECO scripts of `make slice-eco` on the finished top, in the flow variant `eco`, at SS, TT and FF on its extraction (`make top-eco-place` stops after the edits and repairs); written in run 69 and not run yet, since no top of the current flow has been routed |
+| `make top-eco` | on the finished top, in the flow variant `eco`: an SLVT round on its extraction at SS (`flow/odtu_top/eco_vt.tcl`, paths under 10 ps), then the ECO scripts of `make slice-eco` at SS, TT and FF with the func mode's setup exceptions on the scan data paths (`constraints/odtu_top_eco.sdc`), with the nets of the detailed route's own violations routed again (`make top-eco-place` stops after the edits and repairs); the SLVT stage was tried on the routed slice (run 75), the rest is not run yet |
 | `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, short outputs' registers and slew drivers upsized, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, unrouting of nets whose pins got new access points, global and detailed route (tried again on a DRT-1231 pin), fill, final report and GDS; in run 46 it reached GDS with no DRC violation, but its setup at SS was worse than the base, so the project reads the base layout (`SLICE_LAYOUT_VARIANT`) |
 | `make slice-eco2` | the second timing ECO on the routed slice at 4 threads, in the flow variant `eco2`: SLVT swaps in place on short paths, delayed clocks for late input registers with delay stages in front of their scan inputs, hold repair, legalization of the new cells only, the route of `slice-eco`, then Vt swaps on its own extraction that hold the delayed port registers within 45 ps of the mean; in run 53 it reached GDS with no DRC violation and LVS passing, with setup -14.0 ps at SS |
 | `make slice-eco3` | the third timing ECO at 4 threads, in the flow variant `eco3`, from the finished `eco2`: buffers named in `ECO3_BYPASS` taken out with their loads joined to their inputs, Vt swaps in place from `ECO3_VT_SWAPS`, the joined nets routed again with the known DRT-1231 pins listed ahead, then the extraction, trim and finish of `slice-eco2`; in run 58 it routed 7 nets clean on the first try and sign-off's layout and timing checks all passed |
