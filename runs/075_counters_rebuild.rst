@@ -138,3 +138,85 @@ to 149,986 and ``tx_skew`` from 147,248 to 147,430.
 The top's logic timing before placement (``make top-logic-timing``, SS, slices cut out) puts
 the wider counters' paths into the contexts' SRAM ports at 318 ps of slack, 17 levels deep, well
 behind the stores' worst groups (174 ps).
+
+Top flow for the rebuild
+------------------------
+
+Three settings of the top take what run 73's extracted layout showed (a16c805, bddb097):
+
+* The clock aim after the global route corrects the router's parasitics by offsets for the
+  top's register mean (-4.3 ps, was -38.8), each trunk buffer of a slice pin (10.8 ps, was 3.5)
+  and every slice pin (-14.7 ps, new). Run 70's aim had expected the pins within 492.6 to 506.6 ps
+  of a 496.8 ps target and the registers at 751.0 ps, and extraction read 503.7, 506.7, 536.3
+  and 558.0 ps and 785.5 ps. The per-slice estimates of that aim were lost with its log, so the
+  line through the errors assumes each at the target, with the trunks of 1, 4, 6 and 9 buffers
+  that run 68's tree stage built on the same floorplan. It gives 7.3 ps more a buffer and -6.9 ps
+  at each pin. The pin offset also holds the 7.8 ps by which a copy's
+  own tree in the top is faster than the slice view's 254.2 ps. Had these offsets been used, the
+  slice copies would have sat within about 10 ps of the top's registers instead of -35.4 to
+  +18.5 ps. The repairs after the aim still time the router's own parasitics, where by these
+  offsets the slices look 0 to 87 ps early, so they may add hold buffers on slice outputs that
+  extraction will not need.
+* The SLVT round after the setup repair covers paths under 40 ps instead of 10 ps, the gap
+  between the router's parasitics after run 71's repairs (-91.3 ps) and run 73's extraction
+  (-127.1 ps).
+* The ECO (``make top-eco``) starts with an SLVT round on the extracted layout at SS (paths under
+  10 ps), which moves no pin and routes nothing, reads the func mode's setup exceptions on the
+  scan data paths with the flow's SDC, and routes the nets of the detailed route's own violations
+  again (run 73 left 16 on seven nets). The SLVT stage was tried on the routed base slice, where
+  it took 1,160 cells to SLVT in six rounds and the worst slack from -61.5 to -57.2 ps (TNS -5.24
+  to -1.78 ns) in 2 minutes. The rest of the ECO has not run on a top.
+
+Rebuild
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - slice, synthesis to the routed base
+     - 2 h 09 min
+     - beside the bench, a CI trial and the probes
+   * - slice ``eco2``
+     - 1 h 46 min
+     - three tries of its route, as in run 68
+   * - slice ``eco3``
+     - 37 min
+     - routed with no violation on its first try
+   * - slice views and latency
+     - 4 min
+     - mean clock arrival at SS 254.2 ps, as in runs 65 and 68
+   * - top synthesis
+     - 8 min
+     - 148,386 cells
+   * - top floorplan and placement
+     - about 40 min
+     - started at 02:09 on the slice's views
+
+Sign-off's slack, electrical and clocks checks on the rebuilt slice (``slice75_t``, -j 4) pass:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 244 s
+   PASS  slack        36 of 36 items passed, 246 s
+   PASS  clocks       10 of 10 items passed, 650 s
+   figures: period_ns=1 setup_slack_ns=0.000802 hold_slack_ns=0.000243
+
+These are run 69's figures, so the layout is run 58's again. The other checks of the slice were
+not run on this build.
+
+A clean-clone CI trial of 5c268a1 with an empty HOME passed 9 of 9 steps in 2,690 s beside the
+slice's route. Its mutants are those of run 74 at both levels: at the top the survivors are 6, 17,
+22 and 23, and 91 and 105 in control logic (26 of 30, 18 of 20).
+
+What was not run
+----------------
+
+* The top went no further than its placement in this session. Its tree, global route, clock aim,
+  repairs, detailed route and ECO, its sign-off and flat timing are all still to run on the new
+  RTL, so no pending row of the top changed its figures except the cell count.
+* The spare-entry fix was tried in a copy of the RTL only. It is not in main, since the slice
+  would have to be laid out and closed again.
+* The cause of the ``tx_skew:150`` miss was not traced in the RTL.

@@ -80,3 +80,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 72,c61d403,odtu_top,bench profile,,,,not routed,not routed,,,"95% of the bench's time in the design's evaluation (perf), 1.8% in the bench's own code (--prof-cfuncs); checks cut down 10.10 s against 10.03 s; 41% of the 1,627,885 cycles before traffic; sign-off bench 138.1 s (top) and 131.1 s (slice) at two cores; nothing changed"
 73,d80a707 (inputs of ab32d95); sign-off at 30fed22,odtu_top,"detailed route (ended after its 8th iteration), fill and GDS; sign-off in parts","-127.1 (u_tx_store.written_q[56] to mark_valid_q[3]; +82.7 at TT, +147.9 at FF)",-27.26,-27.0,0 (global route of run 70),16 router violations (LVS: 1 short),21949,142427,"2.71 m of wire, 2.34 million vias, 4 h 0 min at 8 threads, 46.6 GB peak; extracted clock: top registers 785.5 ps at SS (aim 751.7), slice copies -35.4 to +18.5 ps from them; 215.0 mW; hold -12.4 / -21.1 ps at SS / TT; 109 slew pins at SS; flat timing ended by the out-of-memory killer"
 74,735dd4d,odtu_top,mutants,,,,not routed,not routed,,,"bench checks for control survivors: 26 of 30 and 18 of 20 (26 and 14 before), 3,066 s at -j 4; 98, 99 (aligned), 100, 107 (tx_starve) caught; 91 equivalent (Yosys induction); 6 and 105 without a check; 1,631,736 cycles (+0.24%); two probes fail on the unmutated RTL (tributary underrun counts under a fabric stall, zeros before a restart)"
+75,438f5aa (RTL); 5c268a1 (bench),odtu_top,bench and RTL,,,,not routed,not routed,,148386,"tx pending counters 6 bits (were 4, saturated under a full fabric stall: tributary 5 lost 17 of 1,477 underruns), rx 5; tx_starve ends with a full stall; known cases tx_starve:0:stall_exact (spare entries of the slice tx fetch reused while their consumes wait, fix tried in a copy only) and tx_skew:150 fail; 1,640,268 cycles; CI trial 9 of 9 in 2,690 s"
+75,bddb097,odtu_slice,"rebuild from an empty build/ (base, eco2, eco3, views)",+0.802,0,+0.243 (hold at FF),0,0,,65319,"run 58's layout again: sign-off slack, electrical and clocks pass; 4 h 36 min beside other work; latency 254.2 ps"

@@ -177,14 +177,14 @@ export ODTU_GRT_CLOCK_TCL = $(ODTU_FLOW)/odtu_top/clock_rebalance.tcl
 # the pins within 492.6 to 506.6 ps of a 496.8 ps target, with run 62's offsets
 # (-38.8 and 3.5), so the top's registers at 751.0 ps for the slice's 254.2 ps,
 # and extraction read them at 785.5 ps. It read the pins at 503.7, 506.7, 536.3
-# and 558.0 ps for slices 0 to 3, whose trunks have about 1.5, 4, 6.5 and 9
-# buffers. A line through those errors gives 7.7 ps more a buffer and -10.7 ps
-# at each pin. Each copy's registers also sit 246.4 ps behind its pin in the
+# and 558.0 ps for slices 0 to 3, whose trunks have 1, 4, 6 and 9 buffers (the
+# tree stage of run 68, on the same floorplan). A line through those errors
+# gives 7.3 ps more a buffer and -6.9 ps at each pin. Each copy's registers also sit 246.4 ps behind its pin in the
 # top, 7.8 ps less than the slice view's 254.2 ps, so the pin offset takes that
 # too, to centre the slices on the top's registers.
 export ODTU_GRT_TREE_BIAS = -4.3
-export ODTU_GRT_TRUNK_BIAS = 11.2
-export ODTU_GRT_PIN_BIAS = -18.5
+export ODTU_GRT_TRUNK_BIAS = 10.8
+export ODTU_GRT_PIN_BIAS = -14.7
 # With the rx and tx store steps of run 61 the worst register path placed at
 # -115.8 ps over 602 ends, so setup repair on the router's parasitics is
 # worth a bounded try.
