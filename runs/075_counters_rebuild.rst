@@ -192,8 +192,46 @@ Rebuild
      - 8 min
      - 148,386 cells
    * - top floorplan and placement
-     - about 40 min
-     - started at 02:09 on the slice's views
+     - 25 min
+     - global placement 18 min; its routability mode reverted four times and ended at a weighted
+       congestion of 1.21
+
+The top's placement times much worse than run 68's (``make top-report REPORT_SOURCE=3_place``,
+ideal clocks, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Run 68 (RTL of 6b3bb51 with run 61's steps)
+     - Run 75 (wider pending counters)
+   * - WNS / TNS
+     - -118.9 ps / -24.5 ns
+     - -283.5 ps / -32.1 ns
+   * - worst ends
+     - ``u_rx_store.compare_trib_q[0]``, -108.9 ps
+     - ``u_tx_store.mark_cleared_q[2]``, -283.5 ps; ``u_rx_store.compare_trib_q[0]``, -197.5 ps
+   * - design area, Vt mix (L / R / SLVT)
+     - not recorded, 31.7% / 57.4% / 11.0%
+     - 117,955 um2 (64%), 31.1% / 58.3% / 10.6%
+
+The worst path starts at ``u_tx_store.cfg_valid_q`` and spends 316 ps in a chain of five
+placement buffers (``place52732`` to ``place52721``) before its logic. The rx store's worst path
+has four BUFx6f and BUFx5 repeaters in a row (250 ps). Both stores' logic is pulled apart around
+the contexts, which sit between them and grew by about 6,000 cells.
+
+To tell the counters from the flow's changes since run 68, the previous top RTL (4-bit counters,
+883aaf3) was synthesized and placed with this session's flow and inputs in a scratch build
+(8 threads, the same slice views). It placed at -97.8 ps and -19.9 ns at SS (worst
+``u_tx_store.scan_mask_q[41]`` and ``u_rx_store.sel_onehot_q[108]``, design area 117,051 um2,
+SLVT 11.2%), and its global placement ended at a weighted congestion of 1.115 against 1.21. So
+the wider counters cost this placement about 186 ps of WNS and 12 ns of TNS, although one
+placement of each is too few to tell how much of that is the placer's spread. The counter fix
+therefore has to be made cheaper (narrower counters where no miss calls for them, or a flush
+that serves a critical row first) before the top is laid out on it.
+
+.. image:: pictures/odtu_top_place.png
+   :width: 300
 
 Sign-off's slack, electrical and clocks checks on the rebuilt slice (``slice75_t``, -j 4) pass:
 
@@ -214,7 +252,8 @@ slice's route. Its mutants are those of run 74 at both levels: at the top the su
 What was not run
 ----------------
 
-* The top went no further than its placement in this session. Its tree, global route, clock aim,
+* The top went no further than its placement in this session, and its tree stage was stopped
+  after 5 minutes to run the comparison above. Its tree, global route, clock aim,
   repairs, detailed route and ECO, its sign-off and flat timing are all still to run on the new
   RTL, so no pending row of the top changed its figures except the cell count.
 * The spare-entry fix was tried in a copy of the RTL only. It is not in main, since the slice

@@ -82,3 +82,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 74,735dd4d,odtu_top,mutants,,,,not routed,not routed,,,"bench checks for control survivors: 26 of 30 and 18 of 20 (26 and 14 before), 3,066 s at -j 4; 98, 99 (aligned), 100, 107 (tx_starve) caught; 91 equivalent (Yosys induction); 6 and 105 without a check; 1,631,736 cycles (+0.24%); two probes fail on the unmutated RTL (tributary underrun counts under a fabric stall, zeros before a restart)"
 75,438f5aa (RTL); 5c268a1 (bench),odtu_top,bench and RTL,,,,not routed,not routed,,148386,"tx pending counters 6 bits (were 4, saturated under a full fabric stall: tributary 5 lost 17 of 1,477 underruns), rx 5; tx_starve ends with a full stall; known cases tx_starve:0:stall_exact (spare entries of the slice tx fetch reused while their consumes wait, fix tried in a copy only) and tx_skew:150 fail; 1,640,268 cycles; CI trial 9 of 9 in 2,690 s"
 75,bddb097,odtu_slice,"rebuild from an empty build/ (base, eco2, eco3, views)",+0.802,0,+0.243 (hold at FF),0,0,,65319,"run 58's layout again: sign-off slack, electrical and clocks pass; 4 h 36 min beside other work; latency 254.2 ps"
+75,6fbc643,odtu_top,placement,-283.5,-32.05,,not routed,not routed,117955,148386,"wider pending counters; worst u_tx_store.cfg_valid_q to mark_cleared_q[2] through five placement buffers; rx compare_trib_q[0] -197.5; routability ended at weighted congestion 1.21; the previous RTL (883aaf3) placed with the same flow in a scratch build at -97.8 ps and -19.93 ns (117,051 um2, congestion 1.115)"

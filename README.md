@@ -73,9 +73,10 @@ saturated the 4-bit tx counter of a 20-slot tributary and lost 17 of its 1,477 u
 bench now ends `tx_starve` with such a stall, and two faults that the new checks find stay in as
 failing known cases (below). The top's clock aim after the global route takes run 73's
 extraction offsets, its SLVT round covers paths under 40 ps, and its ECO gained a first SLVT
-stage on the extracted layout and reroutes the nets of the route's own violations. The top had
-reached its placement when the session's time ran out, so no top figure here is of the new RTL
-yet.
+stage on the extracted layout and reroutes the nets of the route's own violations. The new top
+placed at -283.5 ps and -32.1 ns at SS, where the previous RTL placed at -97.8 ps and -19.9 ns
+with the same flow, so the counter fix must be made cheaper before the top is routed on it. No
+routed top figure here is of the new RTL.
 
 The RTL was frozen at c611396, whose RTL equals that of 6b3bb51, which every layout above was
 built from. Later RTL changes need a reason from a report, a review or a failing test. The top's
