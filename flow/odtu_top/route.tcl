@@ -13,3 +13,18 @@ set_global_routing_layer_adjustment M4 0.20
 # the SRAMs' rows, where M6 is the only horizontal layer.
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# Incremental routes allow congestion
+# The flow closes its power-recovery step with an incremental route that stops
+# on any overflow left (GRT-0116), after the full route has been allowed it.
+# In run 78 that lost a two-hour route with 3 overflowed edges, so each of the
+# flow's incremental routes here takes -allow_congestion as the full one does.
+if {[info commands ::odtu_global_route] eq ""} {
+  rename ::global_route ::odtu_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::odtu_global_route {*}$args
+  }
+}
