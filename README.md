@@ -53,8 +53,8 @@ Eight known cases and the slice-alone bench still fail on main's RTL, as listed 
 | `fetch_back_to_back` | tributary 28 underruns at frame 63 (run 76: words of spanning tributaries 70 and 28 out of order) | one framer back to back and another spreading put the leading slice up to 170 words ahead, and a spanning tributary then needs about ts + 1 tx rows, more than the region rule gives |
 | `fetch_full_line` | tributary 3 (all 20 slots of line 0 in 7 rows) underruns | the requests are not ordered by how close each word is to its line time, and the slot window spans two region lengths |
 | `fetch_framer_away` | tributary 8 underruns while framer 1 is away | as `fetch_full_line` |
-| `fetch_stall_order` | TX_TRIB_UNDERRUNS[27] reads 669 for 670 zeros after the first stall | the store's side was mended in run 77 (early consumes of the next two laps were lost); what remains is in the slice: with its ring full and every spare entry busy, it sends no request for a word, so the line sends a zero that the top never counts |
-| `cm_client` | a 94.7% client of tributary 19 backs up to 69 words at Cm 952 | traced: the slice sends no request for row 80's lap 0, bank 0 (its ring full, every spare busy), so the row retires only at the consume of lap 4 and the credits stop meanwhile; the store's lost early consumes of run 76 are mended |
+| `fetch_stall_order` | TX_TRIB_UNDERRUNS[27] reads 669 for 670 zeros after the first stall | the store's side was mended in run 77; in the slice, a word that finds its ring entry taken and every spare busy gets no request, so the line sends a zero that the top never counts. Run 78's probe found two causes: the ring lookup reads entry state a cycle old, so an entry freed in that cycle still looks taken, and missed reads hold 14 to 33 ring entries while they wait in their bank lists. A trial that counts the freed entry and queues up to 16 such words for the next free spare (298 flip-flops, not in main's RTL) passed this case and the 12 runs |
+| `cm_client` | a 94.7% client of tributary 19 backs up to 69 words at Cm 952 | the slice sends no request for row 80's lap 0, bank 0, as in `fetch_stall_order` (its entry was freed in the lookup cycle and looked taken). With run 78's trial of that fix the case fails later (one-slot tributaries underrun from frame 140, the Cm having fallen to 890 for a client of 901.5 words a multiframe), which points at the tx Cm's gain and set point |
 | `tx_skew:150` | TX_TRIB_UNDERRUNS[25] reads 11 for 10 zeros | the top stops leaving out a returning line's consumes 11 cycles after its restart frame starts, and a consume of the frame before that lost an arbitration comes later |
 | `rx_line_silent` | line 1's tributaries lose rows while line 3 is silent | the 20-slot tributary's words of one slice all go to one bank, and a probe of main's RTL (run 78) saw the first refusal about 100 cycles into the silence and slice 1's bank-2 list of 32 overflow 79 cycles later, 200 cycles before line 3 loses its lock; each slice would have to hold about 58 refused words of one bank by then, so no order of release fits 32 entries a bank, and staging entries shared by the banks (tried in run 78, about 1,030 more flip-flops) passed this case but let a word four laps ahead take a refused word's place in three of the 12 runs |
 | `rx_back_to_back` | slice 3's bank list overflows and line 3 is taken down | the back-to-back line brings a word every cycle of its frame and the slice makes one request a cycle, so each refusal costs a request slot until the frame's idle part (10 to 15 refusals in 100 cycles in run 78's probe, mostly first offers of spanning tributaries whose rows wait for the lagging lines); the region rule does not cover back-to-back delivery (Plan, Region sizes), and the case gives tributary 61 ts rows where the plan recommends ts + 1; releasing refused words out of order (run 77) or sharing the entries (run 78) still overflowed |
