@@ -8,7 +8,7 @@ ODU tributaries by GMP into the 80 tributary slots of an ODUC4 and back. One sli
 the tributary contexts, the Cm computation, the 512-bit fabric interface and the AXI4-Lite
 registers. The block has 34 SRAM macros.
 
-<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 77, eco3)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_place_run77.png" alt="placement study of the top (run 77)" width="170">
+<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 77, eco3)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_cts_run78.png" alt="the top after its tree (run 78)" width="170">
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 protocol models in `doc/models.rst` and the review table in `doc/design_review.rst`.
@@ -36,11 +36,12 @@ electrical and record (whose figures were then renewed with `--record`): setup m
 parked and follow-up registers), hold by 11.1 ps on one scan input, and 14 pins exceed the slew
 limit. Each ECO after the route read well on its estimates and lost 30 to 60 ps in its own
 route, and the fourth (`make slice-eco4`) came out worse, so it was not adopted. The top has not
-been laid out from main's RTL. Three placements of its new RTL in scratch builds, with views
-from the slice's global route, led to the per-counter incrementers of run 77 and now read
--237.4 ps and TNS -182.8 ns before any repair. The top's own placement on the eco3 slice's views
-reads -236.4 ps and -179.1 ns (run 77), and its tree, global route and repairs come next. The top's
-routed figures below are of run 73, of d615ae0's RTL, and that layout is gone.
+been routed from main's RTL. Its own placement on the eco3 slice's views reads -236.4 ps and
+-179.1 ns before any repair (run 77). Its tree (run 78) needed 8,025 hold buffers against the
+clock aim's estimate of the top's registers, which the tree's own reading puts later, and its
+global route took two hours and left 3 overflowed edges. The repairs after the global route, the
+detailed route and the top's sign-off come next. The top's routed figures below are of run 73,
+of d615ae0's RTL, and that layout is gone.
 
 The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` and
 `flow/odtu_slice/eco_stopped_pins.txt` with `flow/lib/eco_close.tcl`) runs at d615ae0 with
@@ -131,7 +132,7 @@ detailed route without violations (run 62).
 Open: the faults of the known cases above, the slice's last 38.9 ps of setup, 11.1 ps of hold
 and 14 slew pins (run 77), the top's layout from main's RTL and its sign-off, the top's timing
 (its placement study reads -237.4 ps before any repair; run 73's routed top of d615ae0's RTL
-missed setup by 127.1 ps at SS and hold by up to 27 ps), the top's cell count (more than three
+missed setup by 127.1 ps at SS and hold by up to 27 ps; run 78's tree needed 8,025 hold buffers), the top's cell count (more than three
 times its ceiling; run 19 shows where the cells go), bench time (the design's RTL, not the
 bench, takes 95% of it, run 72), the top's IR drop and the combined one, flat timing and the
 slices' clock offsets in the top with the one rebudget after them, and `make signoff` from a
