@@ -2,8 +2,8 @@ Run 78: the top's tree and global route from main's RTL
 =======================================================
 
 This run took the top on from run 77's placement (181,353 cells, views of the eco3 slice, latency
-265.2 ps) through its tree and global route, at 9e119fb's inputs and 8 threads. It did not reach
-the detailed route. The slice was not changed, so its views and layout stay those of run 77.
+265.2 ps) through its tree and global route, at 9e119fb's inputs and 8 threads. Both global routes
+stopped in the flow's steps after the route, so it did not reach the repairs or the detailed route. The slice was not changed, so its views and layout stay those of run 77.
 
 Tree
 ----
@@ -53,7 +53,21 @@ left lay along the slices' east edge (x = 160 to 200 um), where the 8,025 hold b
 The stage then stopped in the flow's own power-recovery step, whose incremental route does not
 allow congestion (GRT-0116), and its database was lost. ``flow/odtu_top/route.tcl`` now gives
 each of the flow's incremental routes ``-allow_congestion`` as the full route has, and the stage
-ran again from the tree database.
+ran again from the tree database. The second route repeated the first (2 h 18 min, the same 3
+edges and 4,020,084 um of wire), passed the power-recovery route, found no antenna violation, and
+then stopped where the flow estimates parasitics from the global route:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO ANT-0002] Found 0 net violations.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Its database was lost too. The route hook now also writes ``5_1_grt_full.odb`` as soon as the
+full route ends, so that the next attempt keeps the route whatever the later steps do. That write
+has not run yet, and whether the saved database keeps the routes for the repair session is not
+known. Leaving the overflow behind (fewer hold buffers along the slices' edge) is the other way.
 
 Slice probes
 ------------

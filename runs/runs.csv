@@ -92,5 +92,5 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 77,3faa8a1,odtu_top,placement study (views from the slice's global route; no repair),-237.4,-182.8,,,not routed,,181353,"per-counter incrementers and per-row retire; the same study read -350.8 ps / -323.2 ns with shared incrementers (174,548 cells) and -246.5 ps / -40.4 ns before the per-row retire (179,462 cells)"
 77,6b913ad,odtu_top,mutants,,,,not routed,not routed,,,"26 of 30 and 18 of 20 (signoff --only design,bench,coverage,mutants); survivors 6, 17, 22, 24; 91, 105"
 78,361cdc0,odtu_top,tree (own reading of 4_cts at SS with placement parasitics and the flow's SDC),-297.2,-603.2,-46.2 (SS),not routed,not routed,,181353,"8,025 hold buffers after the tree (3,948 ends at -97.1 ps before); register clock pins 622.5 to 866.9 ps (median 803.9) against the aim's 705.7"
-78,9e119fb,odtu_top,global route,,,,3,not routed,,181353,"2 h 7 min with 30 extra rounds; the first route stopped in the flow's power-recovery route (GRT-0116) and was lost"
+78,9e119fb,odtu_top,global route,,,,3,not routed,,181353,"2 h 7 min with 30 extra rounds; the first route stopped in the flow's power-recovery route (GRT-0116), the second (2 h 18 min, same result) at the parasitics after the antenna check (EST-0005); both databases lost"
 78,trial RTL outside main,odtu_top,placement study (eco3 views; no repair),-249.9,-31.9,,not routed,not routed,123337,181126,"per-unit reset copies, one-hot tributary and row state, deferred pointer wraps; 725 failing ends against 3,369; 12 runs pass; the tx store's slice lookup fell to -249.9 ps from -75.5"

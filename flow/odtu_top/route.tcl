@@ -14,11 +14,14 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.05
 
-# Incremental routes allow congestion
+# Incremental routes allow congestion, and the full route is saved
 # The flow closes its power-recovery step with an incremental route that stops
 # on any overflow left (GRT-0116), after the full route has been allowed it.
 # In run 78 that lost a two-hour route with 3 overflowed edges, so each of the
 # flow's incremental routes here takes -allow_congestion as the full one does.
+# The rerun then stopped after the antenna check, where the parasitics found no
+# routes (EST-0005), so the full route is written to 5_1_grt_full.odb as soon
+# as it ends.
 if {[info commands ::odtu_global_route] eq ""} {
   rename ::global_route ::odtu_global_route
   proc ::global_route {args} {
@@ -26,5 +29,8 @@ if {[info commands ::odtu_global_route] eq ""} {
       lappend args -allow_congestion
     }
     ::odtu_global_route {*}$args
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+      write_db $::env(RESULTS_DIR)/5_1_grt_full.odb
+    }
   }
 }

@@ -39,8 +39,9 @@ route, and the fourth (`make slice-eco4`) came out worse, so it was not adopted.
 been routed from main's RTL. Its own placement on the eco3 slice's views reads -236.4 ps and
 -179.1 ns before any repair (run 77). Its tree (run 78) needed 8,025 hold buffers against the
 clock aim's estimate of the top's registers, which the tree's own reading puts later, and its
-global route took two hours and left 3 overflowed edges. The repairs after the global route, the
-detailed route and the top's sign-off come next. The top's routed figures below are of run 73,
+global route took two hours and left 3 overflowed edges. Both global routes then stopped in the
+flow's own steps after the route (GRT-0116, then EST-0005) before the database was written. The
+repairs after the global route, the detailed route and the top's sign-off come next. The top's routed figures below are of run 73,
 of d615ae0's RTL, and that layout is gone.
 
 The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` and
