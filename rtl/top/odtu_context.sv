@@ -92,6 +92,7 @@ module odtu_context #(
   logic        issue_reg;
   logic        issue_eng;
   logic        issue_flush;
+  logic        flush_free;
 
   logic        s1_valid;
   logic [1:0]  s1_op;
@@ -113,6 +114,7 @@ module odtu_context #(
   logic [PENDING_BITS-1:0] pending_b [TRIBS];
   logic [5:0]  flush_row;
   logic [5:0]  next_flush_row;
+  logic [HALF_TRIBS-1:0] flush_select_q;
   logic [HALF_TRIBS-1:0] row_busy;
   logic [HALF_TRIBS-1:0] row_urgent;
   logic [HALF_TRIBS-1:0] row_critical;
@@ -175,7 +177,7 @@ module odtu_context #(
 
   // Port arbitration
   // The high counters are given an array of their own, so that flush_row selects them without
-  // an adder in front of the multiplexer.
+  // an adder in front of the selection.
   logic [PENDING_BITS-1:0] pending_a_high [HALF_TRIBS];
   logic [PENDING_BITS-1:0] pending_b_high [HALF_TRIBS];
 
@@ -186,15 +188,27 @@ module odtu_context #(
     end
   end
 
-  assign take_a_low = pending_a[{1'b0, flush_row}];
-  assign take_b_low = pending_b[{1'b0, flush_row}];
-  assign take_a_high = pending_a_high[flush_row];
-  assign take_b_high = pending_b_high[flush_row];
-  assign flush_wanted = row_busy[flush_row];
+  // flush_row is also held one-hot, so that its counts and the counters it clears are picked
+  // by AND-OR terms rather than by the binary row, whose bits reached all 80 counters.
+  always_comb begin
+    take_a_low = '0;
+    take_b_low = '0;
+    take_a_high = '0;
+    take_b_high = '0;
+    for (int row = 0; row < HALF_TRIBS; row++) begin
+      take_a_low = take_a_low | (pending_a[row] & {PENDING_BITS{flush_select_q[row]}});
+      take_b_low = take_b_low | (pending_b[row] & {PENDING_BITS{flush_select_q[row]}});
+      take_a_high = take_a_high | (pending_a_high[row] & {PENDING_BITS{flush_select_q[row]}});
+      take_b_high = take_b_high | (pending_b_high[row] & {PENDING_BITS{flush_select_q[row]}});
+    end
+  end
+
+  assign flush_wanted = |(row_busy & flush_select_q);
   assign can_issue = ready && !s1_valid && !(s2_valid && s2_write);
   assign issue_reg = can_issue && reg_pending;
   assign issue_eng = can_issue && !reg_pending && eng_pending;
-  assign issue_flush = can_issue && !reg_pending && !eng_pending && flush_wanted;
+  assign flush_free = can_issue && !reg_pending && !eng_pending;
+  assign issue_flush = flush_free && flush_wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,6 +217,7 @@ module odtu_context #(
       reg_pending <= 1'b0;
       eng_pending <= 1'b0;
       flush_row <= '0;
+      flush_select_q <= HALF_TRIBS'(1);
     end else begin
       if (!ready) begin
         init_row <= init_row + 7'd1;
@@ -219,6 +234,7 @@ module odtu_context #(
         eng_pending <= 1'b0;
       end
       flush_row <= next_flush_row;
+      flush_select_q <= HALF_TRIBS'(1) << next_flush_row;
     end
   end
 
@@ -354,7 +370,15 @@ module odtu_context #(
       end
     end
 
-    assign lines_now = (s2_op == OP_REG) ? lines_table[access_trib] : lines_table[eng_trib];
+    logic [3:0] lines_access;
+    logic [3:0] lines_engine;
+
+    // Both tributaries are looked up and the operation picks between the results, so that it
+    // does not steer the table's 80-way select. The pick is written as AND-OR terms, since
+    // synthesis otherwise shares one select between the two lookups.
+    assign lines_access = lines_table[access_trib];
+    assign lines_engine = lines_table[eng_trib];
+    assign lines_now = (lines_access & {4{s2_op == OP_REG}}) | (lines_engine & {4{s2_op != OP_REG}});
   end else begin : g_rx_lines
     assign lines_now = rdata_q[LINES_LSB +: 4];
   end
@@ -473,8 +497,10 @@ module odtu_context #(
     end else if (issue_eng) begin
       sram_en = 1'b1;
       sram_addr = eng_trib;
-    end else if (issue_flush) begin
-      sram_en = 1'b1;
+    end else if (flush_free) begin
+      // The address does not wait for the row's own counts, since the macro ignores it unless
+      // enabled
+      sram_en = flush_wanted;
       sram_addr = COUNTER_BASE + {1'b0, flush_row};
     end
   end
@@ -508,7 +534,8 @@ module odtu_context #(
     for (int trib = 0; trib < TRIBS; trib++) begin
       logic taken;
       next_b[trib] = (pending_b[trib] == PENDING_MAX) ? PENDING_MAX : pending_b[trib] + 1'b1;
-      taken = issue_flush && (7'(trib) == {1'b0, flush_row} || 7'(trib) == {1'b0, flush_row} + 7'(HALF_TRIBS));
+      // flush_wanted at the selected row is that row's own busy flag
+      taken = flush_free && flush_select_q[trib % HALF_TRIBS] && row_busy[trib % HALF_TRIBS];
       hit_a[trib] = |count_a[trib];
       hit_b[trib] = ev_b_valid && ev_b_trib == 7'(trib);
       reset_a[trib] = taken || (clear_a && clear_trib == 7'(trib));

@@ -132,6 +132,7 @@ module odtu_rx_store
   logic [ROWS-1:0][1:0] lap_q;
   logic [ROWS-1:0][1:0] age_q;
   logic [ROWS-1:0]      next_q;
+  logic [ROWS-1:0]      next_now;
   logic [ROWS-1:0]      queued_q;
   logic [ROWS-1:0]      recent_q;
   logic [ROWS-1:0]      awaited_q;
@@ -186,14 +187,13 @@ module odtu_rx_store
   logic [ROWS-1:0] quiet;
   logic [ROWS-1:0] complete;
   logic [ROWS-1:0] partial;
-  logic [ROWS-1:0] aged;
+  logic [ROWS-1:0] row_ready_q;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       quiet[r] = fresh_q[r] | armed_q[r];
       complete[r] = &full_q[r];
       partial[r] = |full_q[r] & ~complete[r];
-      aged[r] = age_q[r][1] & (partial[r] | (awaited_q[r] & ~complete[r]));
     end
   end
 
@@ -202,7 +202,6 @@ module odtu_rx_store
   logic [6:0] cfg_trib_q;
   logic       cfg_enable_q;
   logic [6:0] cfg_base_q;
-  logic [7:0] cfg_rows_q;
   logic [3:0] cfg_lines_q;
 
   always_ff @(posedge clk) begin
@@ -217,13 +216,11 @@ module odtu_rx_store
       cfg_trib_q <= cfg_trib;
       cfg_enable_q <= cfg_enable;
       cfg_base_q <= cfg_base;
-      cfg_rows_q <= cfg_rows;
       cfg_lines_q <= cfg_lines;
     end
   end
 
-  logic [7:0]      region_end;
-  logic [6:0]      region_last;
+  logic [6:0]      region_last_q;
   logic [7:0]      arriving_end;
   logic [ROWS-1:0] below_base;
   logic [ROWS-1:0] below_end;
@@ -232,8 +229,8 @@ module odtu_rx_store
   logic [ROWS-1:0] region_first;
   logic [ROWS-1:0] region_final;
 
-  // The region's row mask is made from the configuration as it arrives and registered with it,
-  // to keep the adder and the row compares off the update of every row.
+  // The region's row mask and last row are made from the configuration as it arrives and
+  // registered with it, to keep the adder and the row compares off the update of every row.
   assign arriving_end = {1'b0, cfg_base} + cfg_rows;
   assign below_base = rows_below(cfg_base);
   assign below_end = rows_below(arriving_end[6:0]);
@@ -248,14 +245,14 @@ module odtu_rx_store
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_we)
+    if (cfg_we) begin
       region_q <= region_next;
+      region_last_q <= arriving_end[6:0] - 7'd1;
+    end
   end
 
-  assign region_end = {1'b0, cfg_base_q} + cfg_rows_q;
-  assign region_last = region_end[6:0] - 7'd1;
   assign region_first = row_decode(cfg_base_q);
-  assign region_final = row_decode(region_last);
+  assign region_final = row_decode(region_last_q);
 
   // Row lookups, one per slice
   // The rows are looked up by each slice's registered request in parallel with the arbiter,
@@ -457,6 +454,9 @@ module odtu_rx_store
   logic            queue_pop;
   logic            head_valid;
   logic [6:0]      head_row;
+  logic [ROWS-1:0] head_onehot;
+  logic [6:0]      head_trib;
+  logic            head_last;
 
   logic [ROWS-1:0] readable;
 
@@ -481,10 +481,10 @@ module odtu_rx_store
       logic chain;
       logic prior;
       prior = queued_q[(r + ROWS - 1) % ROWS] | push_mask[(r + ROWS - 1) % ROWS];
-      ready = assigned_q[r] & (complete[r] | aged[r]);
+      ready = assigned_q[r] & row_ready_q[r];
       chain = ~first_q[r] & prior;
-      readable[r] = ready & next_q[r];
-      candidate[r] = ready & ~queued_q[r] & ~push_mask[r] & (next_q[r] | chain);
+      readable[r] = ready & next_now[r];
+      candidate[r] = ready & ~queued_q[r] & ~push_mask[r] & (next_now[r] | chain);
     end
   end
 
@@ -525,8 +525,19 @@ module odtu_rx_store
     .pop        (queue_pop),
     .head_valid (head_valid),
     .head_data  (head_row),
+    .head_onehot (head_onehot),
     .full       (queue_full)
   );
+
+  // Head row's tributary and last flag, gathered over its one-hot
+  always_comb begin
+    head_trib = '0;
+    head_last = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      head_trib = head_trib | (trib_q[r] & {7{head_onehot[r]}});
+      head_last = head_last | (last_q[r] & head_onehot[r]);
+    end
+  end
 
   // Fabric stall and fill timers
   // Both limit compares are made on the counts' next values and registered, so that the
@@ -623,9 +634,9 @@ module odtu_rx_store
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       sel_row_q <= head_row;
-      sel_onehot_q <= row_decode(head_row);
-      sel_trib_q <= trib_q[head_row];
-      sel_last_q <= last_q[head_row];
+      sel_onehot_q <= head_onehot;
+      sel_trib_q <= head_trib;
+      sel_last_q <= head_last;
     end
   end
 
@@ -645,8 +656,8 @@ module odtu_rx_store
   logic            hunt_go_q;
 
   always_comb begin
-    sel_trib_next = queue_pop ? trib_q[head_row] : sel_trib_q;
-    wrap_next = queue_pop ? head_valid & last_q[head_row] : sel_valid_q & sel_last_q;
+    sel_trib_next = queue_pop ? head_trib : sel_trib_q;
+    wrap_next = queue_pop ? head_valid & head_last : sel_valid_q & sel_last_q;
     hunt_any = hunt_found | hunt_wait_q;
     hunt_next = hunt_found ? hunt_trib : hunt_trib_q;
   end
@@ -681,7 +692,7 @@ module odtu_rx_store
 
   logic [ROWS-1:0] hunted;
 
-  assign hunted = same_trib & next_q & ~complete & {ROWS{hunt_go_q}};
+  assign hunted = same_trib & next_now & ~complete & {ROWS{hunt_go_q}};
 
   // Row state update
   logic [ROWS-1:0] acted;
@@ -722,7 +733,7 @@ module odtu_rx_store
     acted = sel_onehot_q & sel_open & {ROWS{act_allowed}};
     dropped = sel_onehot_q & ~(sel_open & {ROWS{enable_q}}) & {ROWS{sel_valid_q}};
     if (sel_last_q)
-      follow = first_q & same_trib & {ROWS{act}};
+      follow = '0;
     else
       follow = {acted[ROWS-2:0], acted[ROWS-1]};
     assign_row = region_q & {ROWS{cfg_valid_q & cfg_enable_q}};
@@ -730,6 +741,68 @@ module odtu_rx_store
     for (int r = 0; r < ROWS; r++)
       restart_row[r] = assigned_q[r] & (~enable_q | (first_start & (|(lines_q[r] & pending_q) | armed_q[r])));
     clearing = assign_row | release_row | restart_row;
+  end
+
+  // Ready flags
+  // A row is ready when it is complete, or partly written or awaited and aged past the fill
+  // limit. The flag is registered from the row's next full, age and awaited state, so that the
+  // read decision's gather over the selected row starts one gate after a flop. A newly awaited
+  // row is left out of that state, since it is either empty with its age cleared or partly
+  // written, and in both cases the mark cannot change the flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_ready_q <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        logic [3:0] full_next;
+        logic [1:0] age_next;
+        logic       awaited_next;
+
+        full_next = acted[r] ? 4'd0 :
+                    full_q[r] | {write_onehot[3][r], write_onehot[2][r], write_onehot[1][r], write_onehot[0][r]};
+        awaited_next = awaited_q[r] & ~acted[r];
+        if (!partial[r] && !awaited_q[r])
+          age_next = '0;
+        else if (tick && !age_q[r][1])
+          age_next = age_q[r] + 2'd1;
+        else
+          age_next = age_q[r];
+        row_ready_q[r] <= ~clearing[r] &
+                          ((&full_next) | (age_next[1] & ~(&full_next) & ((|full_next) | awaited_next)));
+      end
+    end
+  end
+
+  // Wrap to the first row
+  // When the last row of a region is read or dropped, the first row of its tributary becomes the
+  // next row. It is marked a cycle later and read back through next_now in the meantime, which
+  // equals next_q as if the mark had been made at once. Set in the same cycle, the mark waited
+  // for the read decision and then fanned out to every row, the worst placed path of run 77.
+  // The decision is registered in eight copies of sixteen rows each.
+  localparam int WRAP_COPIES = 8;
+
+  logic [ROWS-1:0]        wrap_target_q;
+  logic [WRAP_COPIES-1:0] wrap_act_q;
+  logic [ROWS-1:0]        wrapped;
+
+  for (genvar k = 0; k < WRAP_COPIES; k++) begin : g_wrap_act
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        wrap_act_q[k] <= 1'b0;
+      else
+        wrap_act_q[k] <= act;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wrap_target_q <= first_q & same_trib & ~clearing & {ROWS{sel_last_q}};
+  end
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++)
+      wrapped[r] = wrap_target_q[r] & wrap_act_q[r / (ROWS / WRAP_COPIES)];
+    next_now = next_q | wrapped;
   end
 
   // Whether each slice's row is cleared is made from that row's own flags, gathered in the
@@ -890,6 +963,8 @@ module odtu_rx_store
             next_q[r] <= 1'b1;
           else if (acted[r])
             next_q[r] <= 1'b0;
+          else
+            next_q[r] <= next_now[r];
           recent_q[r] <= recent_q[r] & |(lines_q[r] & wait_q);
         end
       end

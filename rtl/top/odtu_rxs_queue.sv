@@ -10,6 +10,7 @@ module odtu_rxs_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [2**WIDTH-1:0] head_onehot,
   output logic             full
 );
 
@@ -50,6 +51,15 @@ module odtu_rxs_queue #(
   always_ff @(posedge clk) begin
     head_q <= do_pop ? head_move : head_stay;
   end
+
+  // The head is also kept one-hot, so that the row lookups behind the queue take no decoder.
+  logic [2**WIDTH-1:0] onehot_q;
+
+  always_ff @(posedge clk) begin
+    onehot_q <= do_pop ? (2**WIDTH)'(1) << head_move : (2**WIDTH)'(1) << head_stay;
+  end
+
+  assign head_onehot = onehot_q;
 
   assign head_data = head_q;
   assign full = (count_q == (POINTER_BITS+1)'(DEPTH));

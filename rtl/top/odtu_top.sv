@@ -188,13 +188,34 @@ module odtu_top (
   );
 
   // The extra register is ORed with scan_mode so that shifting through it never resets the core.
-  logic core_rst_q;
+  // It is kept in one copy per unit, since a single flop took about 800 ps at the top's placement
+  // to reach the synchronous resets of every unit. The copies are kept apart in synthesis.
+  localparam int RESET_SLICE0 = 0;
+  localparam int RESET_SLICE1 = 1;
+  localparam int RESET_SLICE2 = 2;
+  localparam int RESET_SLICE3 = 3;
+  localparam int RESET_BRIDGE = 4;
+  localparam int RESET_RX_CONTEXT = 5;
+  localparam int RESET_RX_CM = 6;
+  localparam int RESET_TX_CONTEXT = 7;
+  localparam int RESET_TX_CM = 8;
+  localparam int RESET_RX_STORE = 9;
+  localparam int RESET_TX_STORE = 10;
+  localparam int RESET_LINES = 11;
+  localparam int RESET_COPIES = 12;
 
-  always_ff @(posedge clk) begin
-    core_rst_q <= core_sync_n;
+  logic [RESET_COPIES-1:0] core_rst_q;
+  logic [RESET_COPIES-1:0] unit_rst_n;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_core_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      core_rst_q[k] <= core_sync_n;
+    end
   end
 
-  assign core_rst_n = core_rst_q | scan_mode;
+  assign unit_rst_n = core_rst_q | {RESET_COPIES{scan_mode}};
+  assign core_rst_n = unit_rst_n[RESET_LINES];
 
   odtu_reset_sync u_axi_reset (
     .clk       (axi_clk),
@@ -209,7 +230,7 @@ module odtu_top (
   // Slices
   odtu_slice u_slice0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RESET_SLICE0]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .scan_in      (scan_in[3:0]),
@@ -270,7 +291,7 @@ module odtu_top (
 
   odtu_slice u_slice1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RESET_SLICE1]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .scan_in      (scan_in[7:4]),
@@ -331,7 +352,7 @@ module odtu_top (
 
   odtu_slice u_slice2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RESET_SLICE2]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .scan_in      (scan_in[11:8]),
@@ -392,7 +413,7 @@ module odtu_top (
 
   odtu_slice u_slice3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RESET_SLICE3]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .scan_in      (scan_in[15:12]),
@@ -568,7 +589,7 @@ module odtu_top (
 
   odtu_reg_bridge u_reg_bridge (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RESET_BRIDGE]),
     .req             (bridge_req),
     .req_write       (bridge_write),
     .req_addr        (bridge_addr),
@@ -814,7 +835,7 @@ module odtu_top (
     .PENDING_BITS (5)
   ) u_rx_context (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RESET_RX_CONTEXT]),
     .ready           (rx_ready),
     .reg_valid       (rx_reg_valid),
     .reg_write       (ctx_write),
@@ -856,7 +877,7 @@ module odtu_top (
 
   odtu_rx_cm u_rx_cm (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RESET_RX_CM]),
     .ready           (rx_ready),
     .enable          (rx_enable),
     .window_open     (rx_open),
@@ -915,7 +936,8 @@ module odtu_top (
   logic [7:0]  tx_cfg_rows;
   logic [3:0]  tx_cfg_lines;
   logic        tx_cfg_cleared;
-  logic [6:0]  tx_fill_trib;
+  logic [6:0]  tx_fill_store_trib;
+  logic [79:0] tx_fill_select;
   logic [7:0]  tx_fill_rows;
   logic [9:0]  tx_fill_words;
   logic [14:0] tx_fill_arrivals;
@@ -937,7 +959,7 @@ module odtu_top (
     .A_PORTS      (4)
   ) u_tx_context (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RESET_TX_CONTEXT]),
     .ready           (tx_ready),
     .reg_valid       (tx_reg_valid),
     .reg_write       (ctx_write),
@@ -979,14 +1001,15 @@ module odtu_top (
 
   odtu_tx_cm u_tx_cm (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[RESET_TX_CM]),
     .ready         (tx_ready),
     .enable        (tx_enable),
     .window_open   (tx_open),
     .open_pulse    (tx_open_pulse),
     .restart_lines (tx_restart),
     .line_ready    (tx_qualified),
-    .fill_trib     (tx_fill_trib),
+    .fill_store_trib (tx_fill_store_trib),
+    .fill_select   (tx_fill_select),
     .fill_rows     (tx_fill_rows),
     .fill_words    (tx_fill_words),
     .fill_arrivals (tx_fill_arrivals),
@@ -1044,7 +1067,7 @@ module odtu_top (
   // Elastic stores
   odtu_rx_store u_rx_store (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n[RESET_RX_STORE]),
     .req_valid        (rxw_valid),
     .req_bank         (rxw_bank),
     .req_row          (rxw_row),
@@ -1079,7 +1102,7 @@ module odtu_top (
 
   odtu_tx_store u_tx_store (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n[RESET_TX_STORE]),
     .req_valid         (txr_valid),
     .req_consume       (txr_consume),
     .req_bank          (txr_bank),
@@ -1115,7 +1138,8 @@ module odtu_top (
     .ev_underrun_trib  (tx_underrun_trib),
     .ev_late_valid     (tx_late_valid),
     .ev_late_trib      (tx_late_trib),
-    .fill_trib         (tx_fill_trib),
+    .fill_trib         (tx_fill_store_trib),
+    .fill_select       (tx_fill_select),
     .fill_take         (tx_fill_take),
     .fill_rows         (tx_fill_rows),
     .fill_words        (tx_fill_words),

@@ -18,7 +18,8 @@ module odtu_tx_cm (
   input  logic [3:0]  restart_lines,
   input  logic [3:0]  line_ready,
 
-  output logic [6:0]  fill_trib,
+  output logic [6:0]  fill_store_trib,
+  output logic [79:0] fill_select,
   input  logic [7:0]  fill_rows,
   input  logic [9:0]  fill_words,
   input  logic [14:0] fill_arrivals,
@@ -84,6 +85,7 @@ module odtu_tx_cm (
   logic [6:0]  carry_now;
   logic [6:0]  carry_next;
   logic [19:0] numerator;
+  logic [6:0]  fill_trib;
 
   logic        calc_start;
   logic        calc_done;
@@ -187,6 +189,39 @@ module odtu_tx_cm (
 
   assign eng_trib = fill_trib;
 
+  // Swept tributary
+  // The store gets its own copies of the tributary, binary and one-hot, because the engine's
+  // register fanned out to the store's 80 arrival counters and took about 450 ps of buffers there.
+  logic [6:0] fill_trib_next;
+
+  always_comb begin
+    fill_trib_next = fill_trib;
+    if (state == NEXT)
+      fill_trib_next = (fill_trib == LAST_TRIB) ? 7'd0 : fill_trib + 7'd1;
+    if (open_pulse)
+      fill_trib_next = '0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_trib <= '0;
+    else
+      fill_trib <= fill_trib_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_store_trib <= '0;
+      fill_select <= 80'd1;
+    end else begin
+      fill_store_trib <= fill_trib_next;
+      for (int trib = 0; trib < TRIBS; trib++)
+        fill_select[trib] <= fill_trib_next == 7'(trib);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -200,7 +235,6 @@ module odtu_tx_cm (
       fresh <= '0;
       for (int trib = 0; trib < TRIBS; trib++)
         carry_q[trib] <= '0;
-      fill_trib <= '0;
       fill_take <= 1'b0;
       region_start <= 1'b0;
       carry_next <= '0;
@@ -351,7 +385,6 @@ module odtu_tx_cm (
         end
 
         default: begin
-          fill_trib <= (fill_trib == LAST_TRIB) ? 7'd0 : fill_trib + 7'd1;
           sweep_done <= fill_trib == LAST_TRIB;
           state <= IDLE;
         end
@@ -367,7 +400,6 @@ module odtu_tx_cm (
       end
 
       if (open_pulse) begin
-        fill_trib <= '0;
         sweep_done <= 1'b0;
       end
     end

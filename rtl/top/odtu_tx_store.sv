@@ -50,6 +50,7 @@ module odtu_tx_store
   output logic [6:0]          ev_late_trib,
 
   input  logic [6:0]          fill_trib,
+  input  logic [TRIBS-1:0]    fill_select,
   input  logic                fill_take,
   output logic [7:0]          fill_rows,
   output logic [9:0]          fill_words,
@@ -158,6 +159,8 @@ module odtu_tx_store
   logic [ROWS-1:0]           sweep_same_q;
   logic [ROWS-1:0]           fnext_q;
   logic [ROWS-1:0]           rnext_q;
+  logic [ROWS-1:0]           fnext_now;
+  logic [ROWS-1:0]           rnext_now;
   logic [ROWS-1:0]           rwrap_q;
   logic [ROWS-1:0]           missed_q;
   logic [ROWS-1:0][1:0]      owed_q;
@@ -256,7 +259,6 @@ module odtu_tx_store
   logic [6:0] cfg_trib_q;
   logic       cfg_enable_q;
   logic [6:0] cfg_base_q;
-  logic [7:0] cfg_rows_q;
   logic [3:0] cfg_lines_q;
 
   always_ff @(posedge clk) begin
@@ -274,13 +276,11 @@ module odtu_tx_store
       cfg_trib_q <= cfg_trib;
       cfg_enable_q <= cfg_enable;
       cfg_base_q <= cfg_base;
-      cfg_rows_q <= cfg_rows;
       cfg_lines_q <= cfg_lines;
     end
   end
 
-  logic [7:0]      region_end;
-  logic [6:0]      region_last;
+  logic [6:0]      region_last_q;
   logic [7:0]      arriving_end;
   logic [ROWS-1:0] below_base;
   logic [ROWS-1:0] below_end;
@@ -291,8 +291,8 @@ module odtu_tx_store
   logic [ROWS-1:0] assign_row;
   logic [ROWS-1:0] release_row;
 
-  // The region's row mask is made from the configuration as it arrives and registered with it,
-  // to keep the adder and the row compares off the update of every row.
+  // The region's row mask and last row are made from the configuration as it arrives and
+  // registered with it, to keep the adder and the row compares off the update of every row.
   assign arriving_end = {1'b0, cfg_base} + cfg_rows;
   assign below_base = rows_below(cfg_base);
   assign below_end = rows_below(arriving_end[6:0]);
@@ -307,14 +307,14 @@ module odtu_tx_store
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_we)
+    if (cfg_we) begin
       region_q <= region_next;
+      region_last_q <= arriving_end[6:0] - 7'd1;
+    end
   end
 
-  assign region_end = {1'b0, cfg_base_q} + cfg_rows_q;
-  assign region_last = region_end[6:0] - 7'd1;
   assign region_first = row_decode(cfg_base_q);
-  assign region_final = row_decode(region_last);
+  assign region_final = row_decode(region_last_q);
 
   // Row lookups, one per slice
   // As in the rx store, the rows are looked up by each slice's registered request in parallel
@@ -333,26 +333,31 @@ module odtu_tx_store
   // one lap less on a row that retired in the check cycle (retired_q), since the row has moved
   // on to the next lap by then. Each row applies that itself, because selecting the retire of
   // the marked row took over a cycle at the top's placement.
-  logic [3:0]                mark_valid_q;
   logic [3:0][6:0]           mark_row_q;
-  logic [3:0]                mark_cleared_q;
-  logic [3:0][1:0]           mark_distance_q;
+  logic [3:0][15:0]          mark_high_q;
+  logic [3:0][7:0]           mark_low_q;
   logic [ROWS-1:0]           retired_q;
+  logic [3:0]                mark_near_q;
+  logic [3:0]                mark_next_q;
+  logic [3:0]                mark_after_q;
+  logic [3:0]                mark_cleared_q;
   logic [3:0]                mark_near;
   logic [3:0]                mark_next;
   logic [3:0]                mark_after;
   logic [3:0][ROWS-1:0]      mark_onehot;
   logic [1:0][3:0][ROWS-1:0] early_onehot;
 
+  // The marked row is held in two decoded halves and each distance as a flag of its own, so that
+  // each row's match is two gates on registers. Decoded from the binary row and distance at every
+  // row, they took about 350 ps of buffers at the top's placement before the first row gate.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [ROWS-1:0] row;
-      logic            valid;
-      row = row_decode(mark_row_q[b]);
-      valid = mark_valid_q[b] & ~mark_cleared_q[b];
-      mark_near[b] = valid & (mark_distance_q[b] == 2'd0);
-      mark_next[b] = valid & (mark_distance_q[b] == 2'd1);
-      mark_after[b] = valid & (mark_distance_q[b] == 2'd2);
+      for (int r = 0; r < ROWS; r++)
+        row[r] = mark_high_q[b][r / 8] & mark_low_q[b][r % 8];
+      mark_near[b] = mark_near_q[b] & ~mark_cleared_q[b];
+      mark_next[b] = mark_next_q[b] & ~mark_cleared_q[b];
+      mark_after[b] = mark_after_q[b] & ~mark_cleared_q[b];
       mark_onehot[b] = row & ({ROWS{mark_near[b]}} | (retired_q & {ROWS{mark_next[b]}}));
       early_onehot[0][b] = row & ((~retired_q & {ROWS{mark_next[b]}}) | (retired_q & {ROWS{mark_after[b]}}));
       early_onehot[1][b] = row & ~retired_q & {ROWS{mark_after[b]}};
@@ -524,7 +529,7 @@ module odtu_tx_store
       lap_zero[r] = lap_q[r] == 2'd0;
     beat_stale = (|(init_q & beat_same)) | (fab_credit_init & (fab_credit_trib == beat_trib_q)) |
                  (init_last_q & (init_last_trib_q == beat_trib_q));
-    target = fnext_q & beat_same;
+    target = fnext_now & beat_same;
     target_row = row_encode(target);
     target_any = |target;
     target_missed = |(target & missed_q);
@@ -580,7 +585,7 @@ module odtu_tx_store
         near_any[r] = near_any[r] | near_wrap[d][r];
       end
     end
-    near_fetch = fnext_q & missed_q & last_q & near_any & assigned_q;
+    near_fetch = fnext_now & missed_q & last_q & near_any & assigned_q;
     near_retire = empty & last_q & near_any;
     near_fetch_follow = '0;
     near_retire_follow = '0;
@@ -610,6 +615,7 @@ module odtu_tx_store
 
   logic            wrap_act;
   logic [ROWS-1:0] wrap_follow;
+  logic [ROWS-1:0] restart_row;
   logic [ROWS-1:0] retire_follow;
 
   // The row picked in the previous cycle is cleared in this one, so it is masked meanwhile.
@@ -628,7 +634,7 @@ module odtu_tx_store
   end
 
   always_comb begin
-    wrap_wanted = ((fnext_q & missed_q & last_q & ~near_any) | rwrap_q) & assigned_q;
+    wrap_wanted = ((fnext_now & missed_q & last_q & ~near_any) | rwrap_q) & assigned_q;
     class_request[0] = init_q & ~scan_mask_q;
     class_request[1] = wrap_wanted & ~scan_mask_q;
     class_request[2] = owing & assigned_q & ~scan_mask_q;
@@ -740,7 +746,7 @@ module odtu_tx_store
 
   always_comb begin
     scan_trib = trib_q[scan_row_q];
-    scan_missed = |(scan_mask_q & fnext_q & missed_q);
+    scan_missed = |(scan_mask_q & fnext_now & missed_q);
     scan_rwrap = |(scan_mask_q & rwrap_q);
   end
 
@@ -765,6 +771,26 @@ module odtu_tx_store
     retire_follow = first_q & same_trib & {ROWS{retire_wrap_act}};
   end
 
+  // A wrap's move to the first row is registered and applied a cycle later, and fnext_now and
+  // rnext_now read the pointers as if it had been made at once. Made at once, the scanned row's
+  // tributary compare reached every row's pointer update, the worst placed pointer paths of run 77.
+  // A row that is assigned, released or restarted in the wrap's cycle takes no move, as before.
+  logic [ROWS-1:0] fetch_wrap_q;
+  logic [ROWS-1:0] retire_wrap_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_wrap_q <= '0;
+      retire_wrap_q <= '0;
+    end else begin
+      fetch_wrap_q <= wrap_follow & ~assign_row & ~release_row & ~restart_row;
+      retire_wrap_q <= retire_follow & ~assign_row & ~release_row & ~restart_row;
+    end
+  end
+
+  assign fnext_now = fnext_q | fetch_wrap_q;
+  assign rnext_now = rnext_q | retire_wrap_q;
+
   // Rows of the configured tributary, set below
   logic [ROWS-1:0] config_same_q;
 
@@ -788,13 +814,12 @@ module odtu_tx_store
   logic [ROWS-1:0] step;
   logic [ROWS-1:0] step_follow;
   logic [ROWS-1:0] wrap_row;
-  logic [ROWS-1:0] restart_row;
   logic [ROWS-1:0] start_row;
   logic [ROWS-1:0] owe;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      empty[r] = assigned_q[r] & rnext_q[r] &
+      empty[r] = assigned_q[r] & rnext_now[r] &
                  (&(done_q[r] | {mark_onehot[3][r], mark_onehot[2][r], mark_onehot[1][r], mark_onehot[0][r]})) &
                  ~target[r];
       // A tributary restarts once, at the first start of any line of its mask
@@ -807,7 +832,7 @@ module odtu_tx_store
     end
     retire_step = empty & ~last_q;
     retire_shift = {retire_step[ROWS-2:0], retire_step[ROWS-1]};
-    step = fnext_q & missed_q & ~last_q;
+    step = fnext_now & missed_q & ~last_q;
     step_follow = {step[ROWS-2:0], step[ROWS-1]};
     wrap_row = scan_mask_q & {ROWS{wrap_act}};
     assign_row = region_q & {ROWS{cfg_valid_q & cfg_enable_q}};
@@ -847,19 +872,28 @@ module odtu_tx_store
       slice_cleared[i] = |(clearing & req_onehot_q[i]);
   end
 
+  // A consume is marked at exactly one distance, since the lookup's lap compares exclude each
+  // other.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      mark_valid_q <= '0;
-    else
-      for (int b = 0; b < 4; b++)
-        mark_valid_q[b] <= access_mark[b] | (|access_early[b]);
+    if (!rst_n) begin
+      mark_near_q <= '0;
+      mark_next_q <= '0;
+      mark_after_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        mark_near_q[b] <= access_mark[b];
+        mark_next_q[b] <= access_early[b][0];
+        mark_after_q[b] <= access_early[b][1];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       mark_row_q[b] <= access_row[b];
       mark_cleared_q[b] <= slice_cleared[bank_slice[b]];
-      mark_distance_q[b] <= {access_early[b][1], access_early[b][0]};
+      mark_high_q[b] <= 16'd1 << access_row[b][6:3];
+      mark_low_q[b] <= 8'd1 << access_row[b][2:0];
     end
     retired_q <= empty;
   end
@@ -955,15 +989,19 @@ module odtu_tx_store
               written_q[r] <= 1'b1;
           end
 
-          if (beat_follow[r] || step_follow[r] || wrap_follow[r] || near_fetch_follow[r])
+          if (beat_follow[r] || step_follow[r] || near_fetch_follow[r])
             fnext_q[r] <= 1'b1;
           else if ((target[r] && beat_advance) || step[r] || wrap_row[r] || near_fetch[r])
             fnext_q[r] <= 1'b0;
+          else
+            fnext_q[r] <= fnext_now[r];
 
-          if (retire_follow[r] || retire_shift[r] || near_retire_follow[r])
+          if (retire_shift[r] || near_retire_follow[r])
             rnext_q[r] <= 1'b1;
           else if (empty[r] || (retire_wrap_act && scan_mask_q[r]))
             rnext_q[r] <= 1'b0;
+          else
+            rnext_q[r] <= rnext_now[r];
 
           if (empty[r] && last_q[r] && !near_any[r])
             rwrap_q[r] <= 1'b1;
@@ -1134,10 +1172,12 @@ module odtu_tx_store
   // beat's tributary took over a cycle at the top's placement.
   localparam logic [14:0] ARRIVALS_MAX = '1;
 
-  logic [14:0]     arrivals_q [TRIBS];
-  logic            arrive_q;
-  logic [6:0]      arrive_trib_q;
-  logic [14:0]     arrive_next [TRIBS];
+  logic [14:0]      arrivals_q [TRIBS];
+  logic             arrive_q;
+  logic [TRIBS-1:0] arrive_select_q;
+  logic [TRIBS-1:0] arrive;
+  logic [14:0]      arrive_next [TRIBS];
+  logic [14:0]      taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -1146,13 +1186,21 @@ module odtu_tx_store
       arrive_q <= target_any & beat_store;
   end
 
+  // The beat's tributary is decoded as it is registered, so that no compare sits in front of
+  // the counters.
   always_ff @(posedge clk) begin
-    arrive_trib_q <= beat_trib_q;
+    for (int t = 0; t < TRIBS; t++)
+      arrive_select_q[t] <= beat_trib_q == 7'(t);
   end
 
   always_comb begin
-    for (int t = 0; t < TRIBS; t++)
+    for (int t = 0; t < TRIBS; t++) begin
+      arrive[t] = arrive_q & arrive_select_q[t];
       arrive_next[t] = (arrivals_q[t] == ARRIVALS_MAX) ? ARRIVALS_MAX : arrivals_q[t] + 15'd1;
+    end
+    taken = '0;
+    for (int t = 0; t < TRIBS; t++)
+      taken = taken | (arrivals_q[t] & {15{fill_select[t]}});
   end
 
   always_ff @(posedge clk) begin
@@ -1162,13 +1210,13 @@ module odtu_tx_store
       fill_arrivals <= '0;
     end else begin
       for (int t = 0; t < TRIBS; t++) begin
-        if (fill_take && fill_trib == 7'(t))
-          arrivals_q[t] <= 15'(arrive_q && arrive_trib_q == 7'(t));
-        else if (arrive_q && arrive_trib_q == 7'(t))
+        if (fill_take && fill_select[t])
+          arrivals_q[t] <= 15'(arrive[t]);
+        else if (arrive[t])
           arrivals_q[t] <= arrive_next[t];
       end
       if (fill_take)
-        fill_arrivals <= arrivals_q[fill_trib];
+        fill_arrivals <= taken;
     end
   end
 
