@@ -114,9 +114,12 @@ report_clock_latency -include_internal_latency
 
 # Setup repair is held to 200 iterations. On the RTL of ccb1da6 it had not ended
 # after 700, with the worst slack standing at -280 ps on u_tx_fetch.parked.
-# A level may replace both repairs with ODTU_CTS_REPAIR_ARGS, for example hold alone.
+# A level may replace both repairs with ODTU_CTS_REPAIR_ARGS, for example hold
+# alone, or leave both to a later stage with the value none.
 if {[info exists ::env(ODTU_CTS_REPAIR_ARGS)]} {
-  repair_timing_helper {*}$::env(ODTU_CTS_REPAIR_ARGS)
+  if {$::env(ODTU_CTS_REPAIR_ARGS) ne "none"} {
+    repair_timing_helper {*}$::env(ODTU_CTS_REPAIR_ARGS)
+  }
 } else {
   repair_timing_helper -setup -max_iterations 200
   repair_timing_helper -hold

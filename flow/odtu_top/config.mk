@@ -138,10 +138,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export ODTU_CLOCK_TCL = $(ODTU_FLOW)/odtu_top/clock_balance.tcl
 export ODTU_CLOCK_CHAIN_CELL = BUFx12_ASAP7_75t_L
 
-# Only hold is repaired after the tree. Setup repair there ran 130 passes in 15
+# Nothing is repaired after the tree. Setup repair there ran 130 passes in 15
 # minutes on paths 20 or more logic levels deep in the stores and left the
-# worst slack where it was (-836 ps, then -821 ps).
-export ODTU_CTS_REPAIR_ARGS = -hold
+# worst slack where it was (-836 ps, then -821 ps). Hold repair there judged
+# the slices against the tree's own aim, which read the top's registers about
+# 100 ps earlier than the built tree clocks them, and put 8,025 buffers on the
+# slices' rxw_data and fab_tx_data paths along the slices' east edge, where the
+# global route then kept its overflow for two hours (run 78). Hold is repaired
+# after the global route, once the slice pins are aimed again on the router's
+# parasitics (flow/lib/route_repair.tcl).
+export ODTU_CTS_REPAIR_ARGS = none
 export SKIP_REPORT_METRICS = 1
 
 # Routing
