@@ -81,7 +81,6 @@ module odtu_tx_fetch
   logic [6:0]            settle_entry;
   logic                  settle_lost;
   logic                  settle_free;
-  logic                  check_filled;
   logic                  pool_room;
   logic [SLOTS-1:0]      slot_near;
 
@@ -108,9 +107,8 @@ module odtu_tx_fetch
   logic [SLOTS-1:0]      ring_full;
 
   // Ring entry lookup, one stage ahead of the allocation
-  // An entry that the line reads or whose consume is granted in the lookup cycle counts as free,
-  // since the word would otherwise go to a spare and out as zeros. No other word of the same slot
-  // can allocate in between.
+  // The free flag can be one cycle old. An entry freed in that cycle is only missed, and no
+  // other word of the same slot can allocate in between.
   logic                 new_push;
   logic                 new_data;
   logic                 new_free;
@@ -132,7 +130,6 @@ module odtu_tx_fetch
   logic [RING-1:0]      look_held;
   logic [RING-1:0]      look_fresh;
   logic                 look_free;
-  logic                 look_freeing;
 
   always_comb begin
     look_write = '0;
@@ -148,9 +145,7 @@ module odtu_tx_fetch
       end
     end
     look_entry = ring_base(gen_slot) + {4'd0, look_write};
-    look_freeing = (check_filled && check_entry == look_entry) ||
-                   (settle_free && settle_entry == look_entry);
-    look_free = (!look_held[look_write] || look_freeing) && !(|(ring_full & (SLOTS'(1) << gen_slot)));
+    look_free = !look_held[look_write] && !(|(ring_full & (SLOTS'(1) << gen_slot)));
     look_distance = '0;
     for (int step = 0; step < RING; step++) begin
       look_distance = look_distance + 3'(look_fresh[step]);
@@ -259,52 +254,6 @@ module odtu_tx_fetch
   logic              spare_want;
   logic              spare_go;
 
-  // Words held for a spare
-  // A data word that finds neither its ring entry nor a spare free is held here, in arrival
-  // order, and takes the next spare that no new word takes. It then waits to be put at the front
-  // of its bank list. A word that finds the queue full as well is lost, and its zeros are then
-  // counted in the slice but never in the top.
-  localparam int HELD = 16;
-  localparam int HELD_BITS = $clog2(HELD);
-
-  logic [HELD-1:0][ROW_BITS-1:0]  held_row;
-  logic [HELD-1:0][LAP_BITS-1:0]  held_lap;
-  logic [HELD-1:0][1:0]           held_bank;
-  logic [HELD-1:0][TRIB_BITS-1:0] held_trib;
-  logic [HELD_BITS:0]             held_write;
-  logic [HELD_BITS:0]             held_read;
-  logic                           held_push;
-  logic                           held_take;
-
-  always_comb begin
-    held_push = new_push && new_data && !new_free && !spare_free &&
-                held_write - held_read != (HELD_BITS + 1)'(HELD);
-    held_take = held_write != held_read && spare_free && !gen_spare;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
-      held_write <= '0;
-      held_read <= '0;
-    end else begin
-      if (held_push) begin
-        held_write <= held_write + 1'b1;
-      end
-      if (held_take) begin
-        held_read <= held_read + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (held_push) begin
-      held_row[held_write[HELD_BITS-1:0]] <= new_row;
-      held_lap[held_write[HELD_BITS-1:0]] <= new_lap;
-      held_bank[held_write[HELD_BITS-1:0]] <= new_bank;
-      held_trib[held_write[HELD_BITS-1:0]] <= new_trib;
-    end
-  end
-
   always_comb begin
     spare_free = !(&spare_busy);
     spare_index = '0;
@@ -325,7 +274,7 @@ module odtu_tx_fetch
 
   always_comb begin
     for (int spare = 0; spare < SPARES; spare++) begin
-      spare_take[spare] = (gen_spare || held_take) && spare_index == 3'(spare);
+      spare_take[spare] = gen_spare && spare_index == 3'(spare);
       spare_done[spare] = settle_free && settle_entry == 7'(USED_ENTRIES + spare);
       spare_lost[spare] = settle_lost && !pool_room && settle_entry == 7'(USED_ENTRIES + spare);
     end
@@ -339,7 +288,7 @@ module odtu_tx_fetch
       for (int spare = 0; spare < SPARES; spare++) begin
         if (spare_take[spare]) begin
           spare_busy[spare] <= 1'b1;
-          spare_waiting[spare] <= held_take || !list_room;
+          spare_waiting[spare] <= !list_room;
         end
         if (spare_done[spare]) begin
           spare_busy[spare] <= 1'b0;
@@ -362,22 +311,15 @@ module odtu_tx_fetch
   logic [SPARES-1:0][TRIB_BITS-1:0]  spare_trib;
 
   always_ff @(posedge clk) begin
-    if (gen_alloc) begin
-      entry_row[gen_entry] <= new_row;
-      entry_lap[gen_entry] <= new_lap;
-      entry_bank[gen_entry] <= new_bank;
-      slot_trib[new_slot] <= new_trib;
-    end
-    if (gen_spare) begin
-      entry_row[spare_entry] <= new_row;
-      entry_lap[spare_entry] <= new_lap;
-      entry_bank[spare_entry] <= new_bank;
-      spare_trib[spare_index] <= new_trib;
-    end else if (held_take) begin
-      entry_row[spare_entry] <= held_row[held_read[HELD_BITS-1:0]];
-      entry_lap[spare_entry] <= held_lap[held_read[HELD_BITS-1:0]];
-      entry_bank[spare_entry] <= held_bank[held_read[HELD_BITS-1:0]];
-      spare_trib[spare_index] <= held_trib[held_read[HELD_BITS-1:0]];
+    if (gen_alloc || gen_spare) begin
+      entry_row[gen_request] <= new_row;
+      entry_lap[gen_request] <= new_lap;
+      entry_bank[gen_request] <= new_bank;
+      if (gen_alloc) begin
+        slot_trib[new_slot] <= new_trib;
+      end else begin
+        spare_trib[gen_request[2:0]] <= new_trib;
+      end
     end
   end
 
@@ -853,6 +795,7 @@ module odtu_tx_fetch
   // Line check of the popped entry
   logic       check_has;
   logic [4:0] check_slot;
+  logic       check_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
