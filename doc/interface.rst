@@ -168,7 +168,7 @@ except the request fields ``rxw_valid``, ``rxw_bank``, ``rxw_row``, ``rxw_lap`` 
 ``txr_bank``, ``txr_row``, ``txr_lap``, ``txr_consume``, which go straight from the pins to the bank
 arbiter. In the tables, cycle t is the cycle in which a request is on the slice's output pins.
 
-.. list-table:: Common and line side (west edge)
+.. list-table:: Common and line side (line ports and scan chains on the west edge; clk, rst_n, scan_en and scan_mode on the east edge, near the top's slice-side logic)
    :header-rows: 1
 
    * - Port

@@ -40,7 +40,10 @@ set targets {
       {cfg_* east any}
       {st_* east any}
       {mf_* east any}
-      {scan_* east any}
+      {scan_in* west any}
+      {scan_out* west any}
+      {scan_en east any}
+      {scan_mode east any}
     }
     macros {
       {fakeregfile_128x64 *rx* R0 south 2}
