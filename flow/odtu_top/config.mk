@@ -102,6 +102,7 @@ export PRE_RESIZE_TCL = $(ODTU_FLOW)/odtu_top/resize_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(ODTU_SRC)/scripts/flow/scan_stitch.tcl
 export ODTU_CHAINS = clk:16:4 axi_clk:20:1
 export ODTU_CHAIN_BANDS = columns
+export ODTU_CHAIN_SPLIT_GATED = 1
 export ODTU_PORT_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 
 # Timing repair
