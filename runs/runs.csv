@@ -94,3 +94,6 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 78,361cdc0,odtu_top,tree (own reading of 4_cts at SS with placement parasitics and the flow's SDC),-297.2,-603.2,-46.2 (SS),not routed,not routed,,181353,"8,025 hold buffers after the tree (3,948 ends at -97.1 ps before); register clock pins 622.5 to 866.9 ps (median 803.9) against the aim's 705.7"
 78,9e119fb,odtu_top,global route,,,,3,not routed,,181353,"2 h 7 min with 30 extra rounds; the first route stopped in the flow's power-recovery route (GRT-0116), the second (2 h 18 min, same result) at the parasitics after the antenna check (EST-0005); both databases lost"
 78,trial RTL outside main,odtu_top,placement study (eco3 views; no repair),-249.9,-31.9,,not routed,not routed,123337,181126,"per-unit reset copies, one-hot tributary and row state, deferred pointer wraps; 725 failing ends against 3,369; 12 runs pass; the tx store's slice lookup fell to -249.9 ps from -75.5"
+79,6dff44d (trial RTL),odtu_slice,detailed route (stopped),,,,0,1263,,,"the tx fetch held-queue trial: tree 4,575 hold buffers (3,180 ends); route stopped after 10 iterations with every violation in a 12 x 7 um spot among u_tx_fetch entry registers; slice put back to run 77's RTL"
+79,5c75766,odtu_slice,global route after repair,-44.8,-9.43,-9.2 (SS),0,,,67849,"tree 3,892 hold buffers (2,640 ends); synthesis to GDS about 72 min at 6 threads, detailed route 41 min, 0 violations"
+79,5c75766,odtu_slice,ECO eco3 from eco2 (sign-off's layout and timing checks),-46.5,-2.37,-6.3 (FF; -3.8 at SS),0,0,11339,67849,"adopted; 1 slew pin (0.338 ns); DRC, LVS, routing, equiv, IR 0.91%, power 34.9 mW, utilization 56.9% pass"

@@ -8,7 +8,7 @@ ODU tributaries by GMP into the 80 tributary slots of an ODUC4 and back. One sli
 the tributary contexts, the Cm computation, the 512-bit fabric interface and the AXI4-Lite
 registers. The block has 34 SRAM macros.
 
-<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 77, eco3)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_cts_run78.png" alt="the top after its tree (run 78)" width="170">
+<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 79, eco3)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_cts_run78.png" alt="the top after its tree (run 78)" width="170">
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 protocol models in `doc/models.rst` and the review table in `doc/design_review.rst`.
@@ -30,19 +30,18 @@ its row's fill is counted, and after an AXI reset every access gets its own resu
 carries one SDC per level and sign-off mode. Each fault has a known case in
 `make -f tb/bench.mk bench-known`, and every one of them fails on d615ae0's RTL.
 
-The slice has been laid out from main's RTL (run 77). Its layout is the third ECO of that run
-(`SLICE_LAYOUT_VARIANT` = `eco3`), and a whole `signoff run` of it passes every check but slack,
-electrical and record (whose figures were then renewed with `--record`): setup misses by 38.9 ps at SS on 61 ends (a store-side input and the tx fetch's
-parked and follow-up registers), hold by 11.1 ps on one scan input, and 14 pins exceed the slew
-limit. Each ECO after the route read well on its estimates and lost 30 to 60 ps in its own
-route, and the fourth (`make slice-eco4`) came out worse, so it was not adopted. The top has not
-been routed from main's RTL. Its own placement on the eco3 slice's views reads -236.4 ps and
--179.1 ns before any repair (run 77). Its tree (run 78) needed 8,025 hold buffers against the
-clock aim's estimate of the top's registers, which the tree's own reading puts later, and its
-global route took two hours and left 3 overflowed edges. Both global routes then stopped in the
-flow's own steps after the route (GRT-0116, then EST-0005) before the database was written. The
-repairs after the global route, the detailed route and the top's sign-off come next. The top's routed figures below are of run 73,
-of d615ae0's RTL, and that layout is gone.
+The slice was laid out again from main's RTL on an empty machine (run 79), with its scan chains
+now leaving on the west edge, facing the top's scan ports. Its layout is the third ECO
+(`SLICE_LAYOUT_VARIANT` = `eco3`), and sign-off's layout and timing checks on it pass but slack
+and electrical: setup misses by 46.5 ps at SS on 115 ends (the tx fetch's parked and follow-up
+registers), hold by 3.8 ps at SS and 6.3 ps at FF on a few store-side and register inputs, and
+one pin exceeds the slew limit (0.338 ns). Run 77's eco3 of the same RTL read -38.9 ps, -11.1 ps
+and 14 pins. The top's RTL is now run 78's timing trial, whose placement study read TNS -31.9 ns
+against -179.1 ns, and its flow no longer repairs hold after the tree, where run 78's repair put
+8,025 buffers along the slices' edge and its global route then kept its overflow for two hours.
+The top's layout restarted from synthesis in run 79 and reached global placement. Its tree,
+global route, repairs, detailed route and sign-off come next. The top's routed figures below are
+of run 73, of d615ae0's RTL, and that layout is gone.
 
 The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` and
 `flow/odtu_slice/eco_stopped_pins.txt` with `flow/lib/eco_close.tcl`) runs at d615ae0 with
@@ -55,7 +54,7 @@ Eight known cases and the slice-alone bench still fail on main's RTL, as listed 
 | `fetch_back_to_back` | tributary 28 underruns at frame 63 (run 76: words of spanning tributaries 70 and 28 out of order) | one framer back to back and another spreading put the leading slice up to 170 words ahead, and a spanning tributary then needs about ts + 1 tx rows, more than the region rule gives |
 | `fetch_full_line` | tributary 3 (all 20 slots of line 0 in 7 rows) underruns | the requests are not ordered by how close each word is to its line time, and the slot window spans two region lengths |
 | `fetch_framer_away` | tributary 8 underruns while framer 1 is away | as `fetch_full_line` |
-| `fetch_stall_order` | TX_TRIB_UNDERRUNS[27] reads 669 for 670 zeros after the first stall | the store's side was mended in run 77; in the slice, a word that finds its ring entry taken and every spare busy gets no request, so the line sends a zero that the top never counts. Run 78's probe found two causes: the ring lookup reads entry state a cycle old, so an entry freed in that cycle still looks taken, and missed reads hold 14 to 33 ring entries while they wait in their bank lists. A trial that counts the freed entry and queues up to 16 such words for the next free spare (298 flip-flops, not in main's RTL) passed this case and the 12 runs |
+| `fetch_stall_order` | TX_TRIB_UNDERRUNS[27] reads 669 for 670 zeros after the first stall | the store's side was mended in run 77; in the slice, a word that finds its ring entry taken and every spare busy gets no request, so the line sends a zero that the top never counts. Run 78's probe found two causes: the ring lookup reads entry state a cycle old, so an entry freed in that cycle still looks taken, and missed reads hold 14 to 33 ring entries while they wait in their bank lists. A trial that counts the freed entry and queues up to 16 such words for the next free spare (298 flip-flops, not in main's RTL) passed this case and the 12 runs. Laid out in run 79, its detailed route stalled at 1,263 violations in a 12 x 7 um spot among the fetch's entry registers, which main's RTL already fills to 1.03 after the tree with clock buffers under their gates and scan-input hold buffers, so it waits for a layout with room there |
 | `cm_client` | a 94.7% client of tributary 19 backs up to 69 words at Cm 952 | the slice sends no request for row 80's lap 0, bank 0, as in `fetch_stall_order` (its entry was freed in the lookup cycle and looked taken). With run 78's trial of that fix the case fails later (one-slot tributaries underrun from frame 140, the Cm having fallen to 890 for a client of 901.5 words a multiframe), which points at the tx Cm's gain and set point |
 | `tx_skew:150` | TX_TRIB_UNDERRUNS[25] reads 11 for 10 zeros | the top stops leaving out a returning line's consumes 11 cycles after its restart frame starts, and a consume of the frame before that lost an arbitration comes later |
 | `rx_line_silent` | line 1's tributaries lose rows while line 3 is silent | the 20-slot tributary's words of one slice all go to one bank, and a probe of main's RTL (run 78) saw the first refusal about 100 cycles into the silence and slice 1's bank-2 list of 32 overflow 79 cycles later, 200 cycles before line 3 loses its lock; each slice would have to hold about 58 refused words of one bank by then, so no order of release fits 32 entries a bank, and staging entries shared by the banks (tried in run 78, about 1,030 more flip-flops) passed this case but let a word four laps ahead take a refused word's place in three of the 12 runs |
@@ -97,41 +96,42 @@ Known weaknesses that no run shows yet, or that only a probe showed:
 - No tx or rx request has a bound on its wait. The scheduler can keep a slice's short bank list
   from its bank while other slices hold more work for it.
 
-The slice's layout figures in this table are of run 77's eco3 layout of main's RTL, from the
-whole sign-off run of that layout. The top's layout, timing, IR and clock figures are of
+The slice's layout figures in this table are of run 79's eco3 layout of main's RTL, from
+sign-off's layout and timing checks on it (its bench, coverage, mutants and gate-level checks
+did not run on that layout). The top's layout, timing, IR and clock figures are of
 d615ae0's RTL (run 73) or earlier, as named. Cell counts, bench figures, coverage and mutants
 name their run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: -38.9 ps at SS (`txr_rdata[56]` into `txr_rdata_q[56]`, 61 ends, TNS -0.85 ns), met at TT and FF, outputs met (run 77, eco3; d615ae0's slice met with +0.8 ps in run 63); top of d615ae0 routed and extracted: -127.1 ps at SS (`u_tx_store.written_q[56]` to `mark_valid_q[3]`, TNS -27.3 ns), met at TT (+82.7 ps) and FF (+147.9 ps) in sign-off's `func` (run 73); top of main placed in a study with views from the slice's global route, before any repair: -237.4 ps, TNS -182.8 ns (run 77) | runs 77, 63 and 73 |
-| hold at FF | no violation | slice: -7.1 ps at FF, -11.1 ps at SS and -7.9 ps at TT, all at `rx_data_q[20]`'s scan input (run 77, eco3); top of d615ae0 routed: -12.4, -21.1 and -27.0 ps at SS, TT and FF in both modes (run 73) | runs 77 and 73 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: -46.5 ps at SS (`u_tx_fetch.scan_slot[1]` to `parked[45]`, 115 ends, TNS -2.37 ns), met at TT (+20.2 ps) and FF (+43.9 ps) (run 79, eco3; -38.9 ps in run 77's eco3 of the same RTL; d615ae0's slice met with +0.8 ps in run 63); top of d615ae0 routed and extracted: -127.1 ps at SS (`u_tx_store.written_q[56]` to `mark_valid_q[3]`, TNS -27.3 ns), met at TT (+82.7 ps) and FF (+147.9 ps) in sign-off's `func` (run 73); top of main placed in a study with views from the slice's global route, before any repair: -237.4 ps, TNS -182.8 ns (run 77) | runs 79, 63 and 73 |
+| hold at FF | no violation | slice: -6.3 ps at FF (8 ends, `cfg_wdata[26]` into its register), -3.8 ps at SS and -0.02 ps at TT (run 79, eco3); top of d615ae0 routed: -12.4, -21.1 and -27.0 ps at SS, TT and FF in both modes (run 73) | runs 79 and 73 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | main: 67,849 synthesized (sign-off's size check, run 77); d615ae0: 65,315, `RETRY_DEPTH` 4 (run 63) | runs 77 and 63 |
 | top cells of its own | about 18,000 (sign-off ceiling 54,000) | main: 181,353 synthesized (run 77); 170,054 at 014429a (run 76); 148,386 for d615ae0; 136,506 from the RTL of 6b3bb51 (122,260 without buffers and ties in sign-off's size check) | runs 77, 76, 75 and 45 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
-| slice utilization | 56% after the tree | 56.8% routed (sign-off's figure, run 77, eco3; 55.7% for d615ae0's slice) | runs 77 and 63 |
+| slice utilization | 56% after the tree | 56.9% routed (sign-off's figure, run 79, eco3; 55.7% for d615ae0's slice) | runs 79 and 63 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
 | SLVT share | at most 32% | slice not counted on run 77's layout (11.7% on d615ae0's after its third ECO, from its netlist, not by the targets check); top 10.0% after the tree (slice copies counted, run 37) | runs 58 and 37 |
-| static IR drop | 1% slice, 2% top | slice 0.71% (sign-off, run 77, eco3); top 9.29% on VSS and 6.69% on VDD in sign-off (fails, run 62); both levels added 10.25% and 7.61% against 3% (own IR sum of runs 63 and 62); the grid of run 67 gives 2.15% on VSS and 2.60% on VDD in our own estimate of a placement at the default activity (not sign-off) | runs 77, 62 and 67 |
+| static IR drop | 1% slice, 2% top | slice 0.91% on VSS and 0.56% on VDD (sign-off, run 79, eco3); top 9.29% on VSS and 6.69% on VDD in sign-off (fails, run 62); both levels added 10.25% and 7.61% against 3% (own IR sum of runs 63 and 62); the grid of run 67 gives 2.15% on VSS and 2.60% on VDD in our own estimate of a placement at the default activity (not sign-off) | runs 77, 62 and 67 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | at SS, u_slice0 35.4 ps and u_slice1 32.7 ps early, u_slice2 2.5 ps early, u_slice3 18.5 ps late, `axi_clk` 41.1 ps early (routed top, eco3 slice, slow session only, no verdict, run 73); copies 68.8 to 108.3 ps late at SS in run 62 | runs 62 and 73 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload, unchanged on main) | run 77 |
 | testbench | 12 runs pass, under 40 s together | 12 pass on main, 1,711,240 cycles (run 77); 252 s of RTL simulation in the slice's sign-off beside layout runs (run 77) and 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s | runs 77 and 72 |
-| coverage | 90% of lines and branches | slice 99.2% and 98.9%; top 98.9% and 97.8% (clean-clone CI trial of d584499, run 77) | run 77 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 17 (met in run 77's whole sign-off run and in the CI trial of d584499; survivors 0, 18, 19 and 26, and 91, 98 and 108 in control logic); top 26 and 18 (met at 6b913ad and in the CI trial of d584499; survivors 6, 17, 22 and 24, and 91 and 105 in control logic) | run 77 |
+| coverage | 90% of lines and branches | slice 99.2% and 98.9% (clean-clone CI trial of d584499, run 77); top 98.96% and 97.81% at the top's timing RTL (sign-off's coverage check, run 79) | runs 77 and 79 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 17 (met in run 77's whole sign-off run and in the CI trial of d584499; survivors 0, 18, 19 and 26, and 91, 98 and 108 in control logic); top 26 and 18 (met at the top's timing RTL in run 79, as at 6b913ad and in the CI trial of d584499; survivors 6, 17, 22 and 24, and 91 and 105 in control logic) | runs 77 and 79 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
 levels, the bench with its reference model and coverage above 90%, constraints for both modes,
 the flow to GDS at both levels with scan swap and stitching, the own checks (floorplan and scan,
 scan shift simulation, four-state reset, targets, flat timing and the clock report across the
-levels), the slice's layout from main's RTL with every sign-off check but slack and electrical
-passing (run 77), and, for d615ae0's RTL, the slice's sign-off (runs 63 and 69) and the top's
+levels), the slice's layout from main's RTL with every layout and timing check of sign-off but slack and electrical
+passing (runs 77 and 79), and, for d615ae0's RTL, the slice's sign-off (runs 63 and 69) and the top's
 detailed route without violations (run 62).
 
-Open: the faults of the known cases above, the slice's last 38.9 ps of setup, 11.1 ps of hold
-and 14 slew pins (run 77), the top's layout from main's RTL and its sign-off, the top's timing
+Open: the faults of the known cases above, the slice's last 46.5 ps of setup, 6.3 ps of hold
+and one slew pin (run 79), the top's layout from main's RTL and its sign-off, the top's timing
 (its placement study reads -237.4 ps before any repair; run 73's routed top of d615ae0's RTL
 missed setup by 127.1 ps at SS and hold by up to 27 ps; run 78's tree needed 8,025 hold buffers), the top's cell count (more than three
 times its ceiling; run 19 shows where the cells go), bench time (the design's RTL, not the
