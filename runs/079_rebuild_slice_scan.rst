@@ -117,7 +117,23 @@ Three flow changes go into the top's next layout, none of them run yet beyond pl
 - The scan stitch with gated and ungated flops apart, as above.
 - The slices' scan pins on their west edge, facing the top's scan ports.
 
-TOP_PLACE
+The top was synthesized (181,126 cells) and placed on the eco3 slice's views with these
+changes, in about 33 minutes at eight threads (global placement 24 minutes). The floorplan and
+scan check passes, with all 23,883 scan flops on the five chains. The placed timing at SS, with
+ideal clocks and placement parasitics:
+
+.. code-block:: text
+
+   wns max -688.74   tns max -248803.28   (fast corner: -27.36 and -239.14)
+   u_rx_store.req_onehot_q[344] -> u_rx_store.compare_trib_q[0]   1617.0 ps arrival
+     4 placement buffers, OA22, AND4, 4 long-wire repeaters, AND4 x2, 3 buffers, 10 more levels
+
+Run 78's placement study of the same RTL read -249.9 ps and -31.9 ns with its worst path in the
+tx store. Here the rx store's compare path crosses the region through repeaters, and why this
+placement differs so much from the study's has not been traced. That comes before the tree:
+the study's settings were not kept, so the first step is to compare this placement's cell
+spread for the rx store with the study's picture (``runs/pictures/odtu_top_place_run77.png``
+shows run 77's) and read the path's cell locations.
 
 Not run
 -------

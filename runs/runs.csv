@@ -97,3 +97,4 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 79,6dff44d (trial RTL),odtu_slice,detailed route (stopped),,,,0,1263,,,"the tx fetch held-queue trial: tree 4,575 hold buffers (3,180 ends); route stopped after 10 iterations with every violation in a 12 x 7 um spot among u_tx_fetch entry registers; slice put back to run 77's RTL"
 79,5c75766,odtu_slice,global route after repair,-44.8,-9.43,-9.2 (SS),0,,,67849,"tree 3,892 hold buffers (2,640 ends); synthesis to GDS about 72 min at 6 threads, detailed route 41 min, 0 violations"
 79,5c75766,odtu_slice,ECO eco3 from eco2 (sign-off's layout and timing checks),-46.5,-2.37,-6.3 (FF; -3.8 at SS),0,0,11339,67849,"adopted; 1 slew pin (0.338 ns); DRC, LVS, routing, equiv, IR 0.91%, power 34.9 mW, utilization 56.9% pass"
+79,a5981b5,odtu_top,placement (ideal clocks; placement parasitics),-688.7,-248.8,,not routed,not routed,123617,181126,"top timing RTL, eco3 slice views of run 79, scan stitch with gated and ungated flops apart; worst u_rx_store.req_onehot_q[344] to compare_trib_q[0] through long-wire repeaters; run 78's study of the same RTL read -249.9 ps / -31.9 ns, difference not traced"

@@ -8,7 +8,7 @@ ODU tributaries by GMP into the 80 tributary slots of an ODUC4 and back. One sli
 the tributary contexts, the Cm computation, the 512-bit fabric interface and the AXI4-Lite
 registers. The block has 34 SRAM macros.
 
-<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 79, eco3)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_cts_run78.png" alt="the top after its tree (run 78)" width="170">
+<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 79, eco3)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_place_run79.png" alt="the top placed (run 79)" width="170">
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 protocol models in `doc/models.rst` and the review table in `doc/design_review.rst`.
@@ -39,8 +39,10 @@ one pin exceeds the slew limit (0.338 ns). Run 77's eco3 of the same RTL read -3
 and 14 pins. The top's RTL is now run 78's timing trial, whose placement study read TNS -31.9 ns
 against -179.1 ns, and its flow no longer repairs hold after the tree, where run 78's repair put
 8,025 buffers along the slices' edge and its global route then kept its overflow for two hours.
-The top's layout restarted from synthesis in run 79 and reached global placement. Its tree,
-global route, repairs, detailed route and sign-off come next. The top's routed figures below are
+The top's layout restarted from synthesis in run 79 and was placed, at -688.7 ps and TNS
+-248.8 ns at SS with ideal clocks (the rx store's compare path across the region), far worse
+than the study's -249.9 ps, for reasons not yet traced. Its tree, global route, repairs,
+detailed route and sign-off come next. The top's routed figures below are
 of run 73, of d615ae0's RTL, and that layout is gone.
 
 The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` and
@@ -132,7 +134,7 @@ detailed route without violations (run 62).
 
 Open: the faults of the known cases above, the slice's last 46.5 ps of setup, 6.3 ps of hold
 and one slew pin (run 79), the top's layout from main's RTL and its sign-off, the top's timing
-(its placement study reads -237.4 ps before any repair; run 73's routed top of d615ae0's RTL
+(run 79's placement reads -688.7 ps and TNS -248.8 ns at SS, not yet traced; run 73's routed top of d615ae0's RTL
 missed setup by 127.1 ps at SS and hold by up to 27 ps; run 78's tree needed 8,025 hold buffers), the top's cell count (more than three
 times its ceiling; run 19 shows where the cells go), bench time (the design's RTL, not the
 bench, takes 95% of it, run 72), the top's IR drop and the combined one, flat timing and the
