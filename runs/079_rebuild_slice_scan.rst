@@ -129,8 +129,10 @@ ideal clocks and placement parasitics:
      4 placement buffers, OA22, AND4, 4 long-wire repeaters, AND4 x2, 3 buffers, 10 more levels
 
 Run 78's placement study of the same RTL read -249.9 ps and -31.9 ns with its worst path in the
-tx store. Here the rx store's compare path crosses the region through repeaters, and why this
-placement differs so much from the study's has not been traced. That comes before the tree:
+tx store. Here the rx store's compare path stays in the region's south third (y 30 to 150 um) but
+crosses its width twice (x 181 to 310 um) through an AND4 reduction over the request row mask,
+with the repeaters between. Why this placement differs so much from the study's has not been
+traced. That comes before the tree:
 the study's settings were not kept, so the first step is to compare this placement's cell
 spread for the rx store with the study's picture (``runs/pictures/odtu_top_place_run77.png``
 shows run 77's) and read the path's cell locations.
