@@ -127,7 +127,7 @@ $(slice_results)/6_final.odb:
 
 # Slice ECO
 # The ECO starts from the routed slice and writes the flow variant eco.
-ECO_CORES ?= 4
+ECO_CORES ?= 8
 slice_eco := $(BUILD)/odtu_slice/results/asap7/odtu_slice/eco
 eco_orfs = $(call orfs,odtu_slice,$(ECO_CORES)) FLOW_VARIANT=eco
 
@@ -409,6 +409,17 @@ slice-report:
 
 top-report:
 	$(call report,odtu_top,$(TOP_CORES),$(top_results)/$(REPORT_SOURCE).odb)
+
+# Clock-pin slew under the clock gates at TT with placement parasitics, of a
+# saved slice stage (a report; sign-off judges the routed layout)
+CLOCK_SLEW_SOURCE ?= 4_cts
+
+.PHONY: slice-clock-slew
+slice-clock-slew:
+	$(call orfs,odtu_slice,2) run CORNERS=typical ODTU_TIMING_VIEW=1 RUN_SCRIPT=$(ODTU_SRC)/flow/lib/clock_slew.tcl \
+	  RUN_LOG_NAME_STEM=clock_slew_$(CLOCK_SLEW_SOURCE) CLOCK_SLEW_DB=$(slice_results)/$(CLOCK_SLEW_SOURCE).odb \
+	  CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_REPORT=$(BUILD)/odtu_slice/clock_slew_$(CLOCK_SLEW_SOURCE).txt
+	tail -n 1 $(BUILD)/odtu_slice/clock_slew_$(CLOCK_SLEW_SOURCE).txt
 
 # Pictures and cell counts
 pictures: slice-picture top-picture

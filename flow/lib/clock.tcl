@@ -38,6 +38,19 @@ proc register_leaves {root_name} {
   return $leaves
 }
 
+# Half-perimeter in microns of the box around some pins
+proc pin_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([ord::microns_to_dbu 1])}]
+}
+
 # Small gated branches
 # The tree builder gives every clock gate's output a root buffer and a level of
 # sink buffers, all BUFx24, even for a gate of ten flops. In the slice of run 79
@@ -53,6 +66,8 @@ if {[info exists ::env(ODTU_GATE_DIRECT_MAX)]} {
   set direct_master [[ord::get_db] findMaster $::env(ODTU_GATE_DIRECT_CELL)]
   set direct_gates 0
   set direct_buffers 0
+  set spread_gates 0
+  set direct_span [expr {[info exists ::env(ODTU_GATE_DIRECT_SPAN)] ? $::env(ODTU_GATE_DIRECT_SPAN) : 0}]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -85,6 +100,10 @@ if {[info exists ::env(ODTU_GATE_DIRECT_MAX)]} {
     if {[llength $buffers] == 0 || [llength $sinks] > $::env(ODTU_GATE_DIRECT_MAX)} {
       continue
     }
+    if {$direct_span > 0 && [pin_span [concat [list [$inst findITerm GCLK]] $sinks]] > $direct_span} {
+      incr spread_gates
+      continue
+    }
 
     foreach sink $sinks {
       $sink disconnect
@@ -104,6 +123,7 @@ if {[info exists ::env(ODTU_GATE_DIRECT_MAX)]} {
     incr direct_buffers [llength $buffers]
   }
   utl::info FLW 948 "$direct_gates clock gates drive their flops directly, $direct_buffers branch buffers removed"
+  utl::info FLW 949 "$spread_gates clock gates keep their branch buffers, their flops spread over more than $direct_span um"
 }
 
 # Scan chains reordered on the built tree

@@ -102,12 +102,17 @@ export POST_CTS_TCL = $(ODTU_FLOW)/lib/clock.tcl
 export ODTU_CLOCK_TCL = $(ODTU_FLOW)/odtu_slice/clock_balance.tcl
 export ODTU_CLOCK_CHAIN_CELL = BUFx12_ASAP7_75t_L
 
-# Gates of at most 16 flops drive them directly, without the tree builder's
+# Gates of at most 16 flops within 30 um (half-perimeter of the gate's and the
+# flops' clock pins) drive them directly, as ICGx5, without the tree builder's
 # branch of BUFx24 under each gate (flow/lib/clock.tcl), and the scan chains are
 # then reordered on the built tree before its hold repair
-# (scripts/flow/scan_restitch.tcl).
+# (scripts/flow/scan_restitch.tcl). Sign-off holds register clock pins to 60 ps
+# of slew at TT. On the slice's placement, placement parasitics at TT give
+# direct gates of up to 30 um at most 40.5 ps; ICGx3 gates without the span
+# limit read up to 104.6 ps there, and 122.7 ps in sign-off on the routed slice.
 export ODTU_GATE_DIRECT_MAX = 16
-export ODTU_GATE_DIRECT_CELL = ICGx3_ASAP7_75t_R
+export ODTU_GATE_DIRECT_CELL = ICGx5_ASAP7_75t_R
+export ODTU_GATE_DIRECT_SPAN = 30
 export ODTU_CHAIN_RESTITCH = 1
 export SKIP_REPORT_METRICS = 1
 
