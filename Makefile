@@ -49,10 +49,9 @@ route_env := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_
 
 slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
 # The routed slice that the top, the slice views, the own checks and the
-# hand-off take: the slice after its third timing ECO (run 77). base gives
-# the routed slice, eco2 the ECO that eco3 starts from, and eco4 the ECO after
-# eco3.
-SLICE_LAYOUT_VARIANT ?= eco3
+# hand-off take: base, the flow's routed slice (run 82). eco2 and eco3 give the
+# timing ECOs on it (make slice-eco3), and eco4 the ECO after eco3.
+SLICE_LAYOUT_VARIANT ?= base
 slice_layout := $(BUILD)/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 top_reports := $(BUILD)/odtu_top/reports/asap7/odtu_top/base

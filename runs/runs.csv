@@ -103,3 +103,6 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 80,da3f7c5,odtu_slice,global route after repair (0109e29 RTL; scratch),-41.9,-5.96,-3.5 (SS),0,0,,67849,"same tree; 220 hold buffers; detailed route 41 min at 4 threads, 0 violations; no ECO or sign-off"
 80,da3f7c5,odtu_top,placement (ideal clocks; placement parasitics; scratch),-226.1,-118.7,,not routed,not routed,,181126,"scan_en and scan_mode false for global placement only: the placer saw -1.0 ns instead of -294 ns, so its timing weights took effect (run 79: -688.7 ps, -248.8 ns)"
 80,da3f7c5,odtu_top,global route (scratch),-368.5,-500.4,,2,not routed,,181126,"tree with 339 gates direct and chains reordered; route 1 h 48 min, 2 overflowed M3 edges, 4.18 m; EST-0005 after power recovery, resumed from the saved full route; repair session stopped with GRT-0228 at setup iteration 130 (figures from its log)"
+82,4df0d3d,odtu_slice,tree (ICGx3 gates direct without span limit; scratch),-28.9,,,,,,67849,"flow of 719e3a8: 204 gates direct, 612 BUFx24 removed, 2,159 hold buffers; make slice-clock-slew: 1,198 of 13,676 clock pins over 60 ps at TT, worst 104.6 ps (placement parasitics); sign-off on that flow's routed slice read 122.7 ps, 1,456 over"
+82,4df0d3d,odtu_slice,tree (ICGx5 gates direct within 30 um),-41.4,,,,,,67849,"56 gates direct, 148 keep their branch; 2,303 hold buffers; 0 clock pins over 60 ps at TT, worst 40.5 ps (placement parasitics)"
+82,4df0d3d,odtu_slice,global route after repair,-45.4,-7.23,-9.2 (SS),0,,,67849,"241 hold buffers; route 16 min at 6 threads"

@@ -1,13 +1,11 @@
 include = "signoff/odtu_slice.limits.toml"
 design = "designs/odtu_slice.json"
 
-# The layout is the slice after its second and third timing ECOs (make
-# slice-eco3, run 77). The ECO before it is judged with -D layout=.../eco2, and
-# the routed slice before them with
-# -D layout=build/odtu_slice/results/asap7/odtu_slice/base.
+# The layout is the flow's routed slice (make slice-finish, run 82). An ECO is
+# judged with -D layout=build/odtu_slice/results/asap7/odtu_slice/eco3 (or eco2).
 [vars]
 results = "build/odtu_slice/results/asap7/odtu_slice/base"
-layout = "build/odtu_slice/results/asap7/odtu_slice/eco3"
+layout = "build/odtu_slice/results/asap7/odtu_slice/base"
 views = "build/views"
 
 [files]

@@ -56,8 +56,11 @@ proc pin_span {iterms} {
 # sink buffers, all BUFx24, even for a gate of ten flops. In the slice of run 79
 # that made 964 BUFx24 (421 um2) under 320 gates, most of them among the tx
 # fetch entries, where they filled the spot that the detailed route stalled in.
-# A gate of at most ODTU_GATE_DIRECT_MAX flops drives them itself, taking
-# ODTU_GATE_DIRECT_CELL, and its branch buffers are removed. The gated flops
+# A gate of at most ODTU_GATE_DIRECT_MAX flops, whose clock pins and its own
+# output lie within ODTU_GATE_DIRECT_SPAN um (half-perimeter; 0 sets no bound),
+# drives them itself, taking ODTU_GATE_DIRECT_CELL, and its branch buffers are
+# removed. The span bounds the wire that the gate drives, and so the slew at
+# the farthest flop. The gated flops
 # then arrive earlier, which the level's balance chain before the gates takes
 # back, and a scan hop between two gates no longer runs through three buffers
 # of its own on each side.

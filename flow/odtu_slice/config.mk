@@ -107,9 +107,10 @@ export ODTU_CLOCK_CHAIN_CELL = BUFx12_ASAP7_75t_L
 # branch of BUFx24 under each gate (flow/lib/clock.tcl), and the scan chains are
 # then reordered on the built tree before its hold repair
 # (scripts/flow/scan_restitch.tcl). Sign-off holds register clock pins to 60 ps
-# of slew at TT. On the slice's placement, placement parasitics at TT give
-# direct gates of up to 30 um at most 40.5 ps; ICGx3 gates without the span
-# limit read up to 104.6 ps there, and 122.7 ps in sign-off on the routed slice.
+# of slew at TT. The wider a direct gate's flops stand, the slower its clock
+# edge: on the slice (run 82) the worst pin under a gate of 30 um reads 40.5 ps
+# with placement parasitics (make slice-clock-slew), and sign-off reads 42.8 ps
+# at most on the routed slice.
 export ODTU_GATE_DIRECT_MAX = 16
 export ODTU_GATE_DIRECT_CELL = ICGx5_ASAP7_75t_R
 export ODTU_GATE_DIRECT_SPAN = 30

@@ -8,7 +8,7 @@ ODU tributaries by GMP into the 80 tributary slots of an ODUC4 and back. One sli
 the tributary contexts, the Cm computation, the 512-bit fabric interface and the AXI4-Lite
 registers. The block has 34 SRAM macros.
 
-<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 79, eco3)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_place_run80.png" alt="the top placed (run 80)" width="170">
+<img src="runs/pictures/odtu_slice_routed.png" alt="routed slice (run 82)" width="300"> <img src="runs/pictures/odtu_top_routed.png" alt="routed top (run 73, of d615ae0)" width="170"> <img src="runs/pictures/odtu_top_place_run80.png" alt="the top placed (run 80)" width="170">
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
 protocol models in `doc/models.rst` and the review table in `doc/design_review.rst`.
@@ -39,31 +39,24 @@ passing. A clean-clone CI trial of that RTL failed the slice's mutants, though (
 at least 26; two survivors sit in the new stale-word logic), so it waits for tests that catch
 them and is not main's RTL. The record is `runs/080_restart_cm_clock.rst`.
 
-The slice was laid out again from main's RTL on an empty machine (run 79), with its scan chains
-now leaving on the west edge, facing the top's scan ports. Its layout is the third ECO
-(`SLICE_LAYOUT_VARIANT` = `eco3`), and sign-off's layout and timing checks on it pass but slack
-and electrical: setup misses by 46.5 ps at SS on 115 ends (the tx fetch's parked and follow-up
-registers), hold by 3.8 ps at SS and 6.3 ps at FF on a few store-side and register inputs, and
-one pin exceeds the slew limit (0.338 ns). Run 77's eco3 of the same RTL read -38.9 ps, -11.1 ps
-and 14 pins. The top's RTL is now run 78's timing trial, whose placement study read TNS -31.9 ns
-against -179.1 ns, and its flow no longer repairs hold after the tree, where run 78's repair put
-8,025 buffers along the slices' edge and its global route then kept its overflow for two hours.
-The top's layout restarted from synthesis in run 79 and was placed, at -688.7 ps and TNS
--248.8 ns at SS with ideal clocks (the rx store's compare path across the region), far worse
-than the study's -249.9 ps, because the placer's timing weights had no effect (run 80, below).
-Its repairs after the global route, detailed route and sign-off come next. The top's routed figures below are
-of run 73, of d615ae0's RTL, and that layout is gone.
+The slice's layout is the flow's routed slice (`SLICE_LAYOUT_VARIANT` = `base`), built from an
+empty `build/` with main's RTL and the committed flow in run 82. Its scan chains leave on the west
+edge, facing the top's scan ports, and are reordered on the built clock tree. After the tree, a
+clock gate of up to 16 flops whose clock pins lie within 30 um (half-perimeter) drives them
+itself as ICGx5, and every other gate keeps the tree builder's branch of BUFx24: 56 and 148 gates
+in run 82. Sign-off's clock-pin slew on that layout is 42.8 ps at TT, against 60 ps, with no pin
+over. Sign-off's whole run of it gives SIGNOFF OPEN: every check passes but slack, whose setup (-61.8 ps at SS on 410 ends, -27.3 ps on 18 outputs) and hold (-11.9 ps at FF on 39 ends) stand in `signoff/pending`; mutants 26 of 30 and 17 of 20, DRC and LVS clean, IR 0.86%, 34.6 mW, and `runs/signoff.csv` holds its figures (run 82). The timing ECOs (`make slice-eco2`, `make slice-eco3`) are not part of
+the layout: they did not finish in run 82, and on run 79's routed slice eco3 read -46.5 ps of
+setup.
 
-Run 80 changed the flow in three places, tried on main's RTL in scratch builds. The top's
-global placement no longer times `scan_en` and `scan_mode`, whose unbuffered paths had read
--294 ns and flattened the placer's timing weights, and the same netlist placed at -226.1 ps and
-TNS -118.7 ns instead of -688.7 ps and -248.8 ns. After the tree, clock gates of up to 16 flops
-drive them directly instead of through three BUFx24, and the scan chains are reordered on the
-built tree: in the slice's tree stage that removed 612 BUFx24 and cut the hold buffers from 3,892
-to 2,159, and that slice routed with 0 violations. The top's global route on the new placement
-ended with 2 overflowed edges after 1 h 48 min, and its repair session stopped with GRT-0228
-after the route was taken up again from its saved full route (`make top-grt-resume`), at -368.5 ps
-and TNS -500.4 ns on the router's parasitics. The build folder's layouts predate these changes.
+The top's RTL is run 78's timing trial. Its flow repairs nothing after the tree, and repairs hold
+after the global route, once the slice pins are aimed again on the router's parasitics; its global
+placement does not time `scan_en` and `scan_mode`. It takes the slice's clock gate and scan chain
+settings above. Placed in run 80 on run 79's slice views, it read -226.1 ps and TNS -118.7 ns at
+SS with ideal clocks, and its global route ended with 2 overflowed edges after 1 h 48 min; the
+repair session after it stopped with GRT-0228 at -368.5 ps and TNS -500.4 ns on the router's
+parasitics (`make top-grt-resume` takes the route up again from its saved full route). The top
+has no layout of main's RTL; its routed figures below are of run 73, of d615ae0's RTL.
 
 The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` and
 `flow/odtu_slice/eco_stopped_pins.txt` with `flow/lib/eco_close.tcl`) runs at d615ae0 with
@@ -121,24 +114,23 @@ Known weaknesses that no run shows yet, or that only a probe showed:
 - No tx or rx request has a bound on its wait. The scheduler can keep a slice's short bank list
   from its bank while other slices hold more work for it.
 
-The slice's layout figures in this table are of run 79's eco3 layout of main's RTL, from
-sign-off's layout and timing checks on it (its bench, coverage, mutants and gate-level checks
-did not run on that layout). The top's layout, timing, IR and clock figures are of
+The slice's layout figures in this table are of run 82's routed slice of main's RTL (the base
+variant), from sign-off's whole run on it. The top's layout, timing, IR and clock figures are of
 d615ae0's RTL (run 73) or earlier, as named. Cell counts, bench figures, coverage and mutants
 name their run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: -46.5 ps at SS (`u_tx_fetch.scan_slot[1]` to `parked[45]`, 115 ends, TNS -2.37 ns), met at TT (+20.2 ps) and FF (+43.9 ps) (run 79, eco3; -38.9 ps in run 77's eco3 of the same RTL; d615ae0's slice met with +0.8 ps in run 63); top of d615ae0 routed and extracted: -127.1 ps at SS (`u_tx_store.written_q[56]` to `mark_valid_q[3]`, TNS -27.3 ns), met at TT (+82.7 ps) and FF (+147.9 ps) in sign-off's `func` (run 73); top of main placed in a study with views from the slice's global route, before any repair: -237.4 ps, TNS -182.8 ns (run 77) | runs 79, 63 and 73 |
-| hold at FF | no violation | slice: -6.3 ps at FF (8 ends, `cfg_wdata[26]` into its register), -3.8 ps at SS and -0.02 ps at TT (run 79, eco3); top of d615ae0 routed: -12.4, -21.1 and -27.0 ps at SS, TT and FF in both modes (run 73) | runs 79 and 73 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | slice: -61.8 ps at SS (`txr_rdata[10]` into its register, 410 ends, TNS -7.99 ns) and -27.3 ps on 18 outputs (`u_rx_stage.req_data[99]` to `rxw_data[99]`), met at TT (+21.5 ps) and FF (+51.2 ps) (run 82, routed base); top of d615ae0 routed and extracted: -127.1 ps at SS (`u_tx_store.written_q[56]` to `mark_valid_q[3]`, TNS -27.3 ns), met at TT (+82.7 ps) and FF (+147.9 ps) in sign-off's `func` (run 73); top of main placed in a study with views from the slice's global route, before any repair: -237.4 ps, TNS -182.8 ns (run 77) | runs 82, 73 and 77 |
+| hold at FF | no violation | slice: -11.9 ps at FF (39 ends, `cm_value[2]` into its register), -2.0 ps at SS and -2.9 ps at TT, one end each (run 82, routed base); top of d615ae0 routed: -12.4, -21.1 and -27.0 ps at SS, TT and FF in both modes (run 73) | runs 82 and 73 |
 | AXI4-Lite clock | 2.0 ns | met after placement with 115 ps to spare (`u_axi_slave.s_axi_arready`) | run 44 |
 | slice cells | about 25,000 (sign-off ceiling 75,000) | main: 67,849 synthesized (sign-off's size check, run 77); d615ae0: 65,315, `RETRY_DEPTH` 4 (run 63) | runs 77 and 63 |
 | top cells of its own | about 18,000 (sign-off ceiling 54,000) | main: 181,353 synthesized (run 77); 170,054 at 014429a (run 76); 148,386 for d615ae0; 136,506 from the RTL of 6b3bb51 (122,260 without buffers and ties in sign-off's size check) | runs 77, 76, 75 and 45 |
 | SRAM macros | 34 | 34 (4 in each slice, 18 in the top) | runs 20 and 23 |
-| slice utilization | 56% after the tree | 56.9% routed (sign-off's figure, run 79, eco3; 55.7% for d615ae0's slice) | runs 79 and 63 |
+| slice utilization | 56% after the tree | 55.6% routed (sign-off's figure, run 82; 55.7% for d615ae0's slice) | runs 82 and 63 |
 | top channels | at most 8 um | 7.83 um between slices; die 320.76 x 577.8 um | runs 2 and 47 |
 | SLVT share | at most 32% | slice not counted on run 77's layout (11.7% on d615ae0's after its third ECO, from its netlist, not by the targets check); top 10.0% after the tree (slice copies counted, run 37) | runs 58 and 37 |
-| static IR drop | 1% slice, 2% top | slice 0.91% on VSS and 0.56% on VDD (sign-off, run 79, eco3); top 9.29% on VSS and 6.69% on VDD in sign-off (fails, run 62); both levels added 10.25% and 7.61% against 3% (own IR sum of runs 63 and 62); the grid of run 67 gives 2.15% on VSS and 2.60% on VDD in our own estimate of a placement at the default activity (not sign-off) | runs 77, 62 and 67 |
+| static IR drop | 1% slice, 2% top | slice 0.86% on VSS and 0.55% on VDD (sign-off, run 82); top 9.29% on VSS and 6.69% on VDD in sign-off (fails, run 62); both levels added 10.25% and 7.61% against 3% (own IR sum of runs 63 and 62); the grid of run 67 gives 2.15% on VSS and 2.60% on VDD in our own estimate of a placement at the default activity (not sign-off) | runs 82, 62 and 67 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | at SS, u_slice0 35.4 ps and u_slice1 32.7 ps early, u_slice2 2.5 ps early, u_slice3 18.5 ps late, `axi_clk` 41.1 ps early (routed top, eco3 slice, slow session only, no verdict, run 73); copies 68.8 to 108.3 ps late at SS in run 62 | runs 62 and 73 |
 | throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload, unchanged on main) | run 77 |
@@ -151,12 +143,12 @@ Closed: the specification, interface and review table, the protocol models, the 
 levels, the bench with its reference model and coverage above 90%, constraints for both modes,
 the flow to GDS at both levels with scan swap and stitching, the own checks (floorplan and scan,
 scan shift simulation, four-state reset, targets, flat timing and the clock report across the
-levels), the slice's layout from main's RTL with every layout and timing check of sign-off but slack and electrical
-passing (runs 77 and 79), and, for d615ae0's RTL, the slice's sign-off (runs 63 and 69) and the top's
+levels), the slice's layout from main's RTL with every check of sign-off but slack passing
+(run 82), and, for d615ae0's RTL, the slice's sign-off (runs 63 and 69) and the top's
 detailed route without violations (run 62).
 
-Open: the faults of the known cases above, the slice's last 46.5 ps of setup, 6.3 ps of hold
-and one slew pin (run 79), the top's layout from main's RTL and its sign-off, the top's timing
+Open: the faults of the known cases above, the slice's last 61.8 ps of setup, 27.3 ps at its
+outputs and 11.9 ps of hold (run 82), the top's layout from main's RTL and its sign-off, the top's timing
 (run 80's placement reads -226.1 ps and TNS -118.7 ns at SS, and its global route -368.5 ps and TNS -500.4 ns on the router's parasitics where its repair stopped; run 73's routed top of d615ae0's RTL
 missed setup by 127.1 ps at SS and hold by up to 27 ps; run 78's tree needed 8,025 hold buffers), the top's cell count (more than three
 times its ceiling; run 19 shows where the cells go), bench time (the design's RTL, not the
@@ -184,11 +176,12 @@ under 11 GB on the slice.
 | `make slice-finish`, `make slice-views` | the slice to GDS (through `make slice-route`, so that the detailed router runs with jemalloc), then its LEF and Liberty for the top, one corner a session |
 | `make top-route`, `make top-finish` | the top through the global route (resistance-aware, the 30% least-slack nets first, since run 70), the repairs in their own session on the saved database, and the detailed route with jemalloc, then to GDS; before run 68 `make top-finish` went from the global route straight to the detailed route and left the repairs out |
 | `make top-eco` | on the finished top, in the flow variant `eco`: an SLVT round on its extraction at SS (`flow/odtu_top/eco_vt.tcl`, paths under 10 ps), then the ECO scripts of `make slice-eco` at SS, TT and FF with the func mode's setup exceptions on the scan data paths (`constraints/odtu_top_eco.sdc`), with the nets of the detailed route's own violations routed again (`make top-eco-place` stops after the edits and repairs); the SLVT stage was tried on the routed slice (run 75), the rest is not run yet |
-| `make slice-eco` | the timing ECO on the routed slice at 4 threads, in the flow variant `eco`: input buffers moved to their pins, short outputs' registers and slew drivers upsized, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, unrouting of nets whose pins got new access points, global and detailed route (tried again on a DRT-1231 pin), fill, final report and GDS; in run 46 it reached GDS with no DRC violation, but its setup at SS was worse than the base, so the project reads the base layout (`SLICE_LAYOUT_VARIANT`) |
-| `make slice-eco2` | the second timing ECO on the routed slice at 4 threads, in the flow variant `eco2`: SLVT swaps in place on short paths, delayed clocks for late input registers with delay stages in front of their scan inputs, hold repair, legalization of the new cells only, the route of `slice-eco`, then Vt swaps on its own extraction that hold the delayed port registers within 45 ps of the mean; in run 53 it reached GDS with no DRC violation and LVS passing, with setup -14.0 ps at SS |
-| `make slice-eco3` | the third timing ECO at 4 threads, in the flow variant `eco3`, from the finished `eco2`: the repair of `make slice-eco` (port buffers, short outputs' registers and slew drivers upsized, setup by sizing, hold at SS, TT and FF on the extracted parasitics), its route, then the extraction and Vt trim of `slice-eco2`; in run 77 it changed 787 cells and 1,607 nets, routed with one DRT-1231 retry, and left -38.9 ps of setup; this is the slice's layout |
+| `make slice-eco` | the timing ECO on the routed slice at 8 threads, in the flow variant `eco`: input buffers moved to their pins, short outputs' registers and slew drivers upsized, setup and hold repair on the extracted parasitics at SS, TT and FF, legalization of the changed cells only, unrouting of nets whose pins got new access points, global and detailed route (tried again on a DRT-1231 pin), fill, final report and GDS; in run 46 it reached GDS with no DRC violation, but its setup at SS was worse than the base, so the project reads the base layout (`SLICE_LAYOUT_VARIANT`) |
+| `make slice-eco2` | the second timing ECO on the routed slice at 8 threads, in the flow variant `eco2`: SLVT swaps in place on short paths, delayed clocks for late input registers with delay stages in front of their scan inputs, hold repair, legalization of the new cells only, the route of `slice-eco`, then Vt swaps on its own extraction that hold the delayed port registers within 45 ps of the mean; in run 53 it reached GDS with no DRC violation and LVS passing, with setup -14.0 ps at SS |
+| `make slice-eco3` | the third timing ECO at 8 threads, in the flow variant `eco3`, from the finished `eco2`: the repair of `make slice-eco` (port buffers, short outputs' registers and slew drivers upsized, setup by sizing, hold at SS, TT and FF on the extracted parasitics), its route, then the extraction and Vt trim of `slice-eco2`; in run 77 it changed 787 cells and 1,607 nets, routed with one DRT-1231 retry, and left -38.9 ps of setup; on run 79's routed slice it read -46.5 ps; it is not the slice's layout (run 82) |
 | `make slice-eco4` | two delay stages in front of the scan inputs in `ECO4_DELAY_PINS` (`flow/lib/eco_delay.tcl`), then eco3's repair on the finished `eco3`; in run 77 it came out worse than eco3 (-71.1 ps) and was not adopted |
 | `make top-trial-route` | a trial global route of the top's placement without its tree, 10 extra iterations, to judge a floorplan (about 20 minutes); `scripts/check/column_crossings.tcl` counts the nets across an SRAM column |
+| `make slice-clock-slew` | a report of the clock-pin slew under each clock gate of a saved slice stage (`CLOCK_SLEW_SOURCE`, default `4_cts`) at TT with placement parasitics, with the count of register and macro clock pins over 60 ps in its last line (`flow/lib/clock_slew.tcl`; sign-off judges the routed layout) |
 | `make slice-report REPORT_SOURCE=6_final` | slack, area and Vt mix of a saved stage at both corners |
 | `make check`, `make pictures` | the own floorplan and scan check of the placed levels, and the placement pictures |
 | `make scan-sim`, `make xcheck`, `make targets-check` | the own checks, one verdict line each: a scan shift simulation through every chain of both levels' latest placed or routed database, a four-state simulation of both levels' RTL in which no control output may be unknown after reset, and the targets that sign-off does not measure (slice utilization, top channels, SLVT share, SRAM count, and the IR drops of both levels added per rail); `CHECK_SLICE_RESULTS` and `CHECK_TOP_RESULTS` may name another build's results; the top's shift simulation takes about 50 minutes, so these run outside CI |
