@@ -7,7 +7,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 results = "build/odtu_top/results/asap7/odtu_top/base"
-slice_results = "build/odtu_slice/results/asap7/odtu_slice/eco3"
+slice_results = "build/odtu_slice/results/asap7/odtu_slice/base"
 slice_views = "build/odtu_slice/views"
 views = "build/views"
 

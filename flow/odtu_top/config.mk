@@ -37,7 +37,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ODTU_VIEWS)/fakeregfile_128x64
 export GDS_ALLOW_EMPTY = fake.*
 
 # The slices' layout goes into the top's GDS, so that the hand-off GDS is whole.
-SLICE_LAYOUT_VARIANT ?= eco3
+SLICE_LAYOUT_VARIANT ?= base
 SLICE_GDS ?= $(ODTU_ROOT)/build/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 
