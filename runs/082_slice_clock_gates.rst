@@ -107,3 +107,7 @@ CI
 
 A clean clone of 4df0d3d with an empty HOME ran ``.ci/run`` in 76 minutes beside the slice's
 detailed route: 9 of 9 steps passed.
+
+On the committed state with the renewed record, ``signoff run --only
+size,placement,routing,slack,power,record`` passed the record check, 10 of 10 figures within their
+bounds, with slack open on the pending rows.
