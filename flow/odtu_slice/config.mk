@@ -62,7 +62,9 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(ODTU_SRC)/scripts/flow/scan_stitch.tcl
+# After global placement the store-side port buffers go to their pins
+# (flow/lib/port_buffers.tcl) and the scan chains are stitched by location.
+export POST_GLOBAL_PLACE_TCL = $(ODTU_FLOW)/odtu_slice/place_post.tcl
 export ODTU_CHAINS = clk:0:4
 export ODTU_PORT_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 
