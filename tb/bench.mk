@@ -57,7 +57,16 @@ BENCH_KNOWN += credit_drain:0 enable_running:0 region_move:0 cm_full_fabric:0 cm
 # TX_EN set while the framers run, for 80 one-slot tributaries at two phases and for one alone
 # after 100,000 idle cycles, and the Cm of a mix of regions following clients at 93% and 89%
 BENCH_KNOWN += tx_enable_running:3000 tx_enable_running:15000 tx_enable_idle:0 cm_client_rate:0:share93 \
-               cm_client_rate:0:share89
+               cm_client_rate:0:share89 cm_client_rate:0:share905
+
+# Underrun counts through tx restarts: a spanning tributary's line away and back, and a frame
+# start a request early
+BENCH_KNOWN += tx_line_restart:0 tx_early_start:0
+
+# rx at full load: all 80 slots at Cm 952, the fabric ready in 92% of the cycles, and stalls
+# as long as RX_STALL_LIMIT. The delay of these cases is the seed of their random mix.
+BENCH_KNOWN += rx_full_rate:1 rx_full_rate:2 rx_full_rate:3 rx_ready_share:1 rx_ready_share:2 \
+               rx_ready_share:3 rx_stall_limit:1 rx_stall_limit:2 rx_stall_limit:3
 
 # rx, JC codec and register access: Table D.3 patterns both ways, a wrong-phase relock, a silent
 # line, a back-to-back framer, RX_EN set after the enables, a late block meeting its row's fill,

@@ -273,10 +273,29 @@ module odtu_tb;
     end
   end
 
+  // Ready in rx_ready_permille of the cycles at random, and stalls of an exact length. A stall
+  // asked for in rx_stall_request holds fab_rx_ready low for that many cycles from the next edge.
+  int rx_ready_permille = 1000;
+  int unsigned rx_ready_random = 1;
+  int rx_stall_request = 0;
+  int rx_stall_left = 0;
+
   always @(posedge clk) begin
+    bit ready;
     if (fab_rx_valid && fab_rx_ready && core_seen[3])
       rx_beat();
-    fab_rx_ready <= rx_ready_on;
+    if (rx_stall_request > 0) begin
+      rx_stall_left = rx_stall_request;
+      rx_stall_request = 0;
+    end
+    ready = rx_ready_on && rx_stall_left == 0;
+    if (rx_stall_left > 0)
+      rx_stall_left--;
+    if (ready && rx_ready_permille < 1000) begin
+      rx_ready_random = rx_ready_random * 1103515245 + 12345;
+      ready = (rx_ready_random >> 16) % 1000 < rx_ready_permille;
+    end
+    fab_rx_ready <= ready;
   end
 
   task automatic rx_beat();
@@ -3314,6 +3333,7 @@ module odtu_tb;
 `include "odtu_tb_cases_fetch.svh"
 `include "odtu_tb_cases_txctx.svh"
 `include "odtu_tb_cases_rx.svh"
+`include "odtu_tb_cases_restart.svh"
 
   initial begin
     rst_n = 0;
@@ -3387,6 +3407,7 @@ module odtu_tb;
         cases_fetch(test_name, case_found);
         if (!case_found) cases_txctx(test_name, case_found);
         if (!case_found) cases_rx(test_name, case_found);
+        if (!case_found) cases_restart(test_name, case_found);
         if (!case_found) fail($sformatf("unknown test %s", test_name));
       end
     endcase

@@ -593,6 +593,210 @@
     reg_expect(rx_trib_addr(0, T_CONFIG), 32'hFFFF_FFFF, 32'h0, "RX_TRIB_CONFIG[0] after the resets");
   endtask
 
+  // Random mixes of the guard cases below, repeatable from the seed that the bench gives as the
+  // case's delay (rx_full_rate:3 is seed 3)
+  int unsigned mix_state;
+
+  function automatic int mix_random(input int range);
+    mix_state = mix_state * 1103515245 + 12345;
+    return int'((mix_state >> 8) % 32'(range));
+  endfunction
+
+  // Tributaries on all 80 slots, numbered at random: about 45% one-slot ones, the others of 2 to
+  // 16 slots, half of them kept on one line where it has room and the rest spread over the lines
+  task automatic rx_mix_plan();
+    int free_line [80];
+    int free_slot [80];
+    int free_count;
+    int order [TRIBS];
+    int pick;
+    int swap;
+    int ts;
+    int line;
+    int taken;
+    plan_reset();
+    for (int t = 0; t < TRIBS; t++)
+      order[t] = t;
+    for (int t = TRIBS - 1; t > 0; t--) begin
+      pick = mix_random(t + 1);
+      swap = order[t];
+      order[t] = order[pick];
+      order[pick] = swap;
+    end
+    free_count = 0;
+    for (int n = 0; n < LINES; n++)
+      for (int b = 0; b < SLOTS; b++) begin
+        free_line[free_count] = n;
+        free_slot[free_count] = b;
+        free_count++;
+      end
+
+    for (int i = 0; i < TRIBS && free_count > 0; i++) begin
+      ts = mix_random(100) < 45 ? 1 : 2 + mix_random(15);
+      if (ts > free_count)
+        ts = free_count;
+      line = -1;
+      if (ts > 1 && mix_random(2) == 0) begin
+        line = mix_random(LINES);
+        for (int k = 0; k < LINES; k++) begin
+          taken = 0;
+          for (int f = 0; f < free_count; f++)
+            taken += free_line[f] == (line + k) % LINES;
+          if (taken >= ts) begin
+            line = (line + k) % LINES;
+            break;
+          end
+          if (k == LINES - 1)
+            line = -1;
+        end
+      end
+      for (int j = 0; j < ts; j++) begin
+        do
+          pick = mix_random(free_count);
+        while (line >= 0 && free_line[pick] != line);
+        plan_slot(order[i], free_line[pick], free_slot[pick]);
+        free_count--;
+        free_line[pick] = free_line[free_count];
+        free_slot[pick] = free_slot[free_count];
+      end
+    end
+    plan_complete(STORE_ROWS);
+  endtask
+
+  function automatic string rx_mix_text();
+    string text;
+    int count;
+    int spanning;
+    count = 0;
+    spanning = 0;
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t]) begin
+        count++;
+        if (!(trib_lines[t] inside {4'b0001, 4'b0010, 4'b0100, 4'b1000}))
+          spanning++;
+      end
+    return $sformatf("%0d tributaries on %0d slots, %0d of them over several lines", count, plan_slot_count(),
+                     spanning);
+  endfunction
+
+  // All 80 rx slots at Cm 952
+  // Seed 1 has the 80 one-slot tributaries (20n + b on slot b of line n), any other seed a random
+  // mix. The rx frame starts lie within 40 cycles of each other at random and the fabric is always
+  // ready. No row may be discarded or filled, no slice may overflow, and the rx figure over one
+  // multiframe must reach 400 Gb/s.
+  task automatic case_rx_full_rate();
+    int rx_skew [LINES];
+    mix_state = 32'(phase_delay);
+    if (phase_delay == 1) begin
+      plan_reset();
+      for (int n = 0; n < LINES; n++)
+        for (int b = 0; b < SLOTS; b++)
+          plan_slot(20 * n + b, n, b);
+      plan_complete(STORE_ROWS);
+    end else begin
+      rx_mix_plan();
+    end
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t])
+        plan_cm(t, MF_ROUNDS);
+    plan_schedule();
+    for (int n = 0; n < LINES; n++)
+      rx_skew[n] = mix_random(41);
+    $display("rx_full_rate: seed %0d, %s, rx skews %0d %0d %0d %0d", phase_delay, rx_mix_text(), rx_skew[0],
+             rx_skew[1], rx_skew[2], rx_skew[3]);
+    rx_first_frame = 16;
+    lines_start(rx_skew, rx_skew);
+    rx_alone = 1;
+    bring_up(1024);
+    wait_cycles(3000);
+    strict_on();
+    progress_mark();
+    measure(1);
+    progress_check("rx_full_rate");
+    rx_untouched(4'h0, -1, "rx_full_rate");
+    reg_expect(A_IRQ_STATUS, 32'hC00, 32'h0, "rx_full_rate: rows discarded or filled");
+    $display("rx_full_rate: rx %0.2f Gb/s", rx_gbps);
+    if (rx_gbps < 400.0)
+      fail($sformatf("rx_full_rate: rx throughput %0.2f Gb/s, below 400", rx_gbps));
+  endtask
+
+  // A random mix on all 80 rx slots, each tributary at its own Cm of 226 to 952, with the
+  // fabric ready in 92% of the cycles at random. The fabric then takes up to 0.92 rows a cycle
+  // against the 0.82 that full lines bring, and a run of low cycles as long as RX_STALL_LIMIT
+  // (64) has a chance of 0.08^64, so no row may be discarded or filled and no slice may overflow.
+  localparam int RX_READY_PERMILLE = 920;
+
+  task automatic case_rx_ready_share();
+    int rx_skew [LINES];
+    mix_state = 32'(phase_delay);
+    rx_mix_plan();
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t])
+        plan_cm(t, 226 + mix_random(MF_ROUNDS - 226 + 1));
+    plan_schedule();
+    for (int n = 0; n < LINES; n++)
+      rx_skew[n] = mix_random(41);
+    $display("rx_ready_share: seed %0d, %s, rx skews %0d %0d %0d %0d", phase_delay, rx_mix_text(), rx_skew[0],
+             rx_skew[1], rx_skew[2], rx_skew[3]);
+    rx_first_frame = 16;
+    lines_start(rx_skew, rx_skew);
+    rx_alone = 1;
+    bring_up(1024);
+    rx_ready_random = 32'(phase_delay);
+    rx_ready_permille = RX_READY_PERMILLE;
+    wait_cycles(3000);
+    strict_on();
+    for (int k = 0; k < 2; k++)
+      run_checked(MF_CYCLES, $sformatf("rx_ready_share multiframe %0d", k));
+    rx_untouched(4'h0, -1, "rx_ready_share");
+    reg_expect(A_IRQ_STATUS, 32'hC00, 32'h0, "rx_ready_share: rows discarded or filled");
+    $display("rx_ready_share: slice overflows %0d %0d %0d %0d", reg_overflows[0], reg_overflows[1],
+             reg_overflows[2], reg_overflows[3]);
+  endtask
+
+  // Stalls at the limit
+  // RX_STALL_LIMIT is set to 4 to 64 at random and fab_rx_ready goes low sixteen times, for
+  // RX_STALL_LIMIT cycles or one less, 300 to 1,500 cycles apart. Rows are discarded only once
+  // the ready has been low for more than the limit, so IRQ_STATUS bit 10 must stay clear and no
+  // row may be discarded or filled. Tributaries as in rx_full_rate, at Cm 952.
+  task automatic case_rx_stall_limit();
+    int rx_skew [LINES];
+    int limit;
+    int length;
+    int longest;
+    mix_state = 32'(phase_delay);
+    rx_mix_plan();
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t])
+        plan_cm(t, MF_ROUNDS);
+    plan_schedule();
+    for (int n = 0; n < LINES; n++)
+      rx_skew[n] = mix_random(41);
+    limit = 4 + mix_random(61);
+    $display("rx_stall_limit: seed %0d, %s, RX_STALL_LIMIT %0d", phase_delay, rx_mix_text(), limit);
+    rx_first_frame = 16;
+    lines_start(rx_skew, rx_skew);
+    rx_alone = 1;
+    bring_up(1024);
+    reg_write(A_RX_STALL_LIMIT, 32'(limit));
+    wait_cycles(3000);
+    strict_on();
+    progress_mark();
+    longest = 0;
+    for (int i = 0; i < 16; i++) begin
+      length = limit - mix_random(2);
+      if (length > longest)
+        longest = length;
+      rx_stall_request = length;
+      wait_cycles(300 + mix_random(1201));
+    end
+    wait_cycles(3000);
+    progress_check("rx_stall_limit");
+    rx_untouched(4'h0, -1, "rx_stall_limit");
+    reg_expect(A_IRQ_STATUS, 32'hC00, 32'h0, "rx_stall_limit: rows discarded or filled");
+    $display("rx_stall_limit: sixteen stalls of up to %0d cycles with RX_STALL_LIMIT %0d", longest, limit);
+  endtask
+
   task automatic cases_rx(input string name, output bit found);
     found = 1;
     case (name)
@@ -603,6 +807,9 @@
       "rx_back_to_back":         case_rx_back_to_back();
       "rx_enable_late":          case_rx_enable_late();
       "rx_late_fill":            case_rx_late_fill();
+      "rx_full_rate":            case_rx_full_rate();
+      "rx_ready_share":          case_rx_ready_share();
+      "rx_stall_limit":          case_rx_stall_limit();
       "axi_reset_context_write": case_axi_reset_context(1);
       "axi_reset_context_read":  case_axi_reset_context(0);
       default: found = 0;

@@ -978,7 +978,9 @@
   // slots 0 to 9 of lines 1 and 2 in 17 rows, and tributary 63 on slots 0, 5 and 7 of line 3 in 3
   // rows, all within CM_MIN 700 and CM_MAX 952. Every client brings the same constant share of
   // what Cm 952 carries (93%, or 89% with +share89=1, any of +share85 to +share95) from the first
-  // payload, when every region is full, and holds up to 64 words a slot plus 64.
+  // payload, when every region is full, and holds up to 64 words a slot plus 64. With +share905=1
+  // the clients bring 90.5% (861.6 words a multiframe a slot) and the tx framers start 0, 17, 40
+  // and 29 cycles apart instead of together.
   // The plan's 20-slot client at 93.4% (889.2 words a slot) settles at Cm 889 and 890, the
   // integers around its rate. The fill term moves the Cm by less than one more word a slot, so
   // from the fourth multiframe after the clients start every announced Cm must lie within 3 of
@@ -994,6 +996,8 @@
 
   task automatic case_cm_client_rate();
     int share;
+    int tx_skew [LINES];
+    int rx_skew [LINES];
     int buffer [TRIBS];
     int cm_seen [TRIBS];
     int cm_count [TRIBS];
@@ -1018,10 +1022,16 @@
     longint unsigned end_cycle;
     logic [31:0] value;
     txctx_run_to_end();
-    share = 93;
+    share = 930;
     for (int s = 85; s <= 95; s++)
       if ($test$plusargs($sformatf("share%0d", s)))
-        share = s;
+        share = 10 * s;
+    rx_skew = '{0, 0, 0, 0};
+    tx_skew = '{0, 0, 0, 0};
+    if ($test$plusargs("share905")) begin
+      share = 905;
+      tx_skew = '{0, 17, 40, 29};
+    end
 
     plan_reset();
     plan_slots(0, 0, 0, 1);
@@ -1043,11 +1053,11 @@
         plan_cm(t, MF_ROUNDS);
         trib_cm_min[t] = 700;
         trib_cm_max[t] = MF_ROUNDS;
-        tx_client_rate[t] = 10 * share;
+        tx_client_rate[t] = share;
         buffer[t] = TXCTX_CLIENT_WORDS * trib_ts[t] + TXCTX_CLIENT_WORDS;
       end
     plan_schedule();
-    lines_start_aligned();
+    lines_start(rx_skew, tx_skew);
     bring_up(1024);
     tx_cm_range_on = 1;
 
@@ -1071,9 +1081,9 @@
     client_cycle = cycle;
     settle_cycle = client_cycle + TXCTX_RATE_SETTLE * MF_CYCLES;
     end_cycle = client_cycle + (TXCTX_RATE_SETTLE + TXCTX_RATE_CHECKED) * MF_CYCLES;
-    rate = real'(MF_ROUNDS) * share / 100.0;
-    $display("cm_client_rate: clients at %0d%% (%0.1f words a multiframe a slot) from cycle %0d", share, rate,
-             client_cycle);
+    rate = real'(MF_ROUNDS) * share / 1000.0;
+    $display("cm_client_rate: clients at %0.1f%% (%0.1f words a multiframe a slot) from cycle %0d", share / 10.0,
+             rate, client_cycle);
 
     // Announced Cm, and blocks lost from one multiframe after the settling. A block 8 ts + 64
     // below the highest on the lines is either there or lost.

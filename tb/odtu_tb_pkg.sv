@@ -128,6 +128,10 @@ package odtu_tb_pkg;
   int tx_away_first [LINES] = '{-1, -1, -1, -1};
   int tx_away_last [LINES] = '{-1, -1, -1, -1};
 
+  // In frame tx_early_frame of its count a framer gives its frame start flag to the last request
+  // of the frame, so that frame has 955 words and every later frame starts a request early
+  int tx_early_frame [LINES] = '{-1, -1, -1, -1};
+
   // rx source progress: highest block number sent per line and tributary
   int unsigned rx_sent_last [LINES][TRIBS];
   bit rx_sent_any [LINES][TRIBS];

@@ -113,6 +113,10 @@ module odtu_tb_tx_line
         ask = tick;
       end
       if (ask) begin
+        if (word == FRAME_WORDS - 1 && frame == tx_early_frame[LINE]) begin
+          word = 0;
+          frame++;
+        end
         if (word == 0)
           suppressed = tx_stop[LINE] || (frame >= tx_away_first[LINE] && frame <= tx_away_last[LINE]);
         req <= !suppressed;
