@@ -232,6 +232,11 @@ arbiter. In the tables, cycle t is the cycle in which a request is on the slice'
    * - ``txr_consume``
      - out
      - 0: read the word; 1: mark the word read without returning it (underrun)
+   * - ``txr_stale``
+     - out
+     - with a consume: 1 when the slot fetched the word before its latest restart (the slice's
+       tx multiframe start that took the ``cm_restart``), so the word belongs to the stream before
+       that restart; 0 otherwise. Only counted, see Store and fabric rules
    * - ``txr_bank[1:0]``, ``txr_row[6:0]``, ``txr_lap[1:0]``, ``txr_trib[6:0]``
      - out
      - as for ``rxw_``
@@ -401,10 +406,14 @@ credit message with ``fab_tx_credit_init`` for the tributary, then one credit fo
 its region. A write of TX_TRIB_CONFIG or TX_TRIB_LINES that leaves ENABLE set assigns the region
 at once, and the init message and credits go out, but reads and consumes are refused until the
 region opens. The Cm engine's first write for it carries position t mod 4 with ``cm_restart``
-and Cm = CM_MAX, and the region opens 48 cycles after the first ``mf_tx_start`` of a LINES line
-that follows that write. The words of the first row before t mod 4 are dropped, so fabric word t mod 4 is the
+and Cm = CM_MAX, and the region opens at the first ``mf_tx_start`` of a LINES line that follows
+that write. The words of the first row before t mod 4 are dropped, so fabric word t mod 4 is the
 first on the line. Consumes before the region opens are not counted, and a returning line
-counts for TX_TRIB_UNDERRUNS from its first frame start after its restart multiframe start. The fabric sends beats of a tributary only against credits, in stream order. Each
+counts for TX_TRIB_UNDERRUNS from its restart multiframe start. A consume with ``txr_stale``
+marks no row. It counts one underrun only if the region was open before the restart and the
+slice's line was running then, so the zeros of the old stream count on the other lines of a
+spanning tributary restarted for a returning line, and not on a region that opened at that
+restart or on the returning line. The fabric sends beats of a tributary only against credits, in stream order. Each
 beat is written to the tributary's next fabric row. A row returns a credit when all four words
 have been read or consumed, unless the row emptied without a fabric write, in which case the
 top advances the tributary's fabric row pointer past it and returns no credit. A fabric write
@@ -435,9 +444,9 @@ carries payload with the Cm announced in the multiframe before it. The JC bytes 
 sent whenever the framer asks for the frame, also before the line runs again, so the far end
 decodes the Cm that the restart multiframe is mapped with.
 The top marks the tx position write of every restart with ``cm_restart``. In each slice the
-words of the tributary that were fetched before the restart start are then no longer read. Each
-goes out as zeros and is consumed, at the latest when the line reaches it, as any missing word
-is. A slot whose reads were refused before the restart asks for its new words at the full rate
+words of the tributary that were fetched before the slice's restart multiframe start are then no
+longer read. Each one not already read goes out as zeros and is consumed with ``txr_stale``, at
+the latest when the line reaches it, as any missing word is. A slot whose reads were refused before the restart asks for its new words at the full rate
 again.
 The restart position of tributary t is t mod 4, and the fabric's first beat after
 the init fills its first row as usual (the words before the position are dropped, not counted

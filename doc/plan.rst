@@ -393,10 +393,15 @@ parity fall on two banks in every round, that burst held slices 0 and 1 below th
 in the workload run, while with the spread start both keep up.
 
 A restart also starts the tributary's slots afresh in every slice. The top marks the restart's
-position write with ``cm_restart``, and each slot that loads it clears its refusal count. The
-words the slot still holds from before the restart become stale: they are never read or asked
-for again, and each goes out as zeros and is consumed by the time the line reaches it. Without
-this, a slice whose fetch side had run through the frozen multiframes started the restart
+position write with ``cm_restart``. At the slice's tx multiframe start each slot that has taken
+it marks the words it holds as stale, and so it does with each word it fetches until the first
+word of the new stream, which clears its refusal count. The top restarts the rows in the same
+multiframe start, so a stale word is never read, because it could find a row of the new
+stream. Each stale word not read before goes out as zeros and is consumed with ``txr_stale`` by
+the time the line reaches it, and the top counts that consume without marking a row. Marking at
+the start, rather than with the first new word, keeps a slot that waits behind the fetch hold
+from reading an old word from a restarted row. Without
+stale words, a slice whose fetch side had run through the frozen multiframes started the restart
 multiframe with its slots starved and their rings full of old parked words. Its new words were
 parked and consumed at line time. When both slices of a spanning tributary were in that state,
 each emptied its half of a row only at its own line time, so the other slice's reads ahead of
@@ -969,8 +974,8 @@ rebudget.
      - first budget, not yet rebudgeted
      - 251.1 (``cfg_wdata``, u_slice3)
      - -67.2 (``txr_rdata``, u_slice2, SS)
-   * - store outputs: ``rxw_trib``, ``rxw_data``, ``rxw_backlog``, ``txr_trib``,
-       ``txr_backlog``, ``jc_*``, ``mf_rx_start``, ``mf_rx_lock``, ``mf_tx_start``,
+   * - store outputs: ``rxw_trib``, ``rxw_data``, ``rxw_backlog``, ``txr_stale``,
+       ``txr_trib``, ``txr_backlog``, ``jc_*``, ``mf_rx_start``, ``mf_rx_lock``, ``mf_tx_start``,
        ``mf_tx_timing``, ``mf_tx_sof``, ``cfg_rvalid``, ``cfg_rdata``, ``st_alarm``
      - output delay 770 ps
      - 200 ps

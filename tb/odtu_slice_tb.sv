@@ -24,6 +24,7 @@ module odtu_slice_tb;
 
   logic        txr_valid;
   logic        txr_consume;
+  logic        txr_stale;
   logic [1:0]  txr_bank;
   logic [6:0]  txr_row;
   logic [1:0]  txr_lap;
@@ -84,6 +85,7 @@ module odtu_slice_tb;
     .rxw_refuse   (1'b0),
     .txr_valid    (txr_valid),
     .txr_consume  (txr_consume),
+    .txr_stale    (txr_stale),
     .txr_bank     (txr_bank),
     .txr_row      (txr_row),
     .txr_lap      (txr_lap),
@@ -269,7 +271,8 @@ module odtu_slice_tb;
         not_granted++;
     end
     if (granted) begin
-      hit = store_access(txr_consume, int'(txr_bank), int'(txr_row), int'(txr_lap), int'(txr_trib), word);
+      if (!txr_stale)
+        hit = store_access(txr_consume, int'(txr_bank), int'(txr_row), int'(txr_lap), int'(txr_trib), word);
       if (txr_consume)
         consumes++;
       else begin

@@ -138,6 +138,7 @@ module reset_x_tb;
     .rxw_refuse   (1'b0),
     .txr_valid    (control[2]),
     .txr_consume  (),
+    .txr_stale    (),
     .txr_bank     (),
     .txr_row      (),
     .txr_lap      (),

@@ -40,6 +40,7 @@ module odtu_gmp
   output logic [LAP_BITS-1:0]  out_lap,
   output logic [2:0]           out_window,
   output logic                 out_restart,
+  output logic [SLOTS-1:0]     restart_slots,
 
   input  logic [4:0]           peek_slot,
   output logic                 peek_active,
@@ -446,6 +447,9 @@ module odtu_gmp
       end
     end
   end
+
+  // Slots whose next load is a restart
+  assign restart_slots = written & restart_next;
 
   // Cm in use and running sum, read only after a slot has loaded
   always_ff @(posedge clk) begin

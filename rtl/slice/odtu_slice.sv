@@ -37,6 +37,7 @@ module odtu_slice
 
   output logic                     txr_valid,
   output logic                     txr_consume,
+  output logic                     txr_stale,
   output logic [1:0]               txr_bank,
   output logic [ROW_BITS-1:0]      txr_row,
   output logic [LAP_BITS-1:0]      txr_lap,
@@ -301,6 +302,7 @@ module odtu_slice
     .out_lap     (rx_gen_lap),
     .out_window  (),
     .out_restart (),
+    .restart_slots (),
     .peek_slot   (rx_peek_slot),
     .peek_active (rx_peek_active),
     .peek_last   (rx_peek_last),
@@ -434,6 +436,7 @@ module odtu_slice
   logic [LAP_BITS-1:0]  tx_gen_lap;
   logic [2:0]           tx_gen_window;
   logic                 tx_gen_restart;
+  logic [SLOTS-1:0]     tx_restart_slots;
   logic [4:0]           tx_peek_slot;
   logic                 tx_peek_active;
   logic                 tx_peek_last;
@@ -469,6 +472,7 @@ module odtu_slice
     .out_lap     (tx_gen_lap),
     .out_window  (tx_gen_window),
     .out_restart (tx_gen_restart),
+    .restart_slots (tx_restart_slots),
     .peek_slot   (tx_peek_slot),
     .peek_active (tx_peek_active),
     .peek_last   (tx_peek_last),
@@ -498,6 +502,8 @@ module odtu_slice
     .gen_lap       (tx_gen_lap),
     .gen_window    (tx_gen_window),
     .gen_restart   (tx_gen_restart),
+    .mf_start      (tx_mf_start),
+    .restart_slots (tx_restart_slots),
     .fetch_hold    (fetch_hold),
     .owner         (txr_owner_q),
     .grant         (txr_grant_q),
@@ -505,6 +511,7 @@ module odtu_slice
     .resp_data     (txr_rdata_q),
     .req_valid     (txr_valid),
     .req_consume   (txr_consume),
+    .req_stale     (txr_stale),
     .req_bank      (txr_bank),
     .req_row       (txr_row),
     .req_lap       (txr_lap),

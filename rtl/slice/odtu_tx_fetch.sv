@@ -28,6 +28,8 @@ module odtu_tx_fetch
   input  logic [LAP_BITS-1:0]  gen_lap,
   input  logic [2:0]           gen_window,
   input  logic                 gen_restart,
+  input  logic                 mf_start,
+  input  logic [SLOTS-1:0]     restart_slots,
   output logic                 fetch_hold,
 
   input  logic [1:0]           owner,
@@ -37,6 +39,7 @@ module odtu_tx_fetch
 
   output logic                 req_valid,
   output logic                 req_consume,
+  output logic                 req_stale,
   output logic [1:0]           req_bank,
   output logic [ROW_BITS-1:0]  req_row,
   output logic [LAP_BITS-1:0]  req_lap,
@@ -81,8 +84,10 @@ module odtu_tx_fetch
   logic [6:0]            settle_entry;
   logic                  settle_lost;
   logic                  settle_free;
+  logic                  check_filled;
   logic                  pool_room;
   logic [SLOTS-1:0]      slot_near;
+  logic                  new_old;
 
   // Run flag alongside the generator pipeline
   logic [RUN_DELAY-1:0] run_pipe;
@@ -107,8 +112,10 @@ module odtu_tx_fetch
   logic [SLOTS-1:0]      ring_full;
 
   // Ring entry lookup, one stage ahead of the allocation
-  // The free flag can be one cycle old. An entry freed in that cycle is only missed, and no
-  // other word of the same slot can allocate in between.
+  // The entry states are a cycle old here, so an entry that the line reads or whose consume is
+  // granted in the lookup cycle is taken as free. Seen as taken, it sent its word to a spare,
+  // and with every spare busy the word got no consume at all. No other word of the same slot
+  // can allocate in between.
   logic                 new_push;
   logic                 new_data;
   logic                 new_free;
@@ -130,6 +137,7 @@ module odtu_tx_fetch
   logic [RING-1:0]      look_held;
   logic [RING-1:0]      look_fresh;
   logic                 look_free;
+  logic                 look_freeing;
 
   always_comb begin
     look_write = '0;
@@ -145,7 +153,8 @@ module odtu_tx_fetch
       end
     end
     look_entry = ring_base(gen_slot) + {4'd0, look_write};
-    look_free = !look_held[look_write] && !(|(ring_full & (SLOTS'(1) << gen_slot)));
+    look_freeing = (check_filled && check_entry == look_entry) || (settle_free && settle_entry == look_entry);
+    look_free = (!look_held[look_write] || look_freeing) && !(|(ring_full & (SLOTS'(1) << gen_slot)));
     look_distance = '0;
     for (int step = 0; step < RING; step++) begin
       look_distance = look_distance + 3'(look_fresh[step]);
@@ -224,21 +233,36 @@ module odtu_tx_fetch
     gen_push = new_push;
     gen_entry = new_entry;
     gen_alloc = new_push && new_data && new_free;
-    gen_park = gen_alloc && (new_distance >= new_window || (new_parks && !new_restart) || !list_room);
+    gen_park = gen_alloc && (new_distance >= new_window || (new_parks && !new_restart) || !list_room || new_old);
     gen_spare = new_push && new_data && !new_free && spare_free;
     gen_list = (gen_alloc && !gen_park) || (gen_spare && list_room);
     gen_request = gen_alloc ? gen_entry : spare_entry;
   end
 
   // Restart of a slot
-  // The first word of a restarted tributary's new stream resets its slot's refusals, and the
-  // words the slot still holds become stale. Their rows were cleared, so they are never read or
-  // asked for again. Each goes out as zeros and is consumed when the line reaches it, as it would
-  // have been anyway. Asked for at once instead, a starved ten-slot tributary sent a burst of
-  // about one consume every two cycles.
-  logic restart_load;
+  // At the fetch side's multiframe start every slot with a restart to load marks the words it
+  // holds as stale, and so does each word it fetches from then until the first word of its new
+  // stream, which resets its refusals. The top restarts the rows at that start, so a stale word
+  // is never read. It goes out as zeros and is consumed with req_stale, which tells the top to
+  // count it without marking a row. Marked only with the first new word, a slot that waited
+  // behind fetch_hold could still read an old word into a restarted row.
+  logic             restart_load;
+  logic [SLOTS-1:0] restart_wait;
+  logic [SLOTS-1:0] restart_due;
 
   assign restart_load = new_push && new_restart;
+  assign restart_due = mf_start ? restart_slots : restart_wait;
+  assign new_old = restart_due[new_slot] && !new_restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      restart_wait <= '0;
+    end else if (mf_start) begin
+      restart_wait <= restart_slots;
+    end else if (restart_load) begin
+      restart_wait[new_slot] <= 1'b0;
+    end
+  end
 
   // Spare entries
   // A spare stays busy until its consume has been granted, so its fields are never overwritten
@@ -309,6 +333,7 @@ module odtu_tx_fetch
   logic [ENTRIES-1:0][1:0]           entry_bank;
   logic [SLOTS-1:0][TRIB_BITS-1:0]   slot_trib;
   logic [SPARES-1:0][TRIB_BITS-1:0]  spare_trib;
+  logic [SPARES-1:0][4:0]            spare_slot;
 
   always_ff @(posedge clk) begin
     if (gen_alloc || gen_spare) begin
@@ -319,6 +344,7 @@ module odtu_tx_fetch
         slot_trib[new_slot] <= new_trib;
       end else begin
         spare_trib[gen_request[2:0]] <= new_trib;
+        spare_slot[gen_request[2:0]] <= new_slot;
       end
     end
   end
@@ -722,6 +748,7 @@ module odtu_tx_fetch
     req_lap <= t1_lap;
     req_trib <= t1_trib;
     req_consume <= t1_dead || t1_stale || t1_late;
+    req_stale <= t1_stale;
   end
 
   // Words close to the line
@@ -795,7 +822,6 @@ module odtu_tx_fetch
   // Line check of the popped entry
   logic       check_has;
   logic [4:0] check_slot;
-  logic       check_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1086,14 +1112,15 @@ module odtu_tx_fetch
       end
     end else begin
       for (int entry = 0; entry < USED_ENTRIES; entry++) begin
-        if (restart_load && entry_slot(7'(entry)) == new_slot && state[entry] != FREE) begin
+        if (((restart_load && entry_slot(7'(entry)) == new_slot) ||
+             (mf_start && restart_slots[entry_slot(7'(entry))])) && state[entry] != FREE) begin
           stale[entry] <= 1'b1;
         end
         if (gen_alloc && gen_entry == 7'(entry)) begin
           state[entry] <= QUEUED;
           dead[entry] <= 1'b0;
           parked[entry] <= gen_park;
-          stale[entry] <= 1'b0;
+          stale[entry] <= new_old;
         end
         if (choose_valid && chosen_payload[REQ_BITS-1:REQ_BITS-7] == 7'(entry)) begin
           state[entry] <= ISSUED;
@@ -1103,7 +1130,6 @@ module odtu_tx_fetch
         end
         if (check_miss && check_entry == 7'(entry)) begin
           dead[entry] <= 1'b1;
-          stale[entry] <= 1'b0;
         end
         if ((settle_lost || settle_park || settle_recount) && settle_entry == 7'(entry)) begin
           state[entry] <= QUEUED;
@@ -1121,6 +1147,14 @@ module odtu_tx_fetch
         if (settle_free && settle_entry == 7'(entry)) begin
           state[entry] <= FREE;
           dead[entry] <= 1'b0;
+        end
+      end
+
+      for (int spare = 0; spare < SPARES; spare++) begin
+        if (spare_take[spare]) begin
+          stale[USED_ENTRIES + spare] <= new_old;
+        end else if (mf_start && spare_busy[spare] && restart_slots[spare_slot[spare]]) begin
+          stale[USED_ENTRIES + spare] <= 1'b1;
         end
       end
     end

@@ -123,6 +123,7 @@ module odtu_top (
   logic [3:0]        rxw_refuse;
   logic [3:0]        txr_valid;
   logic [3:0]        txr_consume;
+  logic [3:0]        txr_stale;
   logic [3:0][1:0]   txr_bank;
   logic [3:0][6:0]   txr_row;
   logic [3:0][1:0]   txr_lap;
@@ -254,6 +255,7 @@ module odtu_top (
     .rxw_refuse   (rxw_refuse[0]),
     .txr_valid    (txr_valid[0]),
     .txr_consume  (txr_consume[0]),
+    .txr_stale    (txr_stale[0]),
     .txr_bank     (txr_bank[0]),
     .txr_row      (txr_row[0]),
     .txr_lap      (txr_lap[0]),
@@ -315,6 +317,7 @@ module odtu_top (
     .rxw_refuse   (rxw_refuse[1]),
     .txr_valid    (txr_valid[1]),
     .txr_consume  (txr_consume[1]),
+    .txr_stale    (txr_stale[1]),
     .txr_bank     (txr_bank[1]),
     .txr_row      (txr_row[1]),
     .txr_lap      (txr_lap[1]),
@@ -376,6 +379,7 @@ module odtu_top (
     .rxw_refuse   (rxw_refuse[2]),
     .txr_valid    (txr_valid[2]),
     .txr_consume  (txr_consume[2]),
+    .txr_stale    (txr_stale[2]),
     .txr_bank     (txr_bank[2]),
     .txr_row      (txr_row[2]),
     .txr_lap      (txr_lap[2]),
@@ -437,6 +441,7 @@ module odtu_top (
     .rxw_refuse   (rxw_refuse[3]),
     .txr_valid    (txr_valid[3]),
     .txr_consume  (txr_consume[3]),
+    .txr_stale    (txr_stale[3]),
     .txr_bank     (txr_bank[3]),
     .txr_row      (txr_row[3]),
     .txr_lap      (txr_lap[3]),
@@ -1105,6 +1110,7 @@ module odtu_top (
     .rst_n             (unit_rst_n[RESET_TX_STORE]),
     .req_valid         (txr_valid),
     .req_consume       (txr_consume),
+    .req_stale         (txr_stale),
     .req_bank          (txr_bank),
     .req_lap           (txr_lap),
     .req_row           (txr_row),
@@ -1131,7 +1137,6 @@ module odtu_top (
     .enable            (tx_enable),
     .line_timing       (tx_qualified),
     .line_mf_start     (mf_tx_start_q),
-    .line_sof          (mf_tx_sof_q),
     .window_start      (tx_open_pulse),
     .region_start      (tx_region_start),
     .ev_underrun_valid (tx_underrun_valid),

@@ -11,6 +11,7 @@ module odtu_tx_store
 
   input  logic [3:0]          req_valid,
   input  logic [3:0]          req_consume,
+  input  logic [3:0]          req_stale,
   input  logic [3:0][1:0]     req_bank,
   input  logic [3:0][1:0]     req_lap,
   input  logic [3:0][6:0]     req_row,
@@ -40,7 +41,6 @@ module odtu_tx_store
 
   input  logic [3:0]          line_timing,
   input  logic [3:0]          line_mf_start,
-  input  logic [3:0]          line_sof,
   input  logic                window_start,
   input  logic                region_start,
 
@@ -127,12 +127,14 @@ module odtu_tx_store
   logic [3:0][1:0]      req_lap_q;
   logic [3:0][6:0]      req_trib_q;
   logic [3:0]           req_consume_q;
+  logic [3:0]           req_stale_q;
 
   always_ff @(posedge clk) begin
     req_row_q <= req_row;
     req_lap_q <= req_lap;
     req_trib_q <= req_trib;
     req_consume_q <= req_consume;
+    req_stale_q <= req_stale;
     for (int i = 0; i < 4; i++)
       req_onehot_q[i] <= row_decode(req_row[i]);
   end
@@ -170,6 +172,7 @@ module odtu_tx_store
   logic [ROWS-1:0]           assigned_q;
   logic [ROWS-1:0]           held_q;
   logic [ROWS-1:0]           armed_q;
+  logic [ROWS-1:0]           opened_q;
 
   // Row configuration
   logic [ROWS-1:0][6:0] trib_q;
@@ -181,76 +184,33 @@ module odtu_tx_store
   logic [3:0] timing_prev_q;
   logic [3:0] pending_q;
   logic [3:0] started_q;
-  logic [3:0] tail_q;
   logic [3:0] restart_line;
   logic [3:0] line_running;
+  logic [3:0] returned_q;
 
   // Lines come back together at a window opening, and every multiframe start after that
   // belongs to the restart multiframe. started_q records which lines have begun it.
-  // A slot takes a restart with its first word of the new multiframe, about 31 cycles after its
-  // slice's start for slot 20, and until then it can still ask for words that it fetched before.
-  // A region that the engine restarts therefore opens START_DELAY cycles after a line of its
-  // mask has started, so that those reads never reach its rows.
-  localparam logic [5:0] START_DELAY = 6'd48;
-
-  logic [3:0][5:0] start_wait_q;
-  logic [3:0]      start_late;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      start_late[i] = start_wait_q[i] == 6'd1;
-  end
+  // A slice stops reading the words that its restarting slots fetched before its multiframe
+  // start in the cycle of that start, so its last such read is checked here in the cycle in
+  // which the start arrives, before any row can restart or open on it. Their later consumes
+  // come marked stale.
 
   assign restart_line = line_mf_start & pending_q;
-  // The fetch side starts a multiframe up to 96 words before its line does, so a returning
-  // line runs for the underrun count only from its next frame start.
-  assign line_running = line_timing & ~pending_q & ~tail_q;
-
-  // That frame start reaches the store 3 cycles after its request, but the line answers the
-  // requests before it 10 cycles late, so the consumes of the last words before the restart
-  // arrive up to 10 cycles after it and those of the first payload word from 12. The tail
-  // therefore ends TAIL_DELAY cycles after the frame start.
-  localparam logic [3:0] TAIL_DELAY = 4'd11;
-
-  logic [3:0][3:0] tail_wait_q;
-  logic [3:0]      tail_end;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      tail_end[i] = tail_wait_q[i] == 4'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tail_wait_q <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (line_sof[i])
-          tail_wait_q[i] <= TAIL_DELAY;
-        else if (tail_wait_q[i] != 4'd0)
-          tail_wait_q[i] <= tail_wait_q[i] - 4'd1;
-      end
-    end
-  end
+  // A returning line runs for the underrun count from its restart. Its stale consumes belong to
+  // the time before, so returned_q leaves them out until its next multiframe start.
+  assign line_running = line_timing & ~pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timing_prev_q <= '0;
       pending_q <= '0;
       started_q <= '0;
-      tail_q <= '0;
-      start_wait_q <= '0;
+      returned_q <= '0;
     end else begin
       timing_prev_q <= line_timing;
       pending_q <= (pending_q | (line_timing & ~timing_prev_q)) & ~restart_line;
       started_q <= (window_start ? 4'd0 : started_q) | line_mf_start;
-      for (int i = 0; i < 4; i++) begin
-        if (line_mf_start[i])
-          start_wait_q[i] <= START_DELAY;
-        else if (start_wait_q[i] != 6'd0)
-          start_wait_q[i] <= start_wait_q[i] - 6'd1;
-      end
-      tail_q <= (tail_q | restart_line) & ~tail_end;
+      returned_q <= restart_line | (returned_q & ~line_mf_start);
     end
   end
 
@@ -327,6 +287,7 @@ module odtu_tx_store
   logic [3:0]      slice_written;
   logic [3:0]      slice_open;
   logic [3:0]      slice_counted;
+  logic [3:0]      slice_counted_stale;
 
   // Done marks of the previous check, applied to done_q in this cycle
   // A consume for one of the row's next two laps goes to early_q instead. Its distance counts
@@ -369,6 +330,7 @@ module odtu_tx_store
       logic       assigned;
       logic       recent;
       logic       held;
+      logic       opened;
       logic [1:0] lap;
       logic [3:0] lines;
       logic       frozen;
@@ -377,6 +339,7 @@ module odtu_tx_store
       assigned = 1'b0;
       recent = 1'b0;
       held = 1'b0;
+      opened = 1'b0;
       lap = '0;
       lines = '0;
       slice_done[i] = '0;
@@ -386,6 +349,7 @@ module odtu_tx_store
         assigned = assigned | (req_onehot_q[i][r] & assigned_q[r]);
         recent = recent | (req_onehot_q[i][r] & recent_q[r]);
         held = held | (req_onehot_q[i][r] & held_q[r]);
+        opened = opened | (req_onehot_q[i][r] & opened_q[r]);
         lap = lap | (lap_q[r] & {2{req_onehot_q[i][r]}});
         lines = lines | (lines_q[r] & {4{req_onehot_q[i][r]}});
         slice_done[i] = slice_done[i] | (done_q[r] & {4{req_onehot_q[i][r]}});
@@ -401,15 +365,20 @@ module odtu_tx_store
       // still owes.
       // A region assigned by a configuration write stays closed until its restart.
       frozen = (|(lines & ~line_timing)) | ((|(lines & pending_q)) & ~recent) | held;
+      // A stale consume belongs to the stream before the restart and marks no row
       slice_open[i] = assigned & enable_q;
-      slice_here[i] = slice_open[i] & ~frozen & ~(recent & ~started_q[i]) & (req_lap_q[i] == lap);
-      slice_early[i][0] = slice_open[i] & ~frozen & ~(recent & ~started_q[i]) &
+      slice_here[i] = slice_open[i] & ~req_stale_q[i] & ~frozen & ~(recent & ~started_q[i]) &
+                      (req_lap_q[i] == lap);
+      slice_early[i][0] = slice_open[i] & ~req_stale_q[i] & ~frozen & ~(recent & ~started_q[i]) &
                           (req_lap_q[i] == lap + 2'd1);
-      slice_early[i][1] = slice_open[i] & ~frozen & ~(recent & ~started_q[i]) &
+      slice_early[i][1] = slice_open[i] & ~req_stale_q[i] & ~frozen & ~(recent & ~started_q[i]) &
                           (req_lap_q[i] == lap + 2'd2);
 
-      // Zeros that a line carries before the tributary runs on it are not underruns
+      // Zeros that a line carries before the tributary runs on it are not underruns. A stale
+      // zero counts only where the tributary already ran before its restart, so neither on a
+      // region that opened at that restart nor on the line that returned.
       slice_counted[i] = slice_open[i] & ~held & line_running[i];
+      slice_counted_stale[i] = slice_counted[i] & ~opened & ~returned_q[i];
     end
   end
 
@@ -432,7 +401,8 @@ module odtu_tx_store
 
       here = slice_here[slice] & ~slice_done[slice][b];
       access_hit[b] = bank_valid[b] & here & slice_written[slice];
-      access_underrun[b] = bank_valid[b] & slice_counted[slice] & req_consume_q[slice];
+      access_underrun[b] = bank_valid[b] & req_consume_q[slice] &
+                           (req_stale_q[slice] ? slice_counted_stale[slice] : slice_counted[slice]);
       access_mark[b] = bank_valid[b] & here & (slice_written[slice] | req_consume_q[slice]);
 
       // Only a consume is kept for a later lap. A read for one is refused and asked again.
@@ -825,9 +795,8 @@ module odtu_tx_store
       // A tributary restarts once, at the first start of any line of its mask
       restart_row[r] = assigned_q[r] & (~enable_q | ((|(lines_q[r] & pending_q)) &
                                                    (|(lines_q[r] & line_mf_start)) & ~recent_q[r]));
-      // A new region opens START_DELAY cycles after the first start of its lines that follows
-      // the engine's restart
-      start_row[r] = armed_q[r] & (|(lines_q[r] & start_late));
+      // A new region opens at the first start of its lines that follows the engine's restart
+      start_row[r] = armed_q[r] & (|(lines_q[r] & line_mf_start));
       owe[r] = (empty[r] & written_q[r]) | (target[r] & target_missed & ~beat_stale);
     end
     retire_step = empty & ~last_q;
@@ -915,6 +884,7 @@ module odtu_tx_store
       assigned_q <= '0;
       held_q <= '0;
       armed_q <= '0;
+      opened_q <= '0;
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         if (assign_row[r]) begin
@@ -933,6 +903,7 @@ module odtu_tx_store
           recent_q[r] <= 1'b0;
           held_q[r] <= 1'b1;
           armed_q[r] <= 1'b0;
+          opened_q[r] <= 1'b0;
         end else if (release_row[r]) begin
           assigned_q[r] <= 1'b0;
           done_q[r] <= '0;
@@ -948,6 +919,7 @@ module odtu_tx_store
           recent_q[r] <= 1'b0;
           held_q[r] <= 1'b0;
           armed_q[r] <= 1'b0;
+          opened_q[r] <= 1'b0;
         end else if (restart_row[r]) begin
           done_q[r] <= first_q[r] ? head_words(trib_q[r][1:0]) : 4'd0;
           early_q[r] <= '0;
@@ -965,6 +937,7 @@ module odtu_tx_store
           // at the restart that the engine sends in its next window.
           held_q[r] <= ~enable_q | (held_q[r] & ~armed_q[r]);
           armed_q[r] <= armed_q[r] & ~enable_q;
+          opened_q[r] <= 1'b0;
         end else begin
           // A retiring row takes the early consumes of its new lap, and those of the lap after
           // move up one
@@ -1029,6 +1002,7 @@ module odtu_tx_store
           if (start_row[r]) begin
             held_q[r] <= 1'b0;
             armed_q[r] <= 1'b0;
+            opened_q[r] <= 1'b1;
             recent_q[r] <= enable_q;
           end else begin
             recent_q[r] <= recent_q[r] & ~(&(started_q | ~lines_q[r]));

@@ -69,24 +69,18 @@ Eleven known case runs and the slice-alone bench still fail on main's RTL, as li
 | `fetch_back_to_back` | tributary 28 underruns at frame 63 (run 76: words of spanning tributaries 70 and 28 out of order) | one framer back to back and another spreading put the leading slice up to 170 words ahead, and a spanning tributary then needs about ts + 1 tx rows, more than the region rule gives |
 | `fetch_full_line` | tributary 3 (all 20 slots of line 0 in 7 rows) underruns | the requests are not ordered by how close each word is to its line time, and the slot window spans two region lengths |
 | `fetch_framer_away` | tributary 8 underruns while framer 1 is away | as `fetch_full_line` |
-| `fetch_stall_order` | TX_TRIB_UNDERRUNS[27] reads 669 for 670 zeros after the first stall | the store's side was mended in run 77; in the slice, a word that finds its ring entry taken and every spare busy gets no request, so the line sends a zero that the top never counts. Run 78's probe found two causes: the ring lookup reads entry state a cycle old, so an entry freed in that cycle still looks taken, and missed reads hold 14 to 33 ring entries while they wait in their bank lists. A trial that counts the freed entry and queues up to 16 such words for the next free spare (298 flip-flops, not in main's RTL) passed this case and the 12 runs. Laid out in run 79, its detailed route stalled at 1,263 violations in a 12 x 7 um spot among the fetch's entry registers, which main's RTL already fills to 1.03 after the tree with clock buffers under their gates and scan-input hold buffers, so it waits for a layout with room there |
 | `cm_client` | a 94.7% client of tributary 19 backs up to 69 words at Cm 952 | the slice sends no request for row 80's lap 0, bank 0, as in `fetch_stall_order` (its entry was freed in the lookup cycle and looked taken). With run 78's trial of that fix the case fails later (one-slot tributaries underrun from frame 140, the Cm having fallen to 890 for a client of 901.5 words a multiframe), which points at the tx Cm's gain and set point |
-| `tx_skew:150` | TX_TRIB_UNDERRUNS[25] reads 11 for 10 zeros | the top stops leaving out a returning line's consumes 11 cycles after its restart frame starts, and a consume of the frame before that lost an arbitration comes later |
 | `rx_line_silent` | line 1's tributaries lose rows while line 3 is silent | the 20-slot tributary's words of one slice all go to one bank, and a probe of main's RTL (run 78) saw the first refusal about 100 cycles into the silence and slice 1's bank-2 list of 32 overflow 79 cycles later, 200 cycles before line 3 loses its lock; each slice would have to hold about 58 refused words of one bank by then, so no order of release fits 32 entries a bank, and staging entries shared by the banks (tried in run 78, about 1,030 more flip-flops) passed this case but let a word four laps ahead take a refused word's place in three of the 12 runs |
 | `rx_back_to_back` | slice 3's bank list overflows and line 3 is taken down | the back-to-back line brings a word every cycle of its frame and the slice makes one request a cycle, so each refusal costs a request slot until the frame's idle part (10 to 15 refusals in 100 cycles in run 78's probe, mostly first offers of spanning tributaries whose rows wait for the lagging lines); the region rule does not cover back-to-back delivery (Plan, Region sizes), and the case gives tributary 61 ts rows where the plan recommends ts + 1; releasing refused words out of order (run 77) or sharing the entries (run 78) still overflowed |
-| `tx_enable_running:3000`, `:15000` | all 80 one-slot tributaries send 3 to 12 zeros at the start of their restart multiframe (543 in all), TX_TRIB_LATE rises by 1 or 2, and TX_TRIB_UNDERRUNS reads 2 or 3 above the zeros | a slot marks its old words stale only when its first new word is pushed, and the 48-cycle wait before a restarted region opens does not cover that race; mended in run 80's patch |
-| `tx_enable_idle` | TX_TRIB_UNDERRUNS[1] reads 2 with no zero on the line | as `tx_enable_running` |
+| `tx_enable_running:3000`, `:15000` | 25 of the 80 one-slot tributaries send 0 to 3 zeros at the start of their restart multiframe (32 in all); TX_TRIB_UNDERRUNS equals the zeros and TX_TRIB_LATE stays 0 | not traced to the end: the stale words' consumes, which go to the top with `txr_stale` so that they are counted, take request slots and hold ring entries while the first new words are read, and run 80's patch, which kept them in the slice, ran this case clean but lost counts |
 | `cm_client_rate:0:share93`, `:share89` | one-row tributaries' Cm climbs by one a multiframe past the client's rate and late writes lose up to 924 blocks; tributary 42's Cm settles 10 to 37 words below its client, which backs up to 1,694 and 2,927 words against 1,344 | a region with every row written raises the Cm by at least one, and the CM_MAX start leaves the line ahead of the fabric; with run 80's patch no delivered word is lost, but the settled Cm sits 1 to 5 words below the client, outside the case's 3-word tolerance |
 | `bench-slice` | underruns at frame 60 with a back-to-back framer and 74% grants | as `fetch_full_line` |
 
 Known weaknesses that no run shows yet, or that only a probe showed:
 
-- With TX_EN set under full load (the workload's 80 slots), a probe saw 10 tributaries start
-  with a few zeros or one word out of place. A slot marks its old words stale only when its first
-  new word is pushed, and the top's 48-cycle wait before a restarted region opens covers most,
-  but not all, of that. Line restarts keep the same race.
-- The top's 11-cycle cut after a returning line's restart frame rests on the slice's fixed consume
-  latency. A "not counted" flag on `txr_` from the slice would be exact.
+- The stale consumes of a restart (`txr_stale`) go to the top only to be counted, but they take
+  request slots and hold ring entries while the first new words of the restarted slots are read
+  (see `tx_enable_running`).
 - The tx Cm's set point of half the region cannot be reached when more rows wait for a credit
   than half the region, which a large single-line tributary in its smallest region (ts of 12 or
   more) can reach; the Cm then drifts down. A newly enabled tributary sends CM_MAX in its first
