@@ -242,23 +242,25 @@ encoder sends announced, which does not change during the multiframe. During mul
 computes Cm(k+2) from the tributary's fill and arrivals, within CM_MIN and CM_MAX, and writes it
 with P(k+1) into next.
 
-For a running tributary the engine takes A, the words the fabric wrote into its region since the
-last sweep, and F, the words the region holds, and sends Cm(k+2) = floor((A + (F - 2 rows_t)/4
-+ c) / ts), where c is the remainder left by the previous sweep. When every row is written the
-fabric may hold words it could not deliver, so Cm(k+2) is at least Cm(k+1) + 1. The result is
-kept within CM_MIN and CM_MAX, and c is dropped when that push or a limit applies. A newly
-enabled tributary starts from CM_MAX. A tributary with a line down or restarting keeps its Cm,
-and so do the two sweeps after its restart, because their arrivals reach back to before it ran
-at its Cm.
+For a running tributary the engine takes A, the words the fabric delivered since the last sweep
+(late ones included), and F, the words its region holds. The room of a region is its words less
+a row being read, a row on its way and the line's words of one credit round trip (8 + ts). While
+F is at least the room, the fabric is ahead of the line, and the Cm and its remainder c are
+kept. A region too small to have room is held while A matches the words at the Cm in use to
+within a beat and a Cm step. Otherwise Cm(k+2) = floor((A + c - h) / ts), where h holds back
+the shortfall of F below the room, four words for the rounding to beats, and one region more
+while A runs behind the words at the Cm in use. A region with room for a beat and ts words
+more takes one word more each multiframe while it is held, so that a backlog in the fabric
+drains. The result is kept within CM_MIN and CM_MAX, and c is dropped when a limit applies. A
+newly enabled tributary starts from CM_MAX. A tributary with a line down or restarting keeps
+its Cm, and so do the two sweeps after its restart, because their arrivals reach back to before
+it ran at its Cm.
 
-For a client at a constant R words a multiframe, A equals R while the region neither fills nor
-runs dry. The remainder then makes the Cm alternate between the two integers around R/ts, so
-rounding moves the region by less than ts words. The fill term pulls F back to half the region
-with a gain of 1/4, and because a sweep acts about 1.7 multiframes later, a fill error shrinks
-by about 0.6 each multiframe. A region of more than ts/2 + 2 rows therefore never runs dry or
-fills. For example, a 20-slot tributary with a client at 93.4% of the full rate (17,783 words a
-multiframe) settles at Cm 889 and 890. A newly enabled tributary sends CM_MAX in its first three
-payload multiframes, so a slower client sees zeros there and until the region has refilled.
+This law does not yet follow every constant-rate client within a Cm step or two. A region of one
+or two rows settles one to five words below the client, because the four words held back are
+whole Cm steps for one slot, and a region whose fill stays above its room is held above a slower
+client, whose words then go out as zeros. A newly enabled tributary sends CM_MAX in its first
+three payload multiframes, before its first measured sweep.
 
 The top keeps one tx multiframe index for all four slices. It moves to the number of the frame
 about to start half a frame (about 580 cycles) after the frame start of the reference framer, and

@@ -943,7 +943,6 @@ module odtu_top (
   logic        tx_cfg_cleared;
   logic [6:0]  tx_fill_store_trib;
   logic [79:0] tx_fill_select;
-  logic [7:0]  tx_fill_rows;
   logic [9:0]  tx_fill_words;
   logic [14:0] tx_fill_arrivals;
   logic        tx_fill_take;
@@ -1015,7 +1014,6 @@ module odtu_top (
     .line_ready    (tx_qualified),
     .fill_store_trib (tx_fill_store_trib),
     .fill_select   (tx_fill_select),
-    .fill_rows     (tx_fill_rows),
     .fill_words    (tx_fill_words),
     .fill_arrivals (tx_fill_arrivals),
     .fill_take     (tx_fill_take),
@@ -1146,7 +1144,6 @@ module odtu_top (
     .fill_trib         (tx_fill_store_trib),
     .fill_select       (tx_fill_select),
     .fill_take         (tx_fill_take),
-    .fill_rows         (tx_fill_rows),
     .fill_words        (tx_fill_words),
     .fill_arrivals     (tx_fill_arrivals)
   );

@@ -1,12 +1,13 @@
 // Transmit Cm and position engine.
-// Once in each window it sweeps the enabled tributaries. For a running tributary it takes the
-// words the fabric wrote since the last sweep (A) and the words its region holds (F), and sends
-// Cm(k+2) = (A + (F - 2 rows) / 4 + carry) / ts, at least Cm(k+1) + 1 when every row is written,
-// within CM_MIN and CM_MAX, with the position P(k+1) that it stored last time. The words left
-// over by the division are carried to the next sweep. It then stores Cm(k+2) and
-// P(k+2) = (P(k+1) + Cm(k+1) ts) mod 16 rows. A tributary that was just enabled or is on a
-// restarting line is sent position t mod 4 marked as a restart. At the first window opening
-// with CONTROL.TX_EN set, every tributary is made fresh, so it restarts as if just enabled.
+// Once in each window it sweeps the enabled tributaries. While a tributary's region is full the
+// fabric is ahead of the line and the Cm holds. Otherwise the fabric runs at the client's rate,
+// and Cm(k+2) = (A + carry - held back) / ts, where A counts the words the fabric delivered since
+// the last sweep and the words left over by the division are carried to the next sweep. It
+// sends Cm(k+2) within CM_MIN and CM_MAX with the position P(k+1) stored last time, and stores
+// Cm(k+2) and P(k+2) = (P(k+1) + Cm(k+1) ts) mod 16 rows. A tributary that was just enabled or
+// is on a restarting line is sent position t mod 4 marked as a restart. At the first window
+// opening with CONTROL.TX_EN set, every tributary is made fresh, so it restarts as if just
+// enabled.
 module odtu_tx_cm (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,7 +21,6 @@ module odtu_tx_cm (
 
   output logic [6:0]  fill_store_trib,
   output logic [79:0] fill_select,
-  input  logic [7:0]  fill_rows,
   input  logic [9:0]  fill_words,
   input  logic [14:0] fill_arrivals,
   output logic        fill_take,
@@ -63,9 +63,10 @@ module odtu_tx_cm (
     READ,
     TAKE,
     SUM,
+    CALC_USE,
+    COMPARE,
     DIFF,
     CALC_CM,
-    PUSH,
     LIMIT,
     SEND,
     CALC_POS,
@@ -77,14 +78,19 @@ module odtu_tx_cm (
   logic        sweep_done;
   logic        job_cleared;
   logic        job_fresh;
-  logic        full;
   logic [9:0]  target;
   logic [19:0] excess;
   logic [TRIBS-1:0] fresh;
   logic [6:0]  carry_q [TRIBS];
   logic [6:0]  carry_now;
   logic [6:0]  carry_next;
-  logic [19:0] numerator;
+  logic [17:0] arrived;
+  logic [16:0] consumed;
+  logic [9:0]  shortfall;
+  logic        draining;
+  logic        off_track;
+  logic        job_keep;
+  logic [2:0]  use_step;
   logic [6:0]  fill_trib;
 
   logic        calc_start;
@@ -123,13 +129,31 @@ module odtu_tx_cm (
       enable_q <= enable & (enable_q | open_pulse);
   end
 
-  // Numerator of the Cm division in quarter words: 16 A + F + 4 carry - 2 rows. It is cut at
-  // zero when the arrivals are nearly none.
-  logic [19:0] numerator_up;
-  logic [8:0]  numerator_down;
+  // Words held back from the arrivals
+  // The room is the region less a row being read, a row on its way and the line's words of one
+  // credit round trip (8 + ts). A region that holds less than its room is fed at the client's
+  // rate, and so is a region too small to have room whose arrivals differ from the words at the
+  // Cm in use by more than a beat and a Cm step. Such a sweep holds back the shortfall, four
+  // words for the arrivals' rounding to beats, and one region more while the arrivals run
+  // behind the Cm in use. The Cm so sits just below the client's rate, and the fabric keeps
+  // the small backlog that a region of one or two rows needs to meet every consume.
+  // The Cm in use stands for the words the line took, which is wrong for a sweep or two after
+  // a change. Regions with room therefore judge by their fill alone.
+  localparam logic [17:0] CLIENT_MARGIN = 18'd4;
 
-  assign numerator_up = {1'b0, fill_arrivals, 4'd0} + 20'(fill_words) + 20'({carry_now, 2'd0});
-  assign numerator_down = {eng_rows, 1'b0};
+  logic [10:0] room;
+  logic [17:0] slack;
+  logic [17:0] held_back;
+
+  logic        creep_ok;
+  logic        judged;
+
+  assign room = {1'b0, eng_rows, 2'd0} - 11'd8 - 11'(eng_ts);
+  assign slack = 18'd4 + 18'(eng_ts);
+  assign creep_ok = $signed(room) >= $signed(11'd4 + 11'(eng_ts));
+  assign judged = $signed(room) > $signed(11'd0);
+  assign held_back = 18'(shortfall) + (draining ? {8'd0, eng_rows, 2'd0} + 18'd4 : 18'd0) +
+                     ((off_track || shortfall != 10'd0) ? CLIENT_MARGIN : 18'd0);
 
   always_ff @(posedge clk) begin
     carry_now <= carry_q[fill_trib];
@@ -162,7 +186,7 @@ module odtu_tx_cm (
       calc_multiplicand = excess[19:4];
       calc_multiplier = 8'd16;
       calc_addend = {7'd0, excess[3:0]};
-      calc_divisor = {3'd0, eng_ts, 2'd0};
+      calc_divisor = {5'd0, eng_ts};
     end else begin
       calc_multiplicand = {6'd0, eng_cm_now};
       calc_multiplier = {1'b0, eng_ts};
@@ -228,9 +252,14 @@ module odtu_tx_cm (
       sweep_done <= 1'b0;
       job_cleared <= 1'b0;
       job_fresh <= 1'b0;
-      full <= 1'b0;
       target <= '0;
-      numerator <= '0;
+      arrived <= '0;
+      consumed <= '0;
+      shortfall <= '0;
+      draining <= 1'b0;
+      off_track <= 1'b0;
+      job_keep <= 1'b0;
+      use_step <= '0;
       excess <= '0;
       fresh <= '0;
       for (int trib = 0; trib < TRIBS; trib++)
@@ -273,21 +302,15 @@ module odtu_tx_cm (
           carry_next <= '0;
           if (eng_done) begin
             fill_take <= 1'b1;
-            full <= fill_rows >= eng_rows;
             job_fresh <= fresh[fill_trib];
             send_pos <= (restarting || fresh[fill_trib]) ? {9'd0, fill_trib[1:0]} : eng_pos_now;
             send_restart <= restarting || fresh[fill_trib];
+            job_keep <= restarting || frozen || settle_now != 2'd0;
             if (!eng_enable) begin
               state <= NEXT;
-            end else if (fresh[fill_trib]) begin
-              target <= CM_TOP;
-              state <= LIMIT;
             end else if (eng_rows == 8'd0) begin
               eng_cm <= eng_cm_min;
               state <= SEND;
-            end else if (restarting || frozen || settle_now != 2'd0) begin
-              target <= eng_cm_now;
-              state <= LIMIT;
             end else begin
               state <= TAKE;
             end
@@ -299,32 +322,63 @@ module odtu_tx_cm (
           state <= SUM;
         end
 
+        // Words delivered, and the words the line takes at the Cm in use (shift and add)
         SUM: begin
-          numerator <= numerator_up;
+          arrived <= {1'b0, fill_arrivals, 2'd0} + 18'(carry_now);
+          consumed <= '0;
+          use_step <= 3'd6;
+          state <= CALC_USE;
+        end
+
+        CALC_USE: begin
+          consumed <= {consumed[15:0], 1'b0} + (eng_ts[use_step] ? 17'(eng_cm_now) : 17'd0);
+          use_step <= use_step - 3'd1;
+          if (use_step == 3'd0) begin
+            state <= COMPARE;
+          end
+        end
+
+        COMPARE: begin
+          shortfall <= ($signed(room) > $signed({1'b0, fill_words})) ? 10'(room - {1'b0, fill_words}) : 10'd0;
+          draining <= arrived + slack < 18'(consumed) && (!judged || $signed(room) > $signed({1'b0, fill_words}));
+          off_track <= !judged && (arrived + slack < 18'(consumed) || arrived > 18'(consumed) + slack);
           state <= DIFF;
         end
 
         DIFF: begin
-          excess <= (numerator > 20'(numerator_down)) ? numerator - 20'(numerator_down) : 20'd0;
+          excess <= (arrived > held_back) ? 20'(arrived - held_back) : 20'd0;
           calc_start <= 1'b1;
           state <= CALC_CM;
         end
 
+        // Every enabled tributary takes the same path, so that its sweeps stay one multiframe
+        // apart and its arrivals cover one multiframe. Shorter sweeps after a restart made the
+        // first computed Cm read 2.6% more than the client brought.
+        // While the fabric delivers what the line takes and the region is full, it is ahead of
+        // the line, and its arrivals no longer tell the client's rate, so the Cm and carry stay.
+        // A region that can show a shortfall of a beat and a Cm step before it runs dry then
+        // takes one word more each multiframe, so that a backlog in the fabric drains slowly.
         CALC_CM: begin
           if (calc_done) begin
-            target <= (|calc_quotient[19:10]) ? CM_TOP : calc_quotient[9:0];
-            carry_next <= (|calc_quotient[19:10]) ? 7'd0 : calc_remainder[8:2];
-            state <= PUSH;
+            if (job_fresh) begin
+              target <= CM_TOP;
+            end else if (job_keep) begin
+              target <= eng_cm_now;
+            end else if (!off_track && shortfall == 10'd0) begin
+              target <= eng_cm_now;
+              carry_next <= carry_now;
+              if (creep_ok && carry_now + 7'd1 >= eng_ts) begin
+                target <= (eng_cm_now == CM_TOP) ? CM_TOP : eng_cm_now + 10'd1;
+                carry_next <= carry_now + 7'd1 - eng_ts;
+              end else if (creep_ok) begin
+                carry_next <= carry_now + 7'd1;
+              end
+            end else begin
+              target <= (|calc_quotient[19:10]) ? CM_TOP : calc_quotient[9:0];
+              carry_next <= (|calc_quotient[19:10]) ? 7'd0 : calc_remainder[6:0];
+            end
+            state <= LIMIT;
           end
-        end
-
-        // A full region hides how much more the fabric holds, so the Cm rises by one
-        PUSH: begin
-          if (full && target <= eng_cm_now) begin
-            target <= (eng_cm_now == CM_TOP) ? CM_TOP : eng_cm_now + 10'd1;
-            carry_next <= '0;
-          end
-          state <= LIMIT;
         end
 
         // What a limit cuts off is not carried

@@ -52,7 +52,6 @@ module odtu_tx_store
   input  logic [6:0]          fill_trib,
   input  logic [TRIBS-1:0]    fill_select,
   input  logic                fill_take,
-  output logic [7:0]          fill_rows,
   output logic [9:0]          fill_words,
   output logic [14:0]         fill_arrivals
 );
@@ -1094,9 +1093,7 @@ module odtu_tx_store
   // Fill of the tributary asked for by the Cm engine
   // The count of 128 rows does not fit one cycle, so it is pipelined and the answer is valid
   // three cycles after fill_trib. sweep_same_q also marks the rows that an engine restart opens.
-  logic [ROWS/8-1:0][3:0] fill_group_q;
   logic [ROWS/8-1:0][5:0] words_group_q;
-  logic [7:0]             fill_sum;
   logic [9:0]             words_sum;
 
   always_ff @(posedge clk) begin
@@ -1111,39 +1108,34 @@ module odtu_tx_store
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < ROWS/8; g++) begin
-      logic [3:0] rows;
       logic [5:0] words;
-      rows = '0;
       words = '0;
       for (int r = 8 * g; r < 8 * g + 8; r++) begin
-        rows = rows + 4'(sweep_same_q[r] & written_q[r]);
         words = words + ((sweep_same_q[r] & written_q[r]) ? 6'(unread(done_q[r])) : 6'd0);
       end
-      fill_group_q[g] <= rows;
       words_group_q[g] <= words;
     end
   end
 
-  // Adder trees over the sixteen group counts
+  // Adder tree over the sixteen group counts
   always_comb begin
-    fill_sum = '0;
     words_sum = '0;
     for (int g = 0; g < ROWS/8; g++) begin
-      fill_sum = fill_sum + 8'(fill_group_q[g]);
       words_sum = words_sum + 10'(words_group_q[g]);
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_rows <= fill_sum;
     fill_words <= words_sum;
   end
 
   // Arrivals
-  // Each tributary counts the beats written into its region, saturating, and the engine takes
-  // and clears the count of fill_trib once a sweep. A beat in the cycle of the take starts the
-  // next count. Every counter has its own incrementer, since a shared one selected by the
-  // beat's tributary took over a cycle at the top's placement.
+  // Each tributary counts the beats the fabric delivered into its region, saturating, and the
+  // engine takes and clears the count of fill_trib once a sweep. A beat that comes too late for
+  // its words is counted as well, because the count stands for the client's rate while the line
+  // runs ahead of the fabric. A beat in the cycle of the take starts the next count. Every
+  // counter has its own incrementer, since a shared one selected by the beat's tributary took
+  // over a cycle at the top's placement.
   localparam logic [14:0] ARRIVALS_MAX = '1;
 
   logic [14:0]      arrivals_q [TRIBS];
@@ -1157,7 +1149,7 @@ module odtu_tx_store
     if (!rst_n)
       arrive_q <= 1'b0;
     else
-      arrive_q <= target_any & beat_store;
+      arrive_q <= target_any & beat_advance;
   end
 
   // The beat's tributary is decoded as it is registered, so that no compare sits in front of

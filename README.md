@@ -69,11 +69,11 @@ Eleven known case runs and the slice-alone bench still fail on main's RTL, as li
 | `fetch_back_to_back` | tributary 28 underruns at frame 63 (run 76: words of spanning tributaries 70 and 28 out of order) | one framer back to back and another spreading put the leading slice up to 170 words ahead, and a spanning tributary then needs about ts + 1 tx rows, more than the region rule gives |
 | `fetch_full_line` | tributary 3 (all 20 slots of line 0 in 7 rows) underruns | the requests are not ordered by how close each word is to its line time, and the slot window spans two region lengths |
 | `fetch_framer_away` | tributary 8 underruns while framer 1 is away | as `fetch_full_line` |
-| `cm_client` | a 94.7% client of tributary 19 backs up to 69 words at Cm 952 | the slice sends no request for row 80's lap 0, bank 0, as in `fetch_stall_order` (its entry was freed in the lookup cycle and looked taken). With run 78's trial of that fix the case fails later (one-slot tributaries underrun from frame 140, the Cm having fallen to 890 for a client of 901.5 words a multiframe), which points at the tx Cm's gain and set point |
+| `cm_client` | a 90.6% client of tributary 37 backs up to 66 words at Cm 952 | not traced: the Cm is still 952 when the client passes 64 words |
 | `rx_line_silent` | line 1's tributaries lose rows while line 3 is silent | the 20-slot tributary's words of one slice all go to one bank, and a probe of main's RTL (run 78) saw the first refusal about 100 cycles into the silence and slice 1's bank-2 list of 32 overflow 79 cycles later, 200 cycles before line 3 loses its lock; each slice would have to hold about 58 refused words of one bank by then, so no order of release fits 32 entries a bank, and staging entries shared by the banks (tried in run 78, about 1,030 more flip-flops) passed this case but let a word four laps ahead take a refused word's place in three of the 12 runs |
 | `rx_back_to_back` | slice 3's bank list overflows and line 3 is taken down | the back-to-back line brings a word every cycle of its frame and the slice makes one request a cycle, so each refusal costs a request slot until the frame's idle part (10 to 15 refusals in 100 cycles in run 78's probe, mostly first offers of spanning tributaries whose rows wait for the lagging lines); the region rule does not cover back-to-back delivery (Plan, Region sizes), and the case gives tributary 61 ts rows where the plan recommends ts + 1; releasing refused words out of order (run 77) or sharing the entries (run 78) still overflowed |
 | `tx_enable_running:3000`, `:15000` | 25 of the 80 one-slot tributaries send 0 to 3 zeros at the start of their restart multiframe (32 in all); TX_TRIB_UNDERRUNS equals the zeros and TX_TRIB_LATE stays 0 | not traced to the end: the stale words' consumes, which go to the top with `txr_stale` so that they are counted, take request slots and hold ring entries while the first new words are read, and run 80's patch, which kept them in the slice, ran this case clean but lost counts |
-| `cm_client_rate:0:share93`, `:share89` | one-row tributaries' Cm climbs by one a multiframe past the client's rate and late writes lose up to 924 blocks; tributary 42's Cm settles 10 to 37 words below its client, which backs up to 1,694 and 2,927 words against 1,344 | a region with every row written raises the Cm by at least one, and the CM_MAX start leaves the line ahead of the fabric; with run 80's patch no delivered word is lost, but the settled Cm sits 1 to 5 words below the client, outside the case's 3-word tolerance |
+| `cm_client_rate:0:share93`, `:share89` | the one-row tributaries' settled Cm sits 4 to 5 words below the client (880 for 885.4, 844 for 847.3), outside the case's 3-word tolerance, with 11 and 13 errors | the Cm follows the fabric's arrivals (late beats included) and holds while a region is full, but it holds back four words for the rounding to beats, which are whole Cm steps for one slot, and a one-row region has no fill to judge; a trial law that judges by empty rows and late beats brought most tributaries within a step or two of the client but still failed both cases |
 | `bench-slice` | underruns at frame 60 with a back-to-back framer and 74% grants | as `fetch_full_line` |
 
 Known weaknesses that no run shows yet, or that only a probe showed:
@@ -81,10 +81,8 @@ Known weaknesses that no run shows yet, or that only a probe showed:
 - The stale consumes of a restart (`txr_stale`) go to the top only to be counted, but they take
   request slots and hold ring entries while the first new words of the restarted slots are read
   (see `tx_enable_running`).
-- The tx Cm's set point of half the region cannot be reached when more rows wait for a credit
-  than half the region, which a large single-line tributary in its smallest region (ts of 12 or
-  more) can reach; the Cm then drifts down. A newly enabled tributary sends CM_MAX in its first
-  three payload multiframes, so a slower client sees zeros there.
+- A newly enabled tributary sends CM_MAX in its first three payload multiframes, so a slower
+  client cannot fill them.
 - With TX_EN clear, each slice's TX_UNDERRUN_COUNT grows by about 24,000 a multiframe for its
   enabled slots, and saturates.
 - An rx multiframe start that comes within SKEW_LIMIT before a round is due opens that round
