@@ -146,8 +146,10 @@ last column names the testbench run (``+test=NAME``) or sign-off run that covers
        words.
      - high
      - Each tributary has a mask of its lines (RX_TRIB_LINES, TX_TRIB_LINES). While any of them
-       is down, the top grants, discards and counts the tributary's writes.
-     - ``line_loss``: healthy tributaries lose nothing
+       is down, the top grants, discards and counts the tributary's writes. A line that stops
+       inside a frame counts as down after 64 cycles, long before its lock goes at 384.
+     - ``line_loss``: healthy tributaries lose nothing; ``rx_line_silent``: the same while a line
+       sends nothing for 40,000 cycles
    * - S6
      - With only the release synchronized, ``axi_rst_n`` falling just before an ``axi_clk`` edge
        clears the synchronizer output at once, mid-cycle, and the bridge's synchronous-reset

@@ -293,12 +293,13 @@ arbiter. In the tables, cycle t is the cycle in which a request is on the slice'
    * - ``cfg_rvalid``, ``cfg_rdata[31:0]``
      - out
      - completes every access, 2 to 8 cycles after ``cfg_valid``; ``cfg_rdata`` is 0 for a write
-   * - ``st_alarm[3:0]``
+   * - ``st_alarm[4:0]``
      - out
      - 0 to 2 are level alarms: 0 rx loss of frame, 1 rx loss of multiframe, 2 tx framer
        timing lost. 3 is a one-cycle pulse for each rx word dropped because its staging list was
-       full. The level alarms are 1 in reset, as nothing is locked then, so a reset alone
-       raises no lock-lost event in the top
+       full. 4 is a one-cycle pulse when the locked line has sent no word for 64 cycles after a
+       word other than the last of its frame. The level alarms are 1 in reset, as nothing is
+       locked then, so a reset alone raises no lock-lost event in the top
 
 Stream position, row and lap
 ----------------------------
@@ -361,15 +362,19 @@ discarded and counted like any late word. For example, with 2 rows at base 10 an
 positions 2 and 3 go to row 10 on lap 0 and are discarded, position 4 is word 0 of row 11, and
 row 10 takes positions 8 to 11 on lap 1.
 
-A staging overflow is handled as a loss of lock of the slice's line. From the cycle after the
-``st_alarm[3]`` pulse reaches the top, the line counts as out of lock for the rules above, and at
-the next window opening it is taken back, so its tributaries restart as after a relock. This
-is needed because a full bank list drops every word of its bank until it has room again. The
-next word that a tributary gets staged in that list can then be a whole number of laps ahead of
-its row, or a lap behind once the row has been completed with fill, and its lap, taken modulo 4,
-looks current. For example, a four-row region (M = 64) whose list drops 16 words of bank 2 in a
-row has the word of position s + 64 written where position s is missing. The line's tributaries
-lose their data from the overflow up to the restart, one or two multiframes.
+A staging overflow, and a line that stops inside a frame, are handled as a loss of lock of the
+slice's line. From the cycle after the ``st_alarm[3]`` or ``st_alarm[4]`` pulse reaches the top,
+the line counts as out of lock for the rules above, and at the next window opening it is taken
+back, so its tributaries restart as after a relock. For an overflow this is needed because a full
+bank list drops every word of its bank until it has room again. The next word that a tributary gets
+staged in that list can then be a whole number of laps ahead of its row, or a lap behind once the
+row has been completed with fill, and its lap, taken modulo 4, looks current. For example, a
+four-row region (M = 64) whose list drops 16 words of bank 2 in a row has the word of position
+s + 64 written where position s is missing. The line's tributaries lose their data from the
+overflow up to the restart, one or two multiframes. A line that stops inside a frame keeps
+``mf_rx_lock`` until its 384-cycle silence limit, but the other slices' writes for its spanning
+tributaries are refused long before that (*ODTU block specification*, Sizes and margins), so the
+top does not wait for the lock.
 
 The top groups the rx multiframe starts of the locked lines into rounds, each taking the starts
 of 4,096 cycles from its first one. A round is begun by a line that started the last one, by any

@@ -309,9 +309,10 @@ they stay behind it. The top drops rx data only in whole rows, in three cases:
   oldest first, instead of reading them,
 * a next row partly written for more than RX_FILL_LIMIT cycles is completed with fill (each
   missing block all ones) and sent,
-* while any line in a tributary's LINES mask is out of multiframe lock, or its slice's staging
-  has overflowed since the last window opening, the top grants the
-  tributary's writes, discards them and counts them, so that they never hold a bank list.
+* while any line in a tributary's LINES mask is out of multiframe lock, or since the last window
+  opening its slice's staging has overflowed or its framer has stopped inside a frame, the top
+  grants the tributary's writes, discards them and counts them, so that they never hold a bank
+  list.
 
 Each case is counted per tributary. A newly enabled tributary t starts at position t mod 4,
 and for t mod 4 of 1 to 3 the store gives up its first row as described below for a relock,
@@ -730,9 +731,15 @@ works with both, and the margins below take the worse of the two where it matter
 
 Silence limit. A working framer is never silent for longer than the idle part of a back-to-back
 frame, about 207 cycles, so an rx line that sends no word for 384 cycles, the tx side's limit
-for a silent framer, is taken as lost. Until then the refused words of its spanning tributaries
-stay in the other slices' bank lists, and a 20-slot tributary with five slots on each line fills
-one list of each slice in about 200 cycles.
+for a silent framer, is taken as lost. Inside a frame a framer pauses for a few cycles at most,
+so the top handles a line that stops there as out of lock after 64 cycles (``st_alarm[4]``),
+while the line's own lock goes at 384 cycles. The other slices' words for its spanning
+tributaries are then taken and discarded before the first of them is refused, which for a
+20-slot tributary with five slots on each line happens about 100 cycles into the silence. A line
+that stops right after the last word of a frame cannot be told from a back-to-back framer in its
+idle part, so it is handled only when its lock goes. Until then the refused words of such a
+tributary hold a list of each of the other slices, and those lists can overflow after about 180
+cycles and take their lines down as well.
 
 Payload rate. Each line carries 952 payload words a frame, 0.819 words a cycle, so the four lines
 bring 3.28 words a cycle into the rx store and take as many from the tx store. At Cm = 952 every

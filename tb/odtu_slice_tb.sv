@@ -56,7 +56,7 @@ module odtu_slice_tb;
   logic [31:0] cfg_rdata;
 
   logic        rxw_valid;
-  logic [3:0]  st_alarm;
+  logic [4:0]  st_alarm;
 
   odtu_slice u_slice (
     .clk          (clk),

@@ -108,8 +108,8 @@ module reset_x_tb;
     #0.1 s_axi_arvalid = 1'b0;
   end
 `else
-  localparam int CONTROLS = 15;
-  string NAMES = "ln_tx_valid rxw_valid txr_valid jc_valid mf_rx_start mf_tx_start mf_rx_lock mf_tx_timing mf_tx_sof cfg_rvalid st_alarm[0] st_alarm[1] st_alarm[2] st_alarm[3] scan_out";
+  localparam int CONTROLS = 16;
+  string NAMES = "ln_tx_valid rxw_valid txr_valid jc_valid mf_rx_start mf_tx_start mf_rx_lock mf_tx_timing mf_tx_sof cfg_rvalid st_alarm[0] st_alarm[1] st_alarm[2] st_alarm[3] st_alarm[4] scan_out";
   logic [3:0] scan_out;
   logic [CONTROLS-1:0] control;
 
@@ -168,10 +168,10 @@ module reset_x_tb;
     .cfg_wdata    ('0),
     .cfg_rvalid   (control[9]),
     .cfg_rdata    (),
-    .st_alarm     (control[13:10])
+    .st_alarm     (control[14:10])
   );
 
-  assign control[14] = |scan_out;
+  assign control[15] = |scan_out;
 `endif
 
   // Resets at the specification's minimum lengths, released together

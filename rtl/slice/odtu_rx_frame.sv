@@ -7,7 +7,8 @@
 module odtu_rx_frame
   import odtu_pkg::*;
 #(
-  parameter int SILENT_LIMIT = 384
+  parameter int SILENT_LIMIT = 384,
+  parameter int QUIET_LIMIT = 64
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -28,6 +29,7 @@ module odtu_rx_frame
   output logic [4:0]           frame_omfi,
   output logic                 mf_start,
   output logic                 lock_lost,
+  output logic                 quiet,
   output logic                 drop,
 
   output logic                 jc_ready,
@@ -82,6 +84,18 @@ module odtu_rx_frame
     end else if (silent_count != 9'(SILENT_LIMIT - 1)) begin
       silent_count <= silent_count + 9'd1;
     end
+  end
+
+  // Inside a frame a working framer pauses for a few cycles at most, so a gap of QUIET_LIMIT
+  // there means that the line has stopped. We flag it long before the lock goes, because the
+  // other slices' words for the line's spanning tributaries start to be refused after about
+  // 100 cycles. The gap after a frame's last word is left to the silence limit.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      quiet <= 1'b0;
+    else
+      quiet <= !rx_valid && running && word_index != LAST_WORD &&
+               silent_count == 9'(QUIET_LIMIT - 1);
   end
 
   // Frame and multiframe lock

@@ -74,7 +74,7 @@ module odtu_slice
   output logic                     cfg_rvalid,
   output logic [REG_BITS-1:0]      cfg_rdata,
 
-  output logic [3:0]               st_alarm
+  output logic [4:0]               st_alarm
 );
 
   // Pin reset register
@@ -232,6 +232,7 @@ module odtu_slice
   logic [WORD_BITS-1:0] word_data;
   logic                 rx_mf_start;
   logic                 rx_lock_lost;
+  logic                 rx_quiet;
   logic                 jc_ready;
   logic [4:0]           jc_slot;
   logic [47:0]          jc_bytes;
@@ -253,6 +254,7 @@ module odtu_slice
     .frame_omfi    (rx_omfi),
     .mf_start      (rx_mf_start),
     .lock_lost     (rx_lock_lost),
+    .quiet         (rx_quiet),
     .drop          (frame_drop),
     .jc_ready      (jc_ready),
     .jc_slot       (jc_slot),
@@ -548,14 +550,14 @@ module odtu_slice
       mf_rx_lock <= 1'b0;
       mf_tx_timing <= 1'b0;
       mf_tx_sof <= 1'b0;
-      st_alarm <= 4'b0111;
+      st_alarm <= 5'b00111;
     end else begin
       mf_rx_start <= rx_mf_start;
       mf_tx_start <= tx_mf_start;
       mf_rx_lock <= mf_lock;
       mf_tx_timing <= tx_timing;
       mf_tx_sof <= tx_req_q && tx_sof_q;
-      st_alarm <= {stage_overflow, !tx_timing, !mf_lock, !frame_lock};
+      st_alarm <= {rx_quiet, stage_overflow, !tx_timing, !mf_lock, !frame_lock};
     end
   end
 

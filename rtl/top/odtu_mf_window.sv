@@ -5,7 +5,8 @@
 // predicted from the measured multiframe period. A line that has come back is passed on to
 // the store only at a window opening, so that the store restarts its tributaries at the next
 // multiframe start, the one whose position the engine sends in this window. A line that
-// loses words in its slice is disqualified as if it had lost lock.
+// loses words in its slice, or whose framer stops inside a frame, is disqualified as if it had
+// lost lock.
 module odtu_mf_window #(
   parameter int OPEN_LEAD = 0
 ) (

@@ -144,7 +144,7 @@ module odtu_top (
   logic [3:0]        mf_tx_sof;
   logic [3:0]        cfg_rvalid;
   logic [3:0][31:0]  cfg_rdata;
-  logic [3:0][3:0]   st_alarm;
+  logic [3:0][4:0]   st_alarm;
 
   // Slice outputs registered on the top side
   logic [3:0]        jc_valid_q;
@@ -159,7 +159,7 @@ module odtu_top (
   logic [3:0]        cfg_rvalid_q;
   logic [3:0][31:0]  cfg_rdata_q;
   logic [3:0]        rx_mf_alarm_q;
-  logic [3:0]        rx_overflow_q;
+  logic [3:0]        rx_stopped_q;
   logic [3:0]        tx_timing_alarm_q;
 
   // Slice inputs driven from top registers
@@ -483,7 +483,7 @@ module odtu_top (
       cfg_rvalid_q <= '0;
       rx_mf_alarm_q <= '1;
       tx_timing_alarm_q <= '1;
-      rx_overflow_q <= '0;
+      rx_stopped_q <= '0;
     end else begin
       jc_valid_q <= jc_valid;
       mf_rx_start_q <= mf_rx_start;
@@ -494,7 +494,8 @@ module odtu_top (
       cfg_rvalid_q <= cfg_rvalid;
       rx_mf_alarm_q <= {st_alarm[3][1], st_alarm[2][1], st_alarm[1][1], st_alarm[0][1]};
       tx_timing_alarm_q <= {st_alarm[3][2], st_alarm[2][2], st_alarm[1][2], st_alarm[0][2]};
-      rx_overflow_q <= {st_alarm[3][3], st_alarm[2][3], st_alarm[1][3], st_alarm[0][3]};
+      for (int n = 0; n < 4; n++)
+        rx_stopped_q[n] <= st_alarm[n][3] | st_alarm[n][4];
     end
   end
 
@@ -681,7 +682,7 @@ module odtu_top (
     .settled       (rx_settled),
     .period        (rx_period),
     .period_valid  (rx_period_valid),
-    .lost          (rx_overflow_q),
+    .lost          (rx_stopped_q),
     .open          (rx_open),
     .open_pulse    (rx_open_pulse),
     .closing       (rx_closing),

@@ -25,8 +25,10 @@ every credit they owe, and a consume for one of a row's next two laps marks its 
 reaches that lap. A tributary enabled while its lines run, and every enabled tributary when RX_EN
 or TX_EN is set, restarts at its place. The tx Cm follows the fabric's arrivals, and a returning
 line's zeros before its restart are not counted. An rx line that relocks at a wrong phase is kept
-out alone, and one that goes silent loses its lock after 384 cycles. A late rx word that meets
-its row's fill is counted, and after an AXI reset every access gets its own result. The hand-off
+out alone, and one that goes silent loses its lock after 384 cycles. A line that stops inside a
+frame is taken as out of lock by the top after 64 cycles, so the other slices' words for its
+spanning tributaries are discarded instead of holding their staging lists. A late rx word that
+meets its row's fill is counted, and after an AXI reset every access gets its own result. The hand-off
 carries one SDC per level and sign-off mode. Each fault has a known case in
 `make -f tb/bench.mk bench-known`, and every one of them fails on d615ae0's RTL. The cases
 `tx_enable_running`, `tx_enable_idle` and `cm_client_rate` were added in run 80 for a restart race
@@ -62,7 +64,7 @@ The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` a
 `flow/odtu_slice/eco_stopped_pins.txt` with `flow/lib/eco_close.tcl`) runs at d615ae0 with
 `make slice-eco3` there; this tree keeps its script and pin list but no longer builds it.
 
-Eleven known case runs and the slice-alone bench still fail on main's RTL, as listed misses:
+Ten known case runs and the slice-alone bench still fail on main's RTL, as listed misses:
 
 | Case | What fails on main | Cause as far as traced |
 |---|---|---|
@@ -72,8 +74,7 @@ Eleven known case runs and the slice-alone bench still fail on main's RTL, as li
 | `fetch_stall_order` | TX_TRIB_UNDERRUNS[27] reads 669 for 670 zeros after the first stall | the store's side was mended in run 77; in the slice, a word that finds its ring entry taken and every spare busy gets no request, so the line sends a zero that the top never counts. Run 78's probe found two causes: the ring lookup reads entry state a cycle old, so an entry freed in that cycle still looks taken, and missed reads hold 14 to 33 ring entries while they wait in their bank lists. A trial that counts the freed entry and queues up to 16 such words for the next free spare (298 flip-flops, not in main's RTL) passed this case and the 12 runs. Laid out in run 79, its detailed route stalled at 1,263 violations in a 12 x 7 um spot among the fetch's entry registers, which main's RTL already fills to 1.03 after the tree with clock buffers under their gates and scan-input hold buffers, so it waits for a layout with room there |
 | `cm_client` | a 94.7% client of tributary 19 backs up to 69 words at Cm 952 | the slice sends no request for row 80's lap 0, bank 0, as in `fetch_stall_order` (its entry was freed in the lookup cycle and looked taken). With run 78's trial of that fix the case fails later (one-slot tributaries underrun from frame 140, the Cm having fallen to 890 for a client of 901.5 words a multiframe), which points at the tx Cm's gain and set point |
 | `tx_skew:150` | TX_TRIB_UNDERRUNS[25] reads 11 for 10 zeros | the top stops leaving out a returning line's consumes 11 cycles after its restart frame starts, and a consume of the frame before that lost an arbitration comes later |
-| `rx_line_silent` | line 1's tributaries lose rows while line 3 is silent | the 20-slot tributary's words of one slice all go to one bank, and a probe of main's RTL (run 78) saw the first refusal about 100 cycles into the silence and slice 1's bank-2 list of 32 overflow 79 cycles later, 200 cycles before line 3 loses its lock; each slice would have to hold about 58 refused words of one bank by then, so no order of release fits 32 entries a bank, and staging entries shared by the banks (tried in run 78, about 1,030 more flip-flops) passed this case but let a word four laps ahead take a refused word's place in three of the 12 runs |
-| `rx_back_to_back` | slice 3's bank list overflows and line 3 is taken down | the back-to-back line brings a word every cycle of its frame and the slice makes one request a cycle, so each refusal costs a request slot until the frame's idle part (10 to 15 refusals in 100 cycles in run 78's probe, mostly first offers of spanning tributaries whose rows wait for the lagging lines); the region rule does not cover back-to-back delivery (Plan, Region sizes), and the case gives tributary 61 ts rows where the plan recommends ts + 1; releasing refused words out of order (run 77) or sharing the entries (run 78) still overflowed |
+| `rx_back_to_back` | slice 3's bank list overflows and line 3 is taken down | the back-to-back line brings a word every cycle of its frame and the slice makes one request a cycle, so each refusal costs a request slot until the frame's idle part (10 to 15 refusals in 100 cycles in run 78's probe, mostly first offers of spanning tributaries whose rows wait for the lagging lines); the region rule does not cover back-to-back delivery (Plan, Region sizes), and the case gives tributary 61 ts rows where the plan recommends ts + 1; releasing refused words out of order (run 77) or sharing the entries (run 78) still overflowed. A later probe of main's RTL saw slice 3 overflow about 250 cycles after traffic starts, with its lists at 20, 15, 20 and 16 words after 180 cycles. In the 500 cycles before that it asked every cycle, and 37 refusals (mostly words of tributary 61 a lap ahead of rows that wait for lines 1 and 2) and 12 lost arbitrations left it short of the word a cycle that its line brings. Holding a refused tributary's later words of the same bank and letting a crowded list pass them put the first overflow off by about 100 cycles only, and broke `workload` and `rx_stall` |
 | `tx_enable_running:3000`, `:15000` | all 80 one-slot tributaries send 3 to 12 zeros at the start of their restart multiframe (543 in all), TX_TRIB_LATE rises by 1 or 2, and TX_TRIB_UNDERRUNS reads 2 or 3 above the zeros | a slot marks its old words stale only when its first new word is pushed, and the 48-cycle wait before a restarted region opens does not cover that race; mended in run 80's patch |
 | `tx_enable_idle` | TX_TRIB_UNDERRUNS[1] reads 2 with no zero on the line | as `tx_enable_running` |
 | `cm_client_rate:0:share93`, `:share89` | one-row tributaries' Cm climbs by one a multiframe past the client's rate and late writes lose up to 924 blocks; tributary 42's Cm settles 10 to 37 words below its client, which backs up to 1,694 and 2,927 words against 1,344 | a region with every row written raises the Cm by at least one, and the CM_MAX start leaves the line ahead of the fabric; with run 80's patch no delivered word is lost, but the settled Cm sits 1 to 5 words below the client, outside the case's 3-word tolerance |
@@ -96,6 +97,11 @@ Known weaknesses that no run shows yet, or that only a probe showed:
 - An rx multiframe start that comes within SKEW_LIMIT before a round is due opens that round
   early. No run of the 12 produces a stray start or an RX_EN rise in traffic, so mutants there
   are caught only by the known cases.
+- An rx line that stops right after the last word of a frame looks like a back-to-back framer in
+  its idle part, so the top takes it as out of lock only when the lock goes at 384 cycles. Until
+  then the other slices' words for its spanning tributaries are refused and hold their lists,
+  and with five slots of a 20-slot tributary on each line a list of each slice can overflow
+  after about 180 cycles.
 - With a good CRC-6 and II alone, C bits that match neither the +1 nor the +2 pattern are read as
   +1 and not counted.
 - The tx side runs with thin margins: the credit scanner is busy about 90% of the time at full
