@@ -41,8 +41,8 @@ if {$mode eq "func"} {
 set line_inputs [get_ports {ln_rx_data ln_rx_valid ln_rx_sof ln_tx_req ln_tx_sof}]
 set line_outputs [get_ports {ln_tx_data ln_tx_valid}]
 set store_inputs [get_ports {rxw_owner rxw_grant rxw_refuse txr_owner txr_grant txr_rvalid txr_rhit txr_rdata cm_* mf_tx_index cfg_valid cfg_write cfg_addr cfg_wdata}]
-set store_outputs [get_ports {rxw_trib rxw_data rxw_backlog txr_stale txr_trib txr_backlog jc_* mf_rx_start mf_rx_lock mf_tx_start mf_tx_timing mf_tx_sof cfg_rvalid cfg_rdata st_alarm}]
-set requests [get_ports {rxw_valid rxw_bank rxw_row rxw_lap txr_valid txr_consume txr_bank txr_row txr_lap}]
+set store_outputs [get_ports {rxw_trib rxw_data rxw_backlog txr_trib txr_backlog jc_* mf_rx_start mf_rx_lock mf_tx_start mf_tx_timing mf_tx_sof cfg_rvalid cfg_rdata st_alarm}]
+set requests [get_ports {rxw_valid rxw_bank rxw_row rxw_lap txr_valid txr_consume txr_stale txr_bank txr_row txr_lap}]
 
 # Drivers and loads
 # ODTU_TIMING_VIEW=1 leaves out the drivers, because write_timing_model would

@@ -45,7 +45,7 @@ name = ["rxw_trib", "rxw_data", "rxw_backlog", "txr_trib", "txr_backlog", "jc_*"
 output_ns = [0.0, 0.77]
 
 [[timing.port]]
-name = ["rxw_valid", "rxw_bank", "rxw_row", "rxw_lap", "txr_valid", "txr_consume", "txr_bank", "txr_row", "txr_lap"]
+name = ["rxw_valid", "rxw_bank", "rxw_row", "rxw_lap", "txr_valid", "txr_consume", "txr_stale", "txr_bank", "txr_row", "txr_lap"]
 output_ns = [0.0, 0.77]
 
 [[timing.port]]

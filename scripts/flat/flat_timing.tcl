@@ -153,7 +153,7 @@ foreach instance $slice_instances {
 # worst one is reported by name in both directions.
 set request_fields {
   rxw {rxw_valid rxw_bank* rxw_row* rxw_lap*}
-  txr {txr_valid txr_consume txr_bank* txr_row* txr_lap*}
+  txr {txr_valid txr_consume txr_stale txr_bank* txr_row* txr_lap*}
 }
 foreach instance $slice_instances {
   dict for {direction fields} $request_fields {
