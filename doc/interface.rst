@@ -450,9 +450,11 @@ sent whenever the framer asks for the frame, also before the line runs again, so
 decodes the Cm that the restart multiframe is mapped with.
 The top marks the tx position write of every restart with ``cm_restart``. In each slice the
 words of the tributary that were fetched before the slice's restart multiframe start are then no
-longer read. Each one not already read goes out as zeros and is consumed with ``txr_stale``, at
-the latest when the line reaches it, as any missing word is. A slot whose reads were refused before the restart asks for its new words at the full rate
-again.
+longer read. A word that a slot fetches after it has taken that write is consumed with
+``txr_stale`` as soon as it is fetched. A word held from before the write and not already read
+is consumed with ``txr_stale`` at the latest when the line reaches it, as any missing word is.
+Either way the word goes out as zeros. A slot whose reads were refused before the restart asks
+for its new words at the full rate again.
 The restart position of tributary t is t mod 4, and the fabric's first beat after
 the init fills its first row as usual (the words before the position are dropped, not counted
 late). From the restart up to and including the cycle in which the init message is sent, the

@@ -396,14 +396,14 @@ parity fall on two banks in every round, that burst held slices 0 and 1 below th
 in the workload run, while with the spread start both keep up.
 
 A restart also starts the tributary's slots afresh in every slice. The top marks the restart's
-position write with ``cm_restart``. At the slice's tx multiframe start each slot that has taken
-it marks the words it holds as stale, and so it does with each word it fetches until the first
-word of the new stream, which clears its refusal count. The top restarts the rows in the same
-multiframe start, so a stale word is never read, because it could find a row of the new
-stream. Each stale word not read before goes out as zeros and is consumed with ``txr_stale`` by
-the time the line reaches it, and the top counts that consume without marking a row. Marking at
-the start, rather than with the first new word, keeps a slot that waits behind the fetch hold
-from reading an old word from a restarted row. Without
+position write with ``cm_restart``, and from then on each word of the old stream that a slot
+fetches is listed at once as a consume with ``txr_stale``. At the slice's tx multiframe start
+the slot also marks the words it still holds as stale, and so it does with each word it fetches
+until the first word of the new stream, which clears its refusal count. The top restarts the
+rows in the same multiframe start, so a stale word is never read, because it could find a row of
+the new stream. Every stale word goes out as zeros, and the top counts its consume without
+marking a row. Marking at the start, rather than with the first new word, keeps a slot that
+waits behind the fetch hold from reading an old word from a restarted row. Without
 stale words, a slice whose fetch side had run through the frozen multiframes started the restart
 multiframe with its slots starved and their rings full of old parked words. Its new words were
 parked and consumed at line time. When both slices of a spanning tributary were in that state,
@@ -413,9 +413,20 @@ later, framer 0 became valid 534 cycles after a tx window had opened, so line 0 
 multiframe to be qualified. Tributary 5 then cost slice 1 about 1.3 requests a word for about
 5,400 cycles after the restart, and line 1's one-slot tributaries underran (run 40). With
 framer 0 back before the window, slice 0's fetch side started fresh at the restart multiframe
-and the failure did not show. The stale words are consumed at line time rather than at once,
-because a ten-slot tributary holds up to about 50 of them in a slice and asking for them all at
-once would take about one request slot in two for a hundred cycles.
+and the failure did not show.
+
+Between the write and the restart the old stream is refused in every kind of restart (its rows
+are frozen for a returning line, held for an enable, or TX_EN is clear), so we lose nothing by
+consuming its words as they are fetched. Left until the line reaches them, their consumes fall
+in the first 90 or so cycles of the restart multiframe, just when the first new words must be
+read within the fetch side's lead. With 80 one-slot tributaries restarted together at TX_EN,
+each slice then had a stale consume and a new read to send for nearly every word, its bank lists
+grew to about 70 requests, and the first new words of 25 tributaries went out as 32 zeros
+(``tx_enable_running``). The words that a slot already holds when the write arrives are still
+consumed at line time, because a ten-slot tributary holds up to about 50 of them in a slice and
+asking for them all at once would take about one request slot in two for a hundred cycles. Their
+consumes overlap those of the newly fetched words only in the multiframe before the restart,
+where the tributary has nothing to read.
 
 The slots of a restored line keep their Cm registers through the loss, so payload resumes in the
 restart multiframe with the Cm that the slice announced in the multiframe before. The JC bytes

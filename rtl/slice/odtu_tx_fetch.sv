@@ -233,26 +233,24 @@ module odtu_tx_fetch
     gen_push = new_push;
     gen_entry = new_entry;
     gen_alloc = new_push && new_data && new_free;
-    gen_park = gen_alloc && (new_distance >= new_window || (new_parks && !new_restart) || !list_room || new_old);
+    gen_park = gen_alloc && (!list_room || (!new_old && (new_distance >= new_window || (new_parks && !new_restart))));
     gen_spare = new_push && new_data && !new_free && spare_free;
     gen_list = (gen_alloc && !gen_park) || (gen_spare && list_room);
     gen_request = gen_alloc ? gen_entry : spare_entry;
   end
 
   // Restart of a slot
-  // At the fetch side's multiframe start every slot with a restart to load marks the words it
-  // holds as stale, and so does each word it fetches from then until the first word of its new
-  // stream, which resets its refusals. The top restarts the rows at that start, so a stale word
-  // is never read. It goes out as zeros and is consumed with req_stale, which tells the top to
-  // count it without marking a row. Marked only with the first new word, a slot that waited
-  // behind fetch_hold could still read an old word into a restarted row.
+  // Once the top has written a restart into a slot, each old word that the slot fetches is listed
+  // at once as a consume with req_stale, which the top counts without marking a row. Left for the
+  // line, these consumes would take the request slots that the first new words need. The words
+  // still held at the fetch side's multiframe start are marked stale there and consumed when the
+  // line reaches them. Marked only with the first new word, a slot that waited behind fetch_hold
+  // could still read an old word into a restarted row.
   logic             restart_load;
   logic [SLOTS-1:0] restart_wait;
-  logic [SLOTS-1:0] restart_due;
 
   assign restart_load = new_push && new_restart;
-  assign restart_due = mf_start ? restart_slots : restart_wait;
-  assign new_old = restart_due[new_slot] && !new_restart;
+  assign new_old = (restart_slots[new_slot] || restart_wait[new_slot]) && !new_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin

@@ -32,7 +32,9 @@ meets its row's fill is counted, and after an AXI reset every access gets its ow
 carries one SDC per level and sign-off mode. Each fault has a known case in
 `make -f tb/bench.mk bench-known`, and every one of them fails on d615ae0's RTL. The cases
 `tx_enable_running`, `tx_enable_idle` and `cm_client_rate` were added in run 80 for a restart race
-at CONTROL.TX_EN and a Cm that does not follow a constant-rate client, and fail on main's RTL.
+at CONTROL.TX_EN and a Cm that does not follow a constant-rate client. The two restart cases now
+pass, because a slot consumes the old words it fetches after a restart write at once instead of at
+line time, and `cm_client_rate` still fails.
 
 Run 80 mended both and the tx fetch's lookup of an entry freed in the same cycle
 (`runs/patches/080_restart_cm_round.patch`, against 4fd9b78): the 12 runs pass, and `bench-known`
@@ -64,7 +66,7 @@ The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` a
 `flow/odtu_slice/eco_stopped_pins.txt` with `flow/lib/eco_close.tcl`) runs at d615ae0 with
 `make slice-eco3` there; this tree keeps its script and pin list but no longer builds it.
 
-Ten known case runs and the slice-alone bench still fail on main's RTL, as listed misses:
+Seven known case runs and the slice-alone bench still fail on main's RTL, as listed misses:
 
 | Case | What fails on main | Cause as far as traced |
 |---|---|---|
@@ -73,15 +75,11 @@ Ten known case runs and the slice-alone bench still fail on main's RTL, as liste
 | `fetch_framer_away` | tributary 8 underruns while framer 1 is away | as `fetch_full_line` |
 | `cm_client` | a 90.6% client of tributary 37 backs up to 66 words at Cm 952 | not traced: the Cm is still 952 when the client passes 64 words |
 | `rx_back_to_back` | slice 3's bank list overflows and line 3 is taken down | the back-to-back line brings a word every cycle of its frame and the slice makes one request a cycle, so each refusal costs a request slot until the frame's idle part (10 to 15 refusals in 100 cycles in run 78's probe, mostly first offers of spanning tributaries whose rows wait for the lagging lines); the region rule does not cover back-to-back delivery (Plan, Region sizes), and the case gives tributary 61 ts rows where the plan recommends ts + 1; releasing refused words out of order (run 77) or sharing the entries (run 78) still overflowed. A later probe of main's RTL saw slice 3 overflow about 250 cycles after traffic starts, with its lists at 20, 15, 20 and 16 words after 180 cycles. In the 500 cycles before that it asked every cycle, and 37 refusals (mostly words of tributary 61 a lap ahead of rows that wait for lines 1 and 2) and 12 lost arbitrations left it short of the word a cycle that its line brings. Holding a refused tributary's later words of the same bank and letting a crowded list pass them put the first overflow off by about 100 cycles only, and broke `workload` and `rx_stall` |
-| `tx_enable_running:3000`, `:15000` | 25 of the 80 one-slot tributaries send 0 to 3 zeros at the start of their restart multiframe (32 in all); TX_TRIB_UNDERRUNS equals the zeros and TX_TRIB_LATE stays 0 | not traced to the end: the stale words' consumes, which go to the top with `txr_stale` so that they are counted, take request slots and hold ring entries while the first new words are read, and run 80's patch, which kept them in the slice, ran this case clean but lost counts |
 | `cm_client_rate:0:share93`, `:share89` | the one-row tributaries' settled Cm sits 4 to 5 words below the client (880 for 885.4, 844 for 847.3), outside the case's 3-word tolerance, with 11 and 13 errors | the Cm follows the fabric's arrivals (late beats included) and holds while a region is full, but it holds back four words for the rounding to beats, which are whole Cm steps for one slot, and a one-row region has no fill to judge; a trial law that judges by empty rows and late beats brought most tributaries within a step or two of the client but still failed both cases |
 | `bench-slice` | underruns at frame 60 with a back-to-back framer and 74% grants | as `fetch_full_line` |
 
 Known weaknesses that no run shows yet, or that only a probe showed:
 
-- The stale consumes of a restart (`txr_stale`) go to the top only to be counted, but they take
-  request slots and hold ring entries while the first new words of the restarted slots are read
-  (see `tx_enable_running`).
 - A newly enabled tributary sends CM_MAX in its first three payload multiframes, so a slower
   client cannot fill them.
 - With TX_EN clear, each slice's TX_UNDERRUN_COUNT grows by about 24,000 a multiframe for its
