@@ -20,12 +20,20 @@ BENCH_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+7
 bench-build: $(BENCH_DIR)/obj/Vodtu_tb
 
 # The runs spend nearly all their time in the design's own logic, so the C++ is built with -O2
-# (about a quarter faster than Verilator's default -Os). Sign-off builds the bench its own way.
+# (about a quarter faster than Verilator's default -Os). The bench's initial block becomes one
+# coroutine of about 180,000 lines, which GCC takes 30 to 60 minutes over at -O1 or -O2, so
+# every generated file over 4 MB is built at -O0 and without the precompiled header. Sign-off
+# builds the bench its own way.
 $(BENCH_DIR)/obj/Vodtu_tb: $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)/obj
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
+	verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style \
 	  -I$(ODTU_SRC)/tb --top-module odtu_tb -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(BENCH_DESIGN)
+	for file in $$(find $(BENCH_DIR)/obj -name 'Vodtu_tb*.cpp' -size +4M); do \
+	  object=$$(basename $${file%.cpp}).o; \
+	  echo "$$object: override OPT_FAST = -O0" >> $(BENCH_DIR)/obj/Vodtu_tb.mk; \
+	  echo "$$object: override VK_PCH_I_FAST =" >> $(BENCH_DIR)/obj/Vodtu_tb.mk; \
+	done
+	$(MAKE) -j $(BENCH_JOBS) -C $(BENCH_DIR)/obj -f Vodtu_tb.mk OPT_FAST=-O2 OPT_GLOBAL=-O2 Vodtu_tb
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
