@@ -19,64 +19,74 @@ The design is not signed off as a whole, and every open item stands in `signoff/
 
 Main's RTL mends the faults that a simulation of d615ae0's RTL at its ports found (runs 76 and
 77). The JC codec follows G.709 Table D.3 both ways. The slice's tx fetch side no longer restarts
-on an underflow, consumes a word that a read could not bring back in time, keeps a spare entry
-busy until its consume leaves, and consumes the stale entries of a restart. The tx rows return
-every credit they owe, and a consume for one of a row's next two laps marks its word when the row
-reaches that lap. A tributary enabled while its lines run, and every enabled tributary when RX_EN
-or TX_EN is set, restarts at its place. The tx Cm follows the fabric's arrivals, and a returning
-line's zeros before its restart are not counted. An rx line that relocks at a wrong phase is kept
-out alone, and one that goes silent loses its lock after 384 cycles. A line that stops inside a
-frame is taken as out of lock by the top after 64 cycles, so the other slices' words for its
-spanning tributaries are discarded instead of holding their staging lists. A late rx word that
-meets its row's fill is counted, and after an AXI reset every access gets its own result. The hand-off
-carries one SDC per level and sign-off mode. Each fault has a known case in
-`make -f tb/bench.mk bench-known`, and every one of them fails on d615ae0's RTL. The cases
-`tx_enable_running`, `tx_enable_idle` and `cm_client_rate` were added in run 80 for a restart race
-at CONTROL.TX_EN and a Cm that does not follow a constant-rate client. The two restart cases now
-pass, because a slot consumes the old words it fetches after a restart write at once instead of at
-line time, and `cm_client_rate` still fails.
+on an underflow, consumes a word that a read could not bring back in time, and keeps a spare entry
+busy until its consume leaves. The tx rows return every credit they owe, and a consume for one of
+a row's next two laps marks its word when the row reaches that lap. A tributary enabled while its
+lines run, and every enabled tributary when RX_EN or TX_EN is set, restarts at its place. An rx
+line that relocks at a wrong phase is kept out alone, and one that goes silent loses its lock
+after 384 cycles. A late rx word that meets its row's fill is counted, and after an AXI reset every
+access gets its own result. The hand-off carries one SDC per level and sign-off mode.
 
-Run 80 mended both and the tx fetch's lookup of an entry freed in the same cycle
-(`runs/patches/080_restart_cm_round.patch`, against 4fd9b78): the 12 runs pass, and `bench-known`
-gives 22 of 30, with `tx_enable_running`, `tx_enable_idle`, `tx_skew:150` and `fetch_stall_order`
-passing. A clean-clone CI trial of that RTL failed the slice's mutants, though (25 of 30 against
-at least 26; two survivors sit in the new stale-word logic), so it waits for tests that catch
-them and is not main's RTL. The record is `runs/080_restart_cm_clock.rst`.
+Run 83 mended two more faults found at the ports, and each has a known case that fails on
+03e455d's RTL and passes on main:
 
-The slice's layout is the flow's routed slice (`SLICE_LAYOUT_VARIANT` = `base`), built from an
-empty `build/` with main's RTL and the committed flow in run 82. Its scan chains leave on the west
-edge, facing the top's scan ports, and are reordered on the built clock tree. After the tree, a
-clock gate of up to 16 flops whose clock pins lie within 30 um (half-perimeter) drives them
-itself as ICGx5, and every other gate keeps the tree builder's branch of BUFx24: 56 and 148 gates
-in run 82. Sign-off's clock-pin slew on that layout is 42.8 ps at TT, against 60 ps, with no pin
-over. Sign-off's whole run of it gives SIGNOFF OPEN: every check passes but slack, whose setup (-61.8 ps at SS on 410 ends, -27.3 ps on 18 outputs) and hold (-11.9 ps at FF on 39 ends) stand in `signoff/pending`; mutants 26 of 30 and 17 of 20, DRC and LVS clean, IR 0.86%, 34.6 mW, and `runs/signoff.csv` holds its figures (run 82). The timing ECOs (`make slice-eco2`, `make slice-eco3`) are not part of
-the layout: they did not finish in run 82, and on run 79's routed slice eco3 read -46.5 ps of
-setup.
+- tx restarts. A slot marks its old words stale at its multiframe start, consumes the old words
+  that it fetches after a restart write at once, and flags every such consume with `txr_stale`.
+  The tx store marks no row for a flagged consume and counts it as an underrun only where the
+  interface says so, so TX_TRIB_UNDERRUNS and each slice's TX_UNDERRUN_COUNT equal the zeros that
+  a running line sends. The region opens at the slice's multiframe start, with no fixed wait.
+  `tx_enable_running:3000` and `:15000`, `tx_enable_idle`, `tx_skew:150` and `fetch_stall_order`
+  pass; `tx_line_restart` and `tx_early_start` check the counts of a line restart.
+- A silent rx line. A line that sends no word for 64 cycles after any word but the last of its
+  frame is reported on `st_alarm[4]`, and the top takes it as out of lock for its stores until the
+  next window opening, so the other slices' words of its spanning tributaries are discarded and
+  never hold a staging list. `mf_rx_lock` still drops after 384 cycles. `rx_line_silent` passes,
+  and the guards `rx_full_rate`, `rx_ready_share` and `rx_stall_limit` pass as on 03e455d.
 
-The top's RTL is run 78's timing trial. Its flow repairs nothing after the tree, and repairs hold
-after the global route, once the slice pins are aimed again on the router's parasitics; its global
-placement does not time `scan_en` and `scan_mode`. It takes the slice's clock gate and scan chain
-settings above. Placed in run 80 on run 79's slice views, it read -226.1 ps and TNS -118.7 ns at
-SS with ideal clocks, and its global route ended with 2 overflowed edges after 1 h 48 min; the
-repair session after it stopped with GRT-0228 at -368.5 ps and TNS -500.4 ns on the router's
-parasitics (`make top-grt-resume` takes the route up again from its saved full route). The top
-has no layout of main's RTL; its routed figures below are of run 73, of d615ae0's RTL.
+The tx Cm now follows run 80's law (arrivals with late beats, a full region held, a slow creep)
+in place of the push to Cm + 1. It still misses a constant-rate client, and the tx fetch's request
+port and the rx staging beside a back-to-back framer are still open (the table below).
+
+No layout of main's RTL exists. The slice's last finished layout is run 82's routed slice
+(`SLICE_LAYOUT_VARIANT` = `base`), of 03e455d's RTL, which lacks `txr_stale`, `st_alarm[4]` and
+run 83's tx fetch, tx store, tx Cm and rx frame changes. Sign-off's whole run of it gives SIGNOFF
+OPEN: every check passes but slack, whose setup (-61.8 ps at SS on 410 ends, -27.3 ps on 18
+outputs) and hold (-11.9 ps at FF on 39 ends) stand in `signoff/pending`; mutants 26 of 30 and 17
+of 20, DRC and LVS clean, clock-pin slew 42.8 ps at TT against 60, IR 0.86%, 34.6 mW.
+`runs/signoff.csv` holds its figures. `make signoff` on this tree builds the slice anew from main's
+RTL, which has not been run. The top's last routed layout is run 73's, of d615ae0's RTL, and no top
+has passed sign-off.
+
+The slice flow now moves each store-side port buffer to its pin after global placement
+(`flow/lib/port_buffers.tcl`), since run 82's worst setup ends were `txr_rdata` registers whose
+port wires ran up to 107 um. A trial on run 82's placement took the tree stage from -41.4 ps to
+-32.1 ps after its repair, but the global route's repair ended at -51.4 ps against -45.4 ps, on the
+tx fetch's own paths (run 83). The timing ECOs after the route (`make slice-eco2`, `make
+slice-eco3`) took run 79's slice to -46.5 ps; none has run on run 82's layout or on main's RTL.
+
+The top's RTL holds run 78's timing trial. Its flow repairs nothing after the tree, and repairs
+hold after the global route, once the slice pins are aimed again on the router's parasitics; its
+global placement does not time `scan_en` and `scan_mode`. Placed in run 80 on run 79's slice
+views, it read -226.1 ps and TNS -118.7 ns at SS with ideal clocks, and its global route ended with
+2 overflowed edges after 1 h 48 min; the repair session after it stopped with GRT-0228 at -368.5 ps
+and TNS -500.4 ns on the router's parasitics (`make top-grt-resume` takes the route up again from
+its saved full route).
 
 The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` and
 `flow/odtu_slice/eco_stopped_pins.txt` with `flow/lib/eco_close.tcl`) runs at d615ae0 with
 `make slice-eco3` there; this tree keeps its script and pin list but no longer builds it.
 
-Seven known case runs and the slice-alone bench still fail on main's RTL, as listed misses:
+Eight known case runs and the slice-alone bench still fail on main's RTL, as listed misses:
 
 | Case | What fails on main | Cause as far as traced |
 |---|---|---|
-| `fetch_back_to_back` | tributary 28 underruns at frame 63 (run 76: words of spanning tributaries 70 and 28 out of order) | one framer back to back and another spreading put the leading slice up to 170 words ahead, and a spanning tributary then needs about ts + 1 tx rows, more than the region rule gives |
-| `fetch_full_line` | tributary 3 (all 20 slots of line 0 in 7 rows) underruns | the requests are not ordered by how close each word is to its line time, and the slot window spans two region lengths |
+| `cm_client_rate:0:share93`, `:share89`, `:share905` | the one-row tributaries' settled Cm sits 4 to 5 words below the client (880 for 885.4, 844 for 847.3), outside the case's 3-word tolerance; no block is lost at 93% | the Cm follows the arrivals and holds back four words for the rounding to beats, which are whole Cm steps for one slot, and a one-row region has no fill to judge. Two later laws (a region judged by its empty rows and late beats, and one that drops below the client when a beat waits for it) settled within 1 to 3 words but lost up to 675 blocks (TX_TRIB_LATE rising): with less than a beat of a one-slot client in the fabric the slot's reads are refused, and after six refusals the slot starves and sends zeros for words already stored. A law with a larger lead, or a change to the starving rule, is still to be found |
+| `cm_client` | a 90.6% client of tributary 37 backs up to 66 words at Cm 952, about 10,500 cycles after the clients start | not traced: the Cm is still 952 when the client passes 64 words, so the backup is in the store or fetch path, not in the law |
+| `fetch_full_line` | tributary 3 (all 20 slots of line 0 in 7 rows) underruns | the request port fills every cycle within about 2,000 cycles of traffic starting: refused reads (about 10% of requests), lost arbitrations (about 8%) and consumes of starved slots use it all, and every word then costs a consume. Most refusals are of a slot's oldest unread word, asked before the fabric has written its row again. A read window counted from each slot's oldest unread word kept `fetch_long_stall` passing and mended `fetch_framer_away`, but gave `fetch_back_to_back` a word out of order, so it is not in main's RTL |
+| `fetch_back_to_back` | tributary 28 underruns at frame 63 | as `fetch_full_line`; one framer back to back and another spreading put the leading slice up to 170 words ahead |
 | `fetch_framer_away` | tributary 8 underruns while framer 1 is away | as `fetch_full_line` |
-| `cm_client` | a 90.6% client of tributary 37 backs up to 66 words at Cm 952 | not traced: the Cm is still 952 when the client passes 64 words |
-| `rx_back_to_back` | slice 3's bank list overflows and line 3 is taken down | the back-to-back line brings a word every cycle of its frame and the slice makes one request a cycle, so each refusal costs a request slot until the frame's idle part (10 to 15 refusals in 100 cycles in run 78's probe, mostly first offers of spanning tributaries whose rows wait for the lagging lines); the region rule does not cover back-to-back delivery (Plan, Region sizes), and the case gives tributary 61 ts rows where the plan recommends ts + 1; releasing refused words out of order (run 77) or sharing the entries (run 78) still overflowed. A later probe of main's RTL saw slice 3 overflow about 250 cycles after traffic starts, with its lists at 20, 15, 20 and 16 words after 180 cycles. In the 500 cycles before that it asked every cycle, and 37 refusals (mostly words of tributary 61 a lap ahead of rows that wait for lines 1 and 2) and 12 lost arbitrations left it short of the word a cycle that its line brings. Holding a refused tributary's later words of the same bank and letting a crowded list pass them put the first overflow off by about 100 cycles only, and broke `workload` and `rx_stall` |
-| `cm_client_rate:0:share93`, `:share89` | the one-row tributaries' settled Cm sits 4 to 5 words below the client (880 for 885.4, 844 for 847.3), outside the case's 3-word tolerance, with 11 and 13 errors | the Cm follows the fabric's arrivals (late beats included) and holds while a region is full, but it holds back four words for the rounding to beats, which are whole Cm steps for one slot, and a one-row region has no fill to judge; a trial law that judges by empty rows and late beats brought most tributaries within a step or two of the client but still failed both cases |
-| `bench-slice` | underruns at frame 60 with a back-to-back framer and 74% grants | as `fetch_full_line` |
+| `bench-slice` | underruns with a back-to-back framer and 74% grants | the model answers most reads, so one request a cycle against a back-to-back line leaves no slack for 133 to 325 refusals and 100 to 130 lost arbitrations per 2,000 cycles |
+| `rx_back_to_back` | slice 3's bank list overflows about 260 cycles after traffic starts and line 3 is taken down | slice 3 asks every cycle, and refusals of tributary 61's words a lap ahead (9% of its requests) and lost arbitrations (5%) leave it short of the word a cycle that its line brings. With lists of 64 words (a simulation-only experiment) the case passes, holding up to 132 words, more than the 128-word staging pair. Tributary 61's 14-row region is a multiple of its ts, so each row and bank is written by the same slice every lap and a second lap has no place in the row. Holding a refused row's words until the top reports that the row turned saved refusals but lost as many arbitrations. Releasing refused words out of order (run 77), sharing the entries (run 78) and holding them by timer (run 83) still overflowed |
 
 Known weaknesses that no run shows yet, or that only a probe showed:
 
