@@ -125,7 +125,9 @@
   // frame starts 0 to 33 cycles apart. Framer 1 asks for nothing in frames 72 to 81 of its count
   // and comes back on the frame grid, so tributary 15 restarts at the multiframe of frame 100.
   // Lines 0 and 3 carry zeros for it through the freeze, and these are underruns. Tributary 22
-  // must never send a zero, and after the restart multiframe neither may tributary 15.
+  // must never send a zero, and after the restart multiframe neither may tributary 15. From the
+  // credit init on, every word of tributary 15 on a line must be in order, since a word fetched
+  // before the freeze must go out as zeros and never in place of the restarted stream.
   task automatic case_tx_line_restart();
     int rx_skew [LINES];
     int tx_skew [LINES];
@@ -168,6 +170,12 @@
     restart_track_start(1);
     for (int t = 0; t < TRIBS; t++)
       inits[t] = tx_credit_inits[t];
+    fork
+      begin
+        wait (restart_frame >= 0);
+        tx_resync_ok[15] = 0;
+      end
+    join_none
     while (tx_frame[1] < 82)
       run_checked(2000, "framer 1 away");
     $display("tx_line_restart: framer 1 asks again from frame %0d, cycle %0d", tx_frame[1], cycle);
