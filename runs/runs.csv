@@ -106,3 +106,6 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 82,4df0d3d,odtu_slice,tree (ICGx3 gates direct without span limit; scratch),-28.9,,,,,,67849,"flow of 719e3a8: 204 gates direct, 612 BUFx24 removed, 2,159 hold buffers; make slice-clock-slew: 1,198 of 13,676 clock pins over 60 ps at TT, worst 104.6 ps (placement parasitics); sign-off on that flow's routed slice read 122.7 ps, 1,456 over"
 82,4df0d3d,odtu_slice,tree (ICGx5 gates direct within 30 um),-41.4,,,,,,67849,"56 gates direct, 148 keep their branch; 2,303 hold buffers; 0 clock pins over 60 ps at TT, worst 40.5 ps (placement parasitics)"
 82,4df0d3d,odtu_slice,global route after repair,-45.4,-7.23,-9.2 (SS),0,,,67849,"241 hold buffers; route 16 min at 6 threads"
+83,ac8276a,odtu_slice,tree (port buffers at pins; on run 82's placement; scratch),-32.1,-3.43,,,,,67849,"456 store-side port buffers moved to their pins after global placement; run 82's flow on the same placement: -41.4 ps, -5.42 ns"
+83,ac8276a,odtu_slice,global route after repair (port buffers at pins; scratch),-51.4,-10.7,-6.0 (SS),0,,,67849,"before repair -86.9 ps, -19.1 ns, 773 ends (run 82: -93.3 ps, -23.3 ns, 799); the repair ended worse on u_tx_fetch.parked; not routed in detail"
+83,ac8276a,odtu_slice,global route after repair (port registers at pins; scratch),-60.0,-12.6,1.4 (SS),0,,,67849,"1,105 cells (port registers and their buffers) moved to the pins; not taken"

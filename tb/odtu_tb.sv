@@ -373,6 +373,7 @@ module odtu_tb;
   int tx_credit_inits [TRIBS];
   int tx_credits [TRIBS];
   int unsigned tx_source_seq [TRIBS];
+  int unsigned tx_init_seq [TRIBS];
   int tx_beats [TRIBS];
   int tx_current;
   int tx_pick;
@@ -444,6 +445,7 @@ module odtu_tb;
       end else if (fab_tx_credit_init) begin
         tx_credit[trib] = 0;
         tx_credit_inits[trib]++;
+        tx_init_seq[trib] = tx_source_seq[trib];
       end else begin
         tx_credit[trib]++;
         tx_credits[trib]++;

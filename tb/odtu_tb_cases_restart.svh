@@ -127,7 +127,10 @@
   // Lines 0 and 3 carry zeros for it through the freeze, and these are underruns. Tributary 22
   // must never send a zero, and after the restart multiframe neither may tributary 15. From the
   // credit init on, every word of tributary 15 on a line must be in order, since a word fetched
-  // before the freeze must go out as zeros and never in place of the restarted stream.
+  // before the freeze must go out as zeros and never in place of the restarted stream. The
+  // fabric sends nothing during the freeze, so the restarted stream does not continue the old
+  // count. Its expected blocks are taken from the first beat after the init, whose word 15 mod 4
+  // is the first on the line.
   task automatic case_tx_line_restart();
     int rx_skew [LINES];
     int tx_skew [LINES];
@@ -173,6 +176,8 @@
     fork
       begin
         wait (restart_frame >= 0);
+        tx_restart_seq[15] = tx_init_seq[15];
+        tx_restart_at[15] = restart_frame;
         tx_resync_ok[15] = 0;
       end
     join_none

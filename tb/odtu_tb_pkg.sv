@@ -150,6 +150,9 @@ package odtu_tb_pkg;
   bit tx_cm_last_valid [TRIBS];
   int unsigned tx_origin [TRIBS];
   bit tx_origin_valid [TRIBS];
+  // Restart multiframe and first fabric block of a watched restart
+  int tx_restart_at [TRIBS];
+  int unsigned tx_restart_seq [TRIBS];
   int tx_zero_count [TRIBS];
   int tx_zero_line [LINES];
   int tx_data_count [TRIBS];
@@ -646,6 +649,7 @@ package odtu_tb_pkg;
       end
       tx_cm_last_valid[t] = 0;
       tx_origin_valid[t] = 0;
+      tx_restart_at[t] = -1;
     end
     for (int f = 0; f < 64; f++) begin
       /*verilator unroll_disable*/

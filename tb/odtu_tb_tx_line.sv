@@ -276,6 +276,15 @@ module odtu_tb_tx_line
       return;
     entity = tx_entity_base[trib][key] + gmp_index(round, cm) - 1;
 
+    // Restarted stream
+    // Its first data entity in the restart multiframe starts at word t mod 4 of the first fabric
+    // beat after the init.
+    if (tx_restart_at[trib] >= 0 && mf_id == tx_restart_at[trib]) begin
+      tx_origin[trib] = tx_restart_seq[trib] + trib % 4 - int'(tx_entity_base[trib][key]) * trib_ts[trib];
+      tx_origin_valid[trib] = 1;
+      tx_restart_at[trib] = -1;
+    end
+
     if (trib == trace_trib && (data == '0 || !parse_block(data, block_trib, seq) || seq != tx_origin[trib]
         + int'(entity) * trib_ts[trib] + slot_rank[LINE][slot_index]))
       $display("trace: cycle %0d line %0d frame %0d round %0d Cm %0d entity %0d: word %h", bench_cycle, LINE,

@@ -36,7 +36,8 @@ Run 83 mended two more faults found at the ports, and each has a known case that
   interface says so, so TX_TRIB_UNDERRUNS and each slice's TX_UNDERRUN_COUNT equal the zeros that
   a running line sends. The region opens at the slice's multiframe start, with no fixed wait.
   `tx_enable_running:3000` and `:15000`, `tx_enable_idle`, `tx_skew:150` and `fetch_stall_order`
-  pass; `tx_line_restart` and `tx_early_start` check the counts of a line restart.
+  pass, and so do `tx_line_restart` and `tx_early_start`, which check every count and the first
+  words of a line restart.
 - A silent rx line. A line that sends no word for 64 cycles after any word but the last of its
   frame is reported on `st_alarm[4]`, and the top takes it as out of lock for its stores until the
   next window opening, so the other slices' words of its spanning tributaries are discarded and
@@ -117,10 +118,13 @@ Known weaknesses that no run shows yet, or that only a probe showed:
 - The tx store drops a consume three laps ahead of its row, which it cannot tell from one a lap
   behind. When the slice drops a request, the early marks let a row retire several laps in a few
   cycles once the missing consume comes, and the row then runs a lap behind its stream for a time.
+- Slice mutant 27 (the stale flag of a parked entry inverted in the tx fetch's follow-up) survives
+  sign-off's mutants check, which runs the 12 runs. Whether the known restart cases
+  (`tx_enable_running`, `tx_line_restart`) kill it was not tried.
 - No tx or rx request has a bound on its wait. The scheduler can keep a slice's short bank list
   from its bank while other slices hold more work for it.
 
-The slice's layout figures in this table are of run 82's routed slice of main's RTL (the base
+The slice's layout figures in this table are of run 82's routed slice of 03e455d's RTL (the base
 variant), from sign-off's whole run on it. The top's layout, timing, IR and clock figures are of
 d615ae0's RTL (run 73) or earlier, as named. Cell counts, bench figures, coverage and mutants
 name their run.
@@ -139,10 +143,10 @@ name their run.
 | static IR drop | 1% slice, 2% top | slice 0.86% on VSS and 0.55% on VDD (sign-off, run 82); top 9.29% on VSS and 6.69% on VDD in sign-off (fails, run 62); both levels added 10.25% and 7.61% against 3% (own IR sum of runs 63 and 62); the grid of run 67 gives 2.15% on VSS and 2.60% on VDD in our own estimate of a placement at the default activity (not sign-off) | runs 82, 62 and 67 |
 | flat timing of both levels | setup and hold met in both modes at SS and FF | func: setup -334.6 ps at SS and -10.4 ps at FF, hold -67.2 ps and -39.0 ps; shift: setup met, hold -67.2 and -42.4 ps (routed top, eco3 slice) | run 62 |
 | slice and top registers clocked together | each slice copy within 30 ps of the top's mean | at SS, u_slice0 35.4 ps and u_slice1 32.7 ps early, u_slice2 2.5 ps early, u_slice3 18.5 ps late, `axi_clk` 41.1 ps early (routed top, eco3 slice, slow session only, no verdict, run 73); copies 68.8 to 108.3 ps late at SS in run 62 | runs 62 and 73 |
-| throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload, unchanged on main) | run 77 |
-| testbench | 12 runs pass, under 40 s together | 12 pass on main, 1,711,240 cycles (run 77); 252 s of RTL simulation in the slice's sign-off beside layout runs (run 77) and 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s | runs 77 and 72 |
-| coverage | 90% of lines and branches | slice 99.2% and 98.9% (clean-clone CI trial of d584499, run 77); top 98.96% and 97.81% at the top's timing RTL (sign-off's coverage check, run 79) | runs 77 and 79 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 17 (met in run 77's whole sign-off run and in the CI trial of d584499; survivors 0, 18, 19 and 26, and 91, 98 and 108 in control logic); top 26 and 18 (met at the top's timing RTL in run 79, as at 6b913ad and in the CI trial of d584499; survivors 6, 17, 22 and 24, and 91 and 105 in control logic) | runs 77 and 79 |
+| throughput | `rx_gbps` and `tx_gbps` at least 400 | rx 414.59 Gb/s, tx 418.84 Gb/s (workload, in sign-off's bench check of main's RTL) | run 83 |
+| testbench | 12 runs pass, under 40 s together | 12 pass on main (run 83); sign-off's bench check of main's RTL took 395 s at the slice and 367 s at the top beside other runs (run 83), and 169 s and 164 s on two cores in run 72 (fails); 95% of the time is the design's own evaluation and about 2% the bench's code, so no change to the bench reaches 40 s | runs 83 and 72 |
+| coverage | 90% of lines and branches | slice 99.2% and 98.9%, top 98.97% and 97.67% (sign-off's coverage check of main's RTL) | run 83 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 16 (survivors 0, 19, 20 and 27, and 91, 95, 98 and 109 in control logic, all in the tx fetch and the GMP Cm registers); top 26 and 17 (survivors 6, 17, 22 and 24, and 91, 101 and 106 in control logic) (sign-off's mutants check of main's RTL) | run 83 |
 | protocol models | no error, under 5 minutes each | no error, 161 s and 88 s | `make model` at a3b4fa5 |
 
 Closed: the specification, interface and review table, the protocol models, the full RTL of both
