@@ -83,6 +83,9 @@ BENCH_KNOWN += jc_tx_patterns:0 jc_rx_patterns:0 rx_relock_phase:0 rx_line_silen
                rx_back_to_back:0 rx_enable_late:0 rx_late_fill:0 axi_reset_context_write:0 \
                axi_reset_context_read:0
 
+# A line that stops right after the last word of a frame, beside a tributary over all four lines
+BENCH_KNOWN += rx_line_silent_last:0
+
 .PHONY: bench-known
 
 # The cases run BENCH_JOBS at a time, and the last line counts them.
@@ -106,9 +109,9 @@ bench-known: bench-build
 SLICE_DESIGN ?= $(wildcard $(bench_rtl)/common/odtu_pkg.sv) \
                 $(filter-out $(bench_rtl)/common/odtu_pkg.sv,$(wildcard $(bench_rtl)/common/*.sv)) \
                 $(wildcard $(bench_rtl)/models/*.v) $(wildcard $(bench_rtl)/slice/*.sv)
-SLICE_FILES := $(addprefix $(ODTU_SRC)/tb/,odtu_tb_pkg.sv odtu_tb_tx_line.sv odtu_slice_tb.sv)
+SLICE_FILES := $(addprefix $(ODTU_SRC)/tb/,odtu_tb_pkg.sv odtu_tb_rx_line.sv odtu_tb_tx_line.sv odtu_slice_tb.sv)
 
-.PHONY: bench-slice bench-slice-build
+.PHONY: bench-slice bench-slice-build bench-slice-known
 
 bench-slice-build: $(BENCH_DIR)/slice/Vodtu_slice_tb
 
@@ -122,3 +125,19 @@ bench-slice: bench-slice-build
 	@mkdir -p $(BENCH_DIR)/log
 	@$(BENCH_DIR)/slice/Vodtu_slice_tb > $(BENCH_DIR)/log/slice.log 2>&1; \
 	printf '%-12s %s\n' slice "$$(grep '^BENCH' $(BENCH_DIR)/log/slice.log | tail -n 1 | cut -c1-10)"
+
+# Slice cases outside bench-slice's own run, as TEST:SEED. An rx line that stops inside a frame,
+# before and after the slice's first rx multiframe start after its lock
+SLICE_KNOWN ?= rx_silent_early:1 rx_silent_early:2 rx_silent_early:3 rx_silent_frame:1 rx_silent_frame:2
+
+bench-slice-known: bench-slice-build
+	@mkdir -p $(BENCH_DIR)/log
+	@passed=0; failed=0; \
+	for case in $(SLICE_KNOWN); do \
+	  log=$(BENCH_DIR)/log/slice-$$(echo $$case | tr : -).log; \
+	  $(BENCH_DIR)/slice/Vodtu_slice_tb +test=$${case%%:*} +seed=$${case#*:} > $$log 2>&1; \
+	  verdict=$$(grep '^BENCH' $$log | tail -n 1 | cut -c1-10); \
+	  if [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); verdict="$${verdict:-no verdict}"; fi; \
+	  printf '%-28s %s\n' $$case "$$verdict"; \
+	done; \
+	echo "bench-slice-known: $$passed passed, $$failed failed"

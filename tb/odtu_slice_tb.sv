@@ -59,6 +59,11 @@ module odtu_slice_tb;
   logic        rxw_valid;
   logic [4:0]  st_alarm;
 
+  logic [127:0] rx_data;
+  logic         rx_valid;
+  logic         rx_sof;
+  logic         rx_mf_start;
+
   odtu_slice u_slice (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -66,9 +71,9 @@ module odtu_slice_tb;
     .scan_mode    (1'b0),
     .scan_in      (4'd0),
     .scan_out     (),
-    .ln_rx_data   (128'd0),
-    .ln_rx_valid  (1'b0),
-    .ln_rx_sof    (1'b0),
+    .ln_rx_data   (rx_data),
+    .ln_rx_valid  (rx_valid),
+    .ln_rx_sof    (rx_sof),
     .ln_tx_req    (tx_req),
     .ln_tx_sof    (tx_sof),
     .ln_tx_data   (tx_data),
@@ -119,6 +124,15 @@ module odtu_slice_tb;
     .cfg_rvalid   (cfg_rvalid),
     .cfg_rdata    (cfg_rdata),
     .st_alarm     (st_alarm)
+  );
+
+  odtu_tb_rx_line #(.LINE(0)) u_rx (
+    .clk      (clk),
+    .cycle    (cycle),
+    .data     (rx_data),
+    .valid    (rx_valid),
+    .sof      (rx_sof),
+    .mf_start (rx_mf_start)
   );
 
   odtu_tb_tx_line #(.LINE(0)) u_tx (
@@ -419,36 +433,137 @@ module odtu_slice_tb;
                      tx_zero_line[0]));
   endtask
 
+  // Silence alarm and lock of the rx line, counted from reset release
+  int alarm_pulses;
+  int alarm_widest;
+  int alarm_width;
+  longint unsigned alarm_cycle;
+  int lock_falls;
+  longint unsigned lock_fall_cycle;
+  int rx_starts;
+  logic lock_before;
+
+  initial begin
+    alarm_pulses = 0;
+    alarm_widest = 0;
+    alarm_width = 0;
+    lock_falls = 0;
+    rx_starts = 0;
+    lock_before = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      alarm_pulses = 0;
+      alarm_widest = 0;
+      alarm_width = 0;
+      lock_falls = 0;
+      rx_starts = 0;
+    end else begin
+      if (st_alarm[4] === 1'b1) begin
+        if (alarm_width == 0) begin
+          alarm_pulses++;
+          alarm_cycle = cycle;
+        end
+        alarm_width++;
+        if (alarm_width > alarm_widest)
+          alarm_widest = alarm_width;
+      end else begin
+        alarm_width = 0;
+      end
+      if (lock_before === 1'b1 && mf_rx_lock !== 1'b1) begin
+        lock_falls++;
+        lock_fall_cycle = cycle;
+      end
+      if (mf_rx_start === 1'b1)
+        rx_starts++;
+    end
+    lock_before = mf_rx_lock;
+  end
+
+  // The interface gives no latency for st_alarm and mf_rx_lock beyond the registers at the
+  // slice's ports, so up to 16 cycles are accepted.
+  localparam int ALARM_LIMIT = 64;
+  localparam int SILENCE_LIMIT = 384;
+  localparam int PORT_LATENCY = 16;
+
+  // The rx line locks and stops inside a frame, before word 54 to 850 of it, either before the
+  // slice's first rx multiframe start after the lock (early) or a frame after that start. It
+  // must raise one st_alarm[4] pulse of one cycle 64 cycles after its last word, and lose its
+  // lock 384 cycles after it. No slot is enabled in RX_CAL, so nothing is staged.
+  task automatic rx_silent_run(input bit early);
+    int stop_word;
+    int waited;
+    longint unsigned last_word;
+    rx_first_frame = 6;
+    plan_clear();
+    plan_slots(0, 0, 0, SLOTS);
+    plan_finish(0);
+    plan_cm(0, CM_FULL);
+    repeat (20)
+      @(posedge clk);
+    rst_n <= 1;
+    repeat (8)
+      @(posedge clk);
+    cfg_write_word(S_CONTROL, 32'h1);
+    rx_start[0] = cycle + 64;
+
+    waited = 0;
+    while (mf_rx_lock !== 1'b1 && waited < 10 * 1163) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mf_rx_lock !== 1'b1) begin
+      fail($sformatf("no rx multiframe lock %0d cycles after the line started", waited));
+      return;
+    end
+    $display("rx lock at cycle %0d, in line frame %0d", cycle, rx_frame[0]);
+    if (!early) begin
+      while (rx_starts == 0)
+        @(posedge clk);
+      repeat (1163)
+        @(posedge clk);
+    end
+
+    stop_word = $urandom_range(54, 850);
+    rx_stop_word[0] = stop_word;
+    while (!rx_silent[0])
+      @(posedge clk);
+    last_word = rx_word_cycle[0];
+    $display("line stops before word %0d of frame %0d, its last word at cycle %0d, %0d rx multiframe starts before",
+             stop_word, rx_frame[0], last_word, rx_starts);
+    if (early && rx_starts != 0)
+      fail("the line stopped after the slice's first rx multiframe start, so the early case was not run");
+    if (!early && rx_starts == 0)
+      fail("the line stopped before the slice's first rx multiframe start");
+    repeat (SILENCE_LIMIT + 1000)
+      @(posedge clk);
+
+    // One pulse of one cycle, and the lock lost once
+    if (alarm_pulses != 1)
+      fail($sformatf("st_alarm[4] gave %0d pulses for a line that stopped inside a frame, expected 1", alarm_pulses));
+    else if (alarm_cycle < last_word + ALARM_LIMIT || alarm_cycle > last_word + ALARM_LIMIT + PORT_LATENCY)
+      fail($sformatf("st_alarm[4] pulse %0d cycles after the last word, expected %0d to %0d", alarm_cycle - last_word,
+                     ALARM_LIMIT, ALARM_LIMIT + PORT_LATENCY));
+    else
+      $display("st_alarm[4] pulse %0d cycles after the last word", alarm_cycle - last_word);
+    if (alarm_widest > 1)
+      fail($sformatf("st_alarm[4] high for %0d cycles in a row", alarm_widest));
+    if (lock_falls != 1)
+      fail($sformatf("mf_rx_lock fell %0d times, expected once", lock_falls));
+    else if (lock_fall_cycle < last_word + SILENCE_LIMIT || lock_fall_cycle > last_word + SILENCE_LIMIT + PORT_LATENCY)
+      fail($sformatf("mf_rx_lock fell %0d cycles after the last word, expected %0d to %0d", lock_fall_cycle - last_word,
+                     SILENCE_LIMIT, SILENCE_LIMIT + PORT_LATENCY));
+    else
+      $display("mf_rx_lock fell %0d cycles after the last word", lock_fall_cycle - last_word);
+  endtask
+
   // Back-to-back framer, all payload at Cm 952 and every word in the store when first asked
   // for, so no word may go out as zeros from the first payload multiframe on
-  initial begin
+  task automatic tx_fetch_run();
     longint checked;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("grant_percent=%d", grant_percent))
-      grant_percent = 74;
-    if (!$value$plusargs("owner_hold=%d", owner_hold_max))
-      owner_hold_max = 12;
-    if (!$value$plusargs("back_to_back=%d", back_to_back))
-      back_to_back = 1;
-    void'($urandom(seed));
     $display("odtu_slice_tb: seed %0d, %0d%% of other banks granted, ownership held 1 to %0d cycles, %s framer", seed,
              grant_percent, owner_hold_max, back_to_back ? "back-to-back" : "spreading");
-    rst_n = 0;
-    cfg_valid = 0;
-    cfg_write = 0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    errors = 0;
-    error_prints = 0;
-    tx_check_on = 0;
-    tx_cm_range_on = 0;
-    tx_order_on = 0;
-    tx_epoch = 0;
-    tx_zero_line[0] = 0;
-    tx_start[0] = 64'hFFFF_FFFF_FFFF_FFFF;
-    tx_stop[0] = 0;
-    tx_delay[0] = 0;
     slice_plan();
     store_start();
     tx_model_clear();
@@ -486,6 +601,47 @@ module odtu_slice_tb;
     for (int t = 0; t < TRIBS; t++)
       checked += tx_data_count[t];
     $display("  %0d data words checked, %0d zero words, %0d windows", checked, tx_zero_line[0], windows);
+  endtask
+
+  // +test=tx_fetch (the default), rx_silent_early or rx_silent_frame
+  string test_name;
+
+  initial begin
+    rx_start[0] = 64'hFFFF_FFFF_FFFF_FFFF;
+    tx_start[0] = 64'hFFFF_FFFF_FFFF_FFFF;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "tx_fetch";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("grant_percent=%d", grant_percent))
+      grant_percent = 74;
+    if (!$value$plusargs("owner_hold=%d", owner_hold_max))
+      owner_hold_max = 12;
+    if (!$value$plusargs("back_to_back=%d", back_to_back))
+      back_to_back = 1;
+    void'($urandom(seed));
+    rst_n = 0;
+    cfg_valid = 0;
+    cfg_write = 0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    errors = 0;
+    error_prints = 0;
+    tx_check_on = 0;
+    tx_cm_range_on = 0;
+    tx_order_on = 0;
+    tx_epoch = 0;
+    tx_zero_line[0] = 0;
+    tx_stop[0] = 0;
+    tx_delay[0] = 0;
+    case (test_name)
+      "tx_fetch":        tx_fetch_run();
+      "rx_silent_early": rx_silent_run(1);
+      "rx_silent_frame": rx_silent_run(0);
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "tx_fetch")
+      $display("end of %s at cycle %0d, seed %0d", test_name, cycle, seed);
     if (errors == 0)
       $display("BENCH PASS");
     else

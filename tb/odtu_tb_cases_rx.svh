@@ -369,6 +369,140 @@
     reg_expect(A_IRQ_STATUS, 32'hF, silence > 0 ? 32'h8 : 32'h0, "rx lock lost on line 3 alone");
   endtask
 
+  // Cycle in which irq last rose, for cases that enable one interrupt source alone
+  longint unsigned irq_rise_cycle = 0;
+  logic irq_before = 0;
+
+  always @(posedge clk) begin
+    if (irq === 1'b1 && irq_before !== 1'b1)
+      irq_rise_cycle = cycle;
+    irq_before = irq;
+  end
+
+  // Silence limit of mf_rx_lock. The interface gives no latency from a slice's loss of lock to
+  // irq, so up to 64 cycles of registers and synchronizers are accepted.
+  localparam int SILENCE_LIMIT = 384;
+  localparam int LOCK_IRQ_LATENCY = 64;
+
+  // Line 3 stops right after the last word of a frame and sends nothing for 40,000 cycles
+  // (+silent_cycles). +stop_word=N stops it before word N of a frame instead. Tributary 78 has
+  // slots n.4, n.8, n.12, n.16 and n.20 of every line, and the other slots go to single-line
+  // tributaries, among them tributary 10 on slots 1.1 and 1.6. Every region is one row above the
+  // rule and the Cm changes every multiframe. Line 3 must lose its lock 384 cycles after its last
+  // word, and the tributaries of lines 0 to 2 must lose nothing.
+  task automatic case_rx_line_silent_last();
+    logic [31:0] value;
+    int waited;
+    int silence;
+    int stop_word;
+    int free;
+    int trib;
+    int lost;
+    longint unsigned last_word;
+    string counts;
+    if (!$value$plusargs("silent_cycles=%d", silence))
+      silence = 40000;
+    if (!$value$plusargs("stop_word=%d", stop_word))
+      stop_word = 0;
+    plan_reset();
+    for (int n = 0; n < LINES; n++) begin
+      /*verilator unroll_disable*/
+      free = 0;
+      for (int b = 0; b < SLOTS; b++) begin
+        /*verilator unroll_disable*/
+        if (b % 4 == 3) begin
+          plan_slot(78, n, b);
+          continue;
+        end
+        case (n)
+          0: trib = b inside {0, 5} ? 10 : free < 6 ? 11 : 6 + free;
+          1: trib = free < 6 ? 30 : free < 10 ? 31 : 22 + free;
+          2: trib = free < 8 ? 50 : 43 + free;
+          default: trib = 70;
+        endcase
+        plan_slot(trib, n, b);
+        free++;
+      end
+    end
+    plan_complete(0);
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t])
+        trib_rows_rx[t]++;
+    plan_complete(0);
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t])
+        plan_cm_walk(t);
+    plan_schedule();
+    rx_first_frame = 16;
+    lines_start_aligned();
+    rx_alone = 1;
+    bring_up(1024);
+    wait_cycles(3000);
+    strict_on();
+    run_checked(4000, "before line 3 stops");
+
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && trib_lines[t][3])
+        rx_excuse(t);
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_ENABLE, 32'h8);
+    irq_rise_cycle = 0;
+    rx_stop_word[3] = stop_word;
+    while (!rx_silent[3])
+      @(posedge clk);
+    last_word = rx_word_cycle[3];
+    $display("line 3 stops before word %0d of frame %0d, its last word at cycle %0d", stop_word, rx_frame[3],
+             last_word);
+
+    // Lock lost once 384 cycles have passed without a word, not earlier
+    run_checked(silence < 10000 ? silence : 10000, "line 3 silent");
+    if (irq_rise_cycle <= last_word)
+      fail($sformatf("line 3 still has its lock %0d cycles after its last word", cycle - last_word));
+    else if (irq_rise_cycle < last_word + SILENCE_LIMIT
+             || irq_rise_cycle > last_word + SILENCE_LIMIT + LOCK_IRQ_LATENCY)
+      fail($sformatf("line 3 lock lost %0d cycles after its last word, expected %0d to %0d", irq_rise_cycle - last_word,
+                     SILENCE_LIMIT, SILENCE_LIMIT + LOCK_IRQ_LATENCY));
+    else
+      $display("line 3 lock lost %0d cycles after its last word (irq)", irq_rise_cycle - last_word);
+    reg_expect(A_STATUS, 32'hF, 32'h7, "rx lock while line 3 is silent");
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    if (silence > 10000)
+      run_checked(silence - 10000, "line 3 silent");
+    rx_silent[3] = 0;
+    rx_down[3] = 0;
+
+    waited = 0;
+    value = 0;
+    while (!value[3] && waited < 2 * MF_CYCLES) begin
+      wait_cycles(1000);
+      waited += 1000;
+      reg_read(A_STATUS, value);
+    end
+    if (!value[3])
+      fail("line 3 did not relock after its silence");
+    wait_rx_mf(2);
+    wait_cycles(3000);
+    strict_on();
+    for (int t = 0; t < TRIBS; t++)
+      progress_skip[t] = 0;
+    run_checked(MF_CYCLES / 2, "after line 3 relocked");
+
+    // Counts of the tributaries of lines 0 to 2, then the checks
+    counters_read();
+    lost = 0;
+    counts = "";
+    for (int t = 0; t < TRIBS; t++)
+      if (trib_used[t] && !trib_lines[t][3]) begin
+        lost += reg_discards[t] + reg_fills[t];
+        if (reg_discards[t] + reg_fills[t] > 0)
+          counts = {counts, $sformatf(" %0d:%0d", t, reg_discards[t] + reg_fills[t])};
+      end
+    $display("rx_line_silent_last: RX_STATUS_COUNT %0d %0d %0d %0d; rows discarded or filled on lines 0 to 2: %0d%s",
+             reg_overflows[0], reg_overflows[1], reg_overflows[2], reg_overflows[3], lost, counts);
+    rx_untouched(4'h8, -1, "rx_line_silent_last");
+    reg_expect(A_IRQ_STATUS, 32'hF, 32'h8, "rx lock lost on line 3 alone");
+  endtask
+
   // Framer 3 sends each frame back to back (+b2b_line) and framer 1 jitters (+jitter_line), with
   // 20 tributaries on all 80 slots in regions one or two rows above the rule. Tributary 61 has 14
   // slots over lines 1 to 3. A line number of -1 leaves every framer spreading.
@@ -804,6 +938,7 @@
       "jc_rx_patterns":          case_jc_rx_patterns();
       "rx_relock_phase":         case_rx_relock_phase();
       "rx_line_silent":          case_rx_line_silent();
+      "rx_line_silent_last":     case_rx_line_silent_last();
       "rx_back_to_back":         case_rx_back_to_back();
       "rx_enable_late":          case_rx_enable_late();
       "rx_late_fill":            case_rx_late_fill();

@@ -116,6 +116,13 @@ package odtu_tb_pkg;
   int rx_pacing [LINES];
   bit rx_silent [LINES];
   int rx_omfi_shift [LINES];
+
+  // A line that reaches word rx_stop_word of a frame goes silent and down in place of sending it,
+  // so 0 stops it right after the last word of a frame. rx_word_cycle is the cycle in which the
+  // line's latest word was put on its pins.
+  int rx_stop_word [LINES] = '{-1, -1, -1, -1};
+  longint unsigned rx_word_cycle [LINES];
+
   longint unsigned tx_start [LINES];
   bit tx_stop [LINES];
   int tx_delay [LINES];

@@ -72,6 +72,11 @@ module odtu_tb_rx_line
       // each frame when that schedule does and sends the rest of it in consecutive cycles, and a
       // jittering one lags the schedule by up to 8 words at random.
       if (send_now()) begin
+        if (word == rx_stop_word[LINE]) begin
+          rx_stop_word[LINE] = -1;
+          rx_silent[LINE] = 1;
+          rx_down[LINE] = 1;
+        end
         backlog--;
         next_word = rx_word(LINE, frame, word);
 
@@ -87,6 +92,8 @@ module odtu_tb_rx_line
         // counts loss of frame only from missing flags.
         data <= next_word;
         valid <= !rx_silent[LINE];
+        if (!rx_silent[LINE])
+          rx_word_cycle[LINE] = cycle;
         sof <= word == 0 && !rx_down[LINE] && !rx_silent[LINE];
         mf_start <= word == 0 && frame % MF_FRAMES == 0;
         word++;
