@@ -77,7 +77,8 @@ The named-cell ECO that closed d615ae0's slice (`ECO3_BYPASS`, `ECO3_VT_SWAPS` a
 `flow/odtu_slice/eco_stopped_pins.txt` with `flow/lib/eco_close.tcl`) runs at d615ae0 with
 `make slice-eco3` there; this tree keeps its script and pin list but no longer builds it.
 
-Eight known case runs and the slice-alone bench still fail on main's RTL, as listed misses:
+Nine known case runs, the slice-alone bench and the slice's `rx_silent_early` still fail on main's
+RTL, as listed misses:
 
 | Case | What fails on main | Cause as far as traced |
 |---|---|---|
@@ -88,6 +89,8 @@ Eight known case runs and the slice-alone bench still fail on main's RTL, as lis
 | `fetch_framer_away` | tributary 8 underruns while framer 1 is away | as `fetch_full_line` |
 | `bench-slice` | underruns with a back-to-back framer and 74% grants | the model answers most reads, so one request a cycle against a back-to-back line leaves no slack for 133 to 325 refusals and 100 to 130 lost arbitrations per 2,000 cycles |
 | `rx_back_to_back` | slice 3's bank list overflows about 260 cycles after traffic starts and line 3 is taken down | slice 3 asks every cycle, and refusals of tributary 61's words a lap ahead (9% of its requests) and lost arbitrations (5%) leave it short of the word a cycle that its line brings. With lists of 64 words (a simulation-only experiment) the case passes, holding up to 132 words, more than the 128-word staging pair. Tributary 61's 14-row region is a multiple of its ts, so each row and bank is written by the same slice every lap and a second lap has no place in the row. Holding a refused row's words until the top reports that the row turned saved refusals but lost as many arbitrations. Releasing refused words out of order (run 77), sharing the entries (run 78) and holding them by timer (run 83) still overflowed |
+| `rx_line_silent_last` | line 3 stops right after the last word of a frame; slices 0 to 2 count staging overflows (RX_STATUS_COUNT 2 1 3 0) and their tributaries lose rows (tributary 10, on line 0 alone, 748), while line 3's lock goes 392 cycles after its last word as it should | such a stop cannot be told from a framer's idle part, so the line is taken out only when its lock goes, and until then the refused words of tributary 78 (five slots on every line) hold a bank list in each other slice until it overflows, as in `rx_back_to_back`. Stopped before word 500 instead, the line is taken out by `st_alarm[4]` and nothing is lost |
+| `bench-slice-known` (`rx_silent_early`) | a line that stops inside a frame within a frame of its lock, before the slice's first rx multiframe start, gives no `st_alarm[4]` pulse; `mf_rx_lock` falls 388 cycles after the last word as it should | the silence alarm is armed only from the first rx multiframe start after the lock; `rx_silent_frame`, which stops a frame after that start, gets its pulse 68 cycles after the last word. What the missing pulse costs at the top is not traced |
 
 Known weaknesses that no run shows yet, or that only a probe showed:
 
@@ -181,6 +184,7 @@ under 11 GB on the slice.
 | `make -f tb/bench.mk bench` | the testbench's 12 runs outside sign-off |
 | `make -f tb/bench.mk bench-known` | the known cases outside the 12 runs, by group (phases of `tx_skew` and `tx_starve`, the tx fetch side, the tx contexts and store, and the rx side, JC codec and register access), `BENCH_JOBS` at a time, each under 310,000 cycles, with a count in the last line; every case written for the faults found at the ports of d615ae0 fails on that RTL, and the cases of the table under Status fail on main's; `BENCH_KNOWN="tx_skew:300 tx_starve:200"` runs other cases or phases |
 | `make -f tb/bench.mk bench-slice` | the slice alone with a back-to-back framer, its store side answered by a model of the top that grants its own bank always and other banks 74% of the time, ownership moving every 1 to 12 cycles; no word may go out as zeros, and TX_UNDERRUN_COUNT must equal the zeros sent (about one second); it fails on main's RTL |
+| `make -f tb/bench.mk bench-slice-known` | the slice alone with its rx line, which locks and then stops inside a frame, before (`rx_silent_early`) or a frame after (`rx_silent_frame`) the slice's first rx multiframe start after the lock, at a word from 54 to 850 drawn from the seed; `st_alarm[4]` must give exactly one one-cycle pulse 64 to 80 cycles after the last word and `mf_rx_lock` must fall 384 to 400 cycles after it (well under a second); `SLICE_KNOWN` lists the cases as TEST:SEED, and `rx_silent_early` fails on main's RTL |
 | `make slice-place`, `make top-place` | each level through placement; `make cells` prints the synthesized cell counts |
 | `make top-netlist`, `make top-logic-timing` | the top's synthesized netlist, then its timing at SS before placement with the slices cut out: the 20 worst distinct register-group paths with arrival, slack and depth (`LOGIC_TIMING_PATHS` sets the count), in `build/odtu_top/logic_timing.txt` |
 | `make slice-finish`, `make slice-views` | the slice to GDS (through `make slice-route`, so that the detailed router runs with jemalloc), then its LEF and Liberty for the top, one corner a session |
