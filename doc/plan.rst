@@ -243,24 +243,58 @@ computes Cm(k+2) from the tributary's fill and arrivals, within CM_MIN and CM_MA
 with P(k+1) into next.
 
 For a running tributary the engine takes A, the words the fabric delivered since the last sweep
-(late ones included), and F, the words its region holds. The room of a region is its words less
-a row being read, a row on its way and the line's words of one credit round trip (8 + ts). While
-F is at least the room, the fabric is ahead of the line, and the Cm and its remainder c are
-kept. A region too small to have room is held while A matches the words at the Cm in use to
-within a beat and a Cm step. Otherwise Cm(k+2) = floor((A + c - h) / ts), where h holds back
-the shortfall of F below the room, four words for the rounding to beats, and one region more
-while A runs behind the words at the Cm in use. A region with room for a beat and ts words
-more takes one word more each multiframe while it is held, so that a backlog in the fabric
-drains. The result is kept within CM_MIN and CM_MAX, and c is dropped when a limit applies. A
-newly enabled tributary starts from CM_MAX. A tributary with a line down or restarting keeps
-its Cm, and so do the two sweeps after its restart, because their arrivals reach back to before
-it ran at its Cm.
+(late ones included), F, the words its region holds, and U = Cm(k+1) ts, the words that the Cm
+it computed last time will take. It aims at a fill equal to the region's room, its words less a
+row being read, a row on its way and the line's words of one credit round trip (8 + ts), so
+4 rows_t - 8 - ts. A region with room for a beat and a round (4 + ts words) shows its fill, and
+for it
 
-This law does not yet follow every constant-rate client within a Cm step or two. A region of one
-or two rows settles one to five words below the client, because the four words held back are
-whole Cm steps for one slot, and a region whose fill stays above its room is held above a slower
-client, whose words then go out as zeros. A newly enabled tributary sends CM_MAX in its first
-three payload multiframes, before its first measured sweep.
+.. code-block:: text
+
+   Cm(k+2) = floor((A + (F - room) / 4 + c) / ts)
+
+with F - room counted up to 4 + ts, so that a backlog that the fabric holds drains by at most a
+quarter of that a multiframe. The remainder c goes to the next sweep in eighths of a word. A Cm
+reaches the line two multiframes after it is computed, and with a quarter of the fill error the
+error shrinks to about three quarters each multiframe (the loop's poles lie at 0.77). Half the
+error would ring for tens of multiframes (0.94).
+
+A region with less room (one to three rows for tributaries of up to four slots) holds a beat or
+nothing from one moment to the next, and a lead in front of it waits mostly in the fabric, where
+the top cannot see it. For such a region
+
+.. code-block:: text
+
+   Cm(k+2) = floor(((A + 3 U) / 4 + s / 8 + c) / ts)
+
+where s is -1 while the region is empty, 0 while it holds one word and +1 otherwise. A counts
+whole beats, four Cm steps of a one-slot tributary, and alone it made the Cm jump by four from
+one multiframe to the next. While the fabric holds words for the region, A is what the line takes
+and the Cm moves by s alone, by an eighth of a word a multiframe at most. Every result is kept
+within CM_MIN and CM_MAX, and c is dropped when a limit applies. A tributary with a line down or
+restarting keeps its Cm.
+
+A newly enabled or restarted tributary starts from CM_MAX. Its first two sweeps keep the Cm,
+because their arrivals reach back to before it ran at its Cm, and the third takes Cm(k+2) = A. If
+A fell short of what the line took by more than a beat and a round, the line has run ahead of the
+client and no word waits for it, so the engine builds a lead L once. The fourth sweep takes L
+words off the mean of A and U, and the fifth sets the mean of the three measured multiframes,
+(A + 2 (U + L)) / 3. The sixth and seventh keep the Cm, because their arrivals cover the
+multiframe of the lead, in which a fabric that holds words back delivers only what the line
+takes. The law runs from the eighth sweep on, and from the fourth when A did not fall short. L
+is 8 + 2 ts words, plus the room of a region that shows its fill. The 8 + 2 ts words are a beat
+that the client must hold when a credit returns, a beat for the credit round trip and the row
+being read, and two rounds of the tributary's words for the slices' reads ahead.
+
+For example, with clients at 93% of Cm 952 (885.4 words a multiframe a slot), a one-slot tributary
+in one row announces 952 and 952, then 884 or 888 and 874 to 876 while it builds its lead, and
+884 to 887 from then on. Its client holds up to about 20 words, and no word goes out as zeros
+from the multiframe after the lead. A 20-slot tributary with a client at 93.4% (17,783 words a
+multiframe, 889.15 a slot) comes out of its start at 888, and with its fill above the room the
+Cm then rises by about a quarter of a step a multiframe (888 and 889 in the fifth to ninth
+multiframes after its client starts). The first three payload multiframes
+still run at CM_MAX, before a whole multiframe of arrivals has been measured, so the first words
+of a slower client go out as zeros.
 
 The top keeps one tx multiframe index for all four slices. It moves to the number of the frame
 about to start half a frame (about 580 cycles) after the frame start of the reference framer, and

@@ -1,8 +1,9 @@
 // Transmit Cm and position engine.
-// Once in each window it sweeps the enabled tributaries. While a tributary's region is full the
-// fabric is ahead of the line and the Cm holds. Otherwise the fabric runs at the client's rate,
-// and Cm(k+2) = (A + carry - held back) / ts, where A counts the words the fabric delivered since
-// the last sweep and the words left over by the division are carried to the next sweep. It
+// Once in each window it sweeps the enabled tributaries. For a running tributary Cm(k+2) ts
+// follows A, the words the fabric delivered since the last sweep, plus a fraction of the error of
+// the region's fill against its room, and what the division leaves is carried to the next sweep.
+// After a start the engine measures the client over three sweeps and, where the line ran ahead
+// of the client, builds a lead in front of the line once. It
 // sends Cm(k+2) within CM_MIN and CM_MAX with the position P(k+1) stored last time, and stores
 // Cm(k+2) and P(k+2) = (P(k+1) + Cm(k+1) ts) mod 16 rows. A tributary that was just enabled or
 // is on a restarting line is sent position t mod 4 marked as a restart. At the first window
@@ -79,17 +80,21 @@ module odtu_tx_cm (
   logic        job_cleared;
   logic        job_fresh;
   logic [9:0]  target;
-  logic [19:0] excess;
+  logic [19:0] numerator;
   logic [TRIBS-1:0] fresh;
-  logic [6:0]  carry_q [TRIBS];
-  logic [6:0]  carry_now;
-  logic [6:0]  carry_next;
+  logic [9:0]  carry_q [TRIBS];
+  logic [9:0]  carry_now;
+  logic [9:0]  carry_next;
   logic [17:0] arrived;
   logic [16:0] consumed;
-  logic [9:0]  shortfall;
-  logic        draining;
-  logic        off_track;
+  logic signed [12:0] fill_error;
+  logic        small_q;
+  logic        lead_on;
+  logic [9:0]  lead;
   logic        job_keep;
+  logic        job_measure;
+  logic        job_lead;
+  logic        job_mean;
   logic [2:0]  use_step;
   logic [6:0]  fill_trib;
 
@@ -108,9 +113,9 @@ module odtu_tx_cm (
   logic        frozen;
   logic        cfg_here;
 
-  logic [1:0]  settle_q [TRIBS];
-  logic [1:0]  settle_now;
-  logic [1:0]  settle_next;
+  logic [2:0]  settle_q [TRIBS];
+  logic [2:0]  settle_now;
+  logic [2:0]  settle_next;
 
   assign restarting = |(eng_lines & restart_lines);
   assign frozen = |(eng_lines & ~line_ready);
@@ -129,46 +134,39 @@ module odtu_tx_cm (
       enable_q <= enable & (enable_q | open_pulse);
   end
 
-  // Words held back from the arrivals
+  // Fill target and lead
   // The room is the region less a row being read, a row on its way and the line's words of one
-  // credit round trip (8 + ts). A region that holds less than its room is fed at the client's
-  // rate, and so is a region too small to have room whose arrivals differ from the words at the
-  // Cm in use by more than a beat and a Cm step. Such a sweep holds back the shortfall, four
-  // words for the arrivals' rounding to beats, and one region more while the arrivals run
-  // behind the Cm in use. The Cm so sits just below the client's rate, and the fabric keeps
-  // the small backlog that a region of one or two rows needs to meet every consume.
-  // The Cm in use stands for the words the line took, which is wrong for a sweep or two after
-  // a change. Regions with room therefore judge by their fill alone.
-  localparam logic [17:0] CLIENT_MARGIN = 18'd4;
-
+  // credit round trip (8 + ts). A region with room for a beat and a round (step) shows its fill.
+  // A smaller one holds a beat or nothing from one moment to the next, so only whether it holds
+  // more than a word counts, and its lead waits in the fabric, out of sight. The fill excess
+  // counts up to a step, so that a backlog in the fabric drains by at most a quarter step a
+  // multiframe.
   logic [10:0] room;
-  logic [17:0] slack;
-  logic [17:0] held_back;
-
-  logic        creep_ok;
-  logic        judged;
+  logic [10:0] step;
+  logic        small_region;
 
   assign room = {1'b0, eng_rows, 2'd0} - 11'd8 - 11'(eng_ts);
-  assign slack = 18'd4 + 18'(eng_ts);
-  assign creep_ok = $signed(room) >= $signed(11'd4 + 11'(eng_ts));
-  assign judged = $signed(room) > $signed(11'd0);
-  assign held_back = 18'(shortfall) + (draining ? {8'd0, eng_rows, 2'd0} + 18'd4 : 18'd0) +
-                     ((off_track || shortfall != 10'd0) ? CLIENT_MARGIN : 18'd0);
+  assign step = 11'd4 + 11'(eng_ts);
+  assign small_region = $signed(room) < $signed(step);
 
   always_ff @(posedge clk) begin
     carry_now <= carry_q[fill_trib];
   end
 
-  // Settling after a restart
+  // Start-up sweeps
   // The arrivals of the two sweeps after a restart or a freeze reach back to before the
   // tributary ran at its Cm (the region filling, then part of a multiframe), so those sweeps keep
-  // the Cm and drop the carry. Otherwise a full-rate tributary read as about 0.68 of its rate in
-  // its first payload multiframe, and since a full region only passes on what the line takes,
-  // the dip never died out.
+  // the Cm and drop the carry (settle 7 and 6). Otherwise a full-rate tributary read as about 0.68
+  // of its rate in its first payload multiframe. When the measuring sweep (5) finds that the line
+  // ran ahead of the client, the lead sweep (4) and the mean sweep (3) follow, and the two after
+  // them (2 and 1) keep the Cm, because a fabric that holds words back for the region in the
+  // multiframe of the lead delivers only what the line takes.
   always_ff @(posedge clk) begin
     settle_now <= settle_q[fill_trib];
     if (state == READ)
-      settle_next <= (fresh[fill_trib] || restarting || frozen) ? 2'd2 : settle_now - 2'(settle_now != 2'd0);
+      settle_next <= (fresh[fill_trib] || restarting || frozen) ? 3'd7 : settle_now - 3'(settle_now != 3'd0);
+    if (state == CALC_CM && calc_done && job_measure && !job_keep && !lead_on)
+      settle_next <= 3'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -176,17 +174,36 @@ module odtu_tx_cm (
       for (int trib = 0; trib < TRIBS; trib++)
         settle_q[trib] <= '0;
     end else if (state == WRITE && !eng_write) begin
-      settle_q[fill_trib] <= job_cleared ? 2'd0 : settle_next;
+      settle_q[fill_trib] <= job_cleared ? 3'd0 : settle_next;
     end
+  end
+
+  // Numerator in eighths of a word, twelfths in the mean sweep
+  // A small region takes a quarter of A and three quarters of the words at the Cm last computed,
+  // because A counts whole beats, which are four Cm steps of a one-slot tributary.
+  logic signed [20:0] sum;
+
+  always_comb begin
+    if (job_measure)
+      sum = 21'({arrived, 3'b0}) + 21'(carry_now);
+    else if (job_lead)
+      sum = 21'({arrived, 2'b0}) + 21'({consumed, 2'b0}) + 21'(carry_now) - 21'({lead, 3'b0});
+    else if (job_mean)
+      sum = 21'({arrived, 2'b0}) + 21'({consumed, 3'b0}) + 21'({lead, 3'b0});
+    else if (small_q)
+      sum = 21'({arrived, 1'b0}) + 21'({consumed, 2'b0}) + 21'({consumed, 1'b0}) + 21'(carry_now) +
+            21'(fill_error);
+    else
+      sum = 21'({arrived, 3'b0}) + 21'(carry_now) + 21'(fill_error) * 21'sd2;
   end
 
   // Operands of the two calculations
   always_comb begin
     if (state == DIFF || state == CALC_CM) begin
-      calc_multiplicand = excess[19:4];
+      calc_multiplicand = numerator[19:4];
       calc_multiplier = 8'd16;
-      calc_addend = {7'd0, excess[3:0]};
-      calc_divisor = {5'd0, eng_ts};
+      calc_addend = {7'd0, numerator[3:0]};
+      calc_divisor = job_mean ? {2'd0, eng_ts, 3'd0} + {3'd0, eng_ts, 2'd0} : {2'd0, eng_ts, 3'd0};
     end else begin
       calc_multiplicand = {6'd0, eng_cm_now};
       calc_multiplier = {1'b0, eng_ts};
@@ -255,12 +272,16 @@ module odtu_tx_cm (
       target <= '0;
       arrived <= '0;
       consumed <= '0;
-      shortfall <= '0;
-      draining <= 1'b0;
-      off_track <= 1'b0;
+      fill_error <= '0;
+      small_q <= 1'b0;
+      lead_on <= 1'b0;
+      lead <= '0;
       job_keep <= 1'b0;
+      job_measure <= 1'b0;
+      job_lead <= 1'b0;
+      job_mean <= 1'b0;
       use_step <= '0;
-      excess <= '0;
+      numerator <= '0;
       fresh <= '0;
       for (int trib = 0; trib < TRIBS; trib++)
         carry_q[trib] <= '0;
@@ -305,7 +326,10 @@ module odtu_tx_cm (
             job_fresh <= fresh[fill_trib];
             send_pos <= (restarting || fresh[fill_trib]) ? {9'd0, fill_trib[1:0]} : eng_pos_now;
             send_restart <= restarting || fresh[fill_trib];
-            job_keep <= restarting || frozen || settle_now != 2'd0;
+            job_keep <= restarting || frozen || settle_now >= 3'd6 || settle_now == 3'd2 || settle_now == 3'd1;
+            job_measure <= settle_now == 3'd5;
+            job_lead <= settle_now == 3'd4;
+            job_mean <= settle_now == 3'd3;
             if (!eng_enable) begin
               state <= NEXT;
             end else if (eng_rows == 8'd0) begin
@@ -322,9 +346,9 @@ module odtu_tx_cm (
           state <= SUM;
         end
 
-        // Words delivered, and the words the line takes at the Cm in use (shift and add)
+        // Words delivered, and the words at the Cm last computed (shift and add)
         SUM: begin
-          arrived <= {1'b0, fill_arrivals, 2'd0} + 18'(carry_now);
+          arrived <= {1'b0, fill_arrivals, 2'd0};
           consumed <= '0;
           use_step <= 3'd6;
           state <= CALC_USE;
@@ -338,15 +362,24 @@ module odtu_tx_cm (
           end
         end
 
+        // Fill error, lead and its condition
         COMPARE: begin
-          shortfall <= ($signed(room) > $signed({1'b0, fill_words})) ? 10'(room - {1'b0, fill_words}) : 10'd0;
-          draining <= arrived + slack < 18'(consumed) && (!judged || $signed(room) > $signed({1'b0, fill_words}));
-          off_track <= !judged && (arrived + slack < 18'(consumed) || arrived > 18'(consumed) + slack);
+          small_q <= small_region;
+          if (small_region)
+            fill_error <= (fill_words == 10'd0) ? -13'sd1 : 13'(fill_words != 10'd1);
+          else if ($signed({3'd0, fill_words}) - $signed({{2{room[10]}}, room}) > $signed({2'd0, step}))
+            fill_error <= 13'(step);
+          else
+            fill_error <= $signed({3'd0, fill_words}) - $signed({{2{room[10]}}, room});
+          // A beat the client holds when a credit returns, a beat for the credit round trip and
+          // the row being read, and two rounds for the slices' reads ahead, plus the room
+          lead <= 10'd8 + {2'd0, eng_ts, 1'b0} + (small_region ? 10'd0 : room[9:0]);
+          lead_on <= arrived + 18'(step) < 18'(consumed);
           state <= DIFF;
         end
 
         DIFF: begin
-          excess <= (arrived > held_back) ? 20'(arrived - held_back) : 20'd0;
+          numerator <= (sum > 21'sd0) ? 20'(sum) : 20'd0;
           calc_start <= 1'b1;
           state <= CALC_CM;
         end
@@ -354,28 +387,15 @@ module odtu_tx_cm (
         // Every enabled tributary takes the same path, so that its sweeps stay one multiframe
         // apart and its arrivals cover one multiframe. Shorter sweeps after a restart made the
         // first computed Cm read 2.6% more than the client brought.
-        // While the fabric delivers what the line takes and the region is full, it is ahead of
-        // the line, and its arrivals no longer tell the client's rate, so the Cm and carry stay.
-        // A region that can show a shortfall of a beat and a Cm step before it runs dry then
-        // takes one word more each multiframe, so that a backlog in the fabric drains slowly.
         CALC_CM: begin
           if (calc_done) begin
             if (job_fresh) begin
               target <= CM_TOP;
             end else if (job_keep) begin
               target <= eng_cm_now;
-            end else if (!off_track && shortfall == 10'd0) begin
-              target <= eng_cm_now;
-              carry_next <= carry_now;
-              if (creep_ok && carry_now + 7'd1 >= eng_ts) begin
-                target <= (eng_cm_now == CM_TOP) ? CM_TOP : eng_cm_now + 10'd1;
-                carry_next <= carry_now + 7'd1 - eng_ts;
-              end else if (creep_ok) begin
-                carry_next <= carry_now + 7'd1;
-              end
             end else begin
               target <= (|calc_quotient[19:10]) ? CM_TOP : calc_quotient[9:0];
-              carry_next <= (|calc_quotient[19:10]) ? 7'd0 : calc_remainder[6:0];
+              carry_next <= (|calc_quotient[19:10] || job_mean) ? 10'd0 : calc_remainder[9:0];
             end
             state <= LIMIT;
           end
@@ -429,7 +449,7 @@ module odtu_tx_cm (
           if (!eng_write) begin
             eng_write <= 1'b1;
             eng_valid <= !job_cleared;
-            carry_q[fill_trib] <= job_cleared ? 7'd0 : carry_next;
+            carry_q[fill_trib] <= job_cleared ? 10'd0 : carry_next;
             if (job_cleared) begin
               state <= NEXT;
             end
