@@ -3,7 +3,7 @@ Run 84: the tx request port counted and bounded, not mended
 
 This round counted what the slice's one tx request a cycle carries in the four failing fetch
 cases (``fetch_full_line``, ``fetch_back_to_back``, ``fetch_framer_away`` and ``bench-slice``), and
-tried eight changes to the tx fetch. None passes the four cases without breaking cases that pass on
+tried nine changes to the tx fetch. None passes the four cases without breaking cases that pass on
 38249ae, so main's RTL is unchanged. Two of the cases cannot pass with the slice's present lead,
 by the models below. The two trials worth going on from are kept as
 ``runs/patches/084_tx_fetch_row_order_trial.patch`` and
@@ -177,6 +177,9 @@ Trials
    * - Row order, the scanner going first only to slots without refusals
      - ``fetch_framer_away`` passes, ``fetch_stall_order`` fails (331 errors, tributary 71
        underruns after the first stall)
+   * - The scanner going first to slots with a parked word, and no other change
+     - ``fetch_framer_away`` passes, ``fetch_stall_order`` fails (529 errors, tributary 50
+       underruns from cycle 84,938, after the first stall)
    * - Lap order: no word of a later lap asked while any word of the tributary's earlier lap waits
      - ``bench-slice`` 52,212 zeros with a spreading framer
    * - Row order with a 12-cycle wait after a refusal
@@ -186,6 +189,10 @@ Trials
        (``084_tx_fetch_fill_report_trial``)
      - ``fetch_framer_away`` passes, ``fetch_full_line`` fails (3,595 zeros at the stop). The
        slice testbench and the reset check do not drive the new inputs
+
+So the scanner's 20-cycle round is what fails ``fetch_framer_away``, and a scanner that comes
+back sooner breaks the recovery after a stall, most likely because a starving slot then counts
+its refusals faster than its words can return.
 
 The row-order trial adds about 180 flip-flops and 2,800 cells a slice, most of them in two
 128-entry row compares. The fill report adds 24 flip-flops and about 1,100 cells a slice and 32
