@@ -3,11 +3,12 @@ Run 84: the tx request port counted and bounded, not mended
 
 This round counted what the slice's one tx request a cycle carries in the four failing fetch
 cases (``fetch_full_line``, ``fetch_back_to_back``, ``fetch_framer_away`` and ``bench-slice``), and
-tried nine changes to the tx fetch. None passes the four cases without breaking cases that pass on
+tried ten changes to the tx fetch. None passes the four cases without breaking cases that pass on
 38249ae, so main's RTL is unchanged. Two of the cases cannot pass with the slice's present lead,
-by the models below. The two trials worth going on from are kept as
-``runs/patches/084_tx_fetch_row_order_trial.patch`` and
-``runs/patches/084_tx_fetch_fill_report_trial.patch``, both against 38249ae.
+by the models below. The three trials worth going on from are kept as
+``runs/patches/084_tx_fetch_row_order_trial.patch``,
+``runs/patches/084_tx_fetch_fill_report_trial.patch`` and
+``runs/patches/084_tx_fetch_fill_lap_trial.patch``, all against 38249ae.
 
 The counts come from a scratch copy of 38249ae's RTL with counters added in ``odtu_tx_fetch`` and
 ``odtu_tx_store`` and no other change, built like the bench (``tb/bench.mk``).
@@ -211,6 +212,107 @@ happen because it counted from each slot's oldest unread word, which moves with 
 missed words are consumed, so nothing kept a read of the back-to-back slice within four laps of
 the lagging slices' rows. Run 83's trial itself was not rerun, as no patch of it was kept.
 
+Row reports with the lap
+------------------------
+
+A tenth trial takes the fill report further (``runs/patches/084_tx_fetch_fill_lap_trial.patch``,
+against 38249ae). The top reports every fabric beat to all four slices with the row and the lap
+written (``txr_fill``, ``txr_fill_row`` and the new ``txr_fill_lap``, registered in the store and
+at the slice's pins), and each slice keeps the last lap reported for each of the 128 rows. A word
+whose row does not hold its lap is parked when fetched and waits without asking. The report of
+its row releases it into a list of four places per bank, served ahead of the bank list in the
+order of release. A refused read waits for its report as well, and the reports of the two
+cycles before its settling are checked so that none is missed. Unlike the fill-report trial the
+reports are used straight from the port register, which takes two cycles off the loop from a
+row's last read to its next lap's read, and the scanner order is left as it was. A blocked word
+that the line reaches counts as a refusal, and a slot with three refusals parks its new words
+for the scanner as before.
+
+In ``fetch_full_line`` slice 0 then runs without refusals. Per 1,000 cycles from 70,031 to
+129,031 (the trial before the starving rule, which changes nothing in this case before the first
+zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Requests
+     - Consumes
+     - Refused
+     - Lost
+     - Hits
+   * - 38249ae (71,031 and 72,031)
+     - 999
+     - 679, 570
+     - 194, 181
+     - 11, 5
+     - 128, 245
+   * - Trial
+     - 874 to 926
+     - 0
+     - 0
+     - 61 to 103
+     - 805 to 845
+
+The loop is now a median of 8 cycles (90% within 18) from the last read of a row's lap settling
+to the report of its next lap, and 7 (90% within 12) from the report to the first read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 38249ae
+     - Trial
+   * - ``fetch_full_line:0``
+     - 561 errors, 2,876 zero words when stopped
+     - 1 error: one zero of tributary 3 in frame 72 (cycle 84,091)
+   * - ``fetch_framer_away:0``
+     - fails
+     - passes
+   * - ``fetch_back_to_back:0``, zeros in the strict part to the end (``+fail_grace``)
+     - 12: 5,637, 44: 1,888, 58: 1,674, 68: 14,989 (1: 4,334, 28: 7,235, 70: 8,192)
+     - 12: 14,470, 44: 4,830, 58: 4,810, 68: 38,560 (1: 9,680, 28: 9,640, 70: 14,450)
+   * - ``fetch_stall_order:0``
+     - passes
+     - 16 errors: tributary 24 underruns in frame 96
+   * - ``fetch_restart:108``
+     - passes
+     - 765 errors: the tributaries of line 2 underrun in frame 140, after line 1's restart
+   * - ``tx_starve:50``
+     - passes
+     - TX_TRIB_UNDERRUNS add up to 22,011 for 22,010 zero words
+   * - ``cm_client:0``
+     - fails
+     - passes
+   * - bench-known
+     - 34 of 42 pass
+     - 33 of 42 pass
+   * - bench-slice, back to back / spreading
+     - 71,584 / 64,587 zero words
+     - 67,354 / 4 zero words
+
+The other 35 known cases give the same verdict on both. The zero of ``fetch_full_line`` is a
+word fetched in the cycle of its row's report but outside its slot's window (three words held),
+so it was parked for the scanner. It was asked 67 cycles later, lost arbitration three times and
+went out as a consume. Listing such words at once, and forgetting a row's lap on every granted
+consume so that a lap four laps old cannot match, moved the zero to frame 73 and broke
+``fetch_long_stall`` again (43 errors), so neither is in the patch.
+
+Without the starving rule, no slot counted refusals through a fabric stall, since its words
+waited instead of being refused. ``fetch_long_stall`` then sent words out of order and
+``fetch_stall_order`` failed as the scanner trial did (tributary 50 underruns from cycle
+84,938). In the 3,000 cycles after the first stall slice 3 asked other banks in about 225 of
+every 1,000 requests and lost about 180 of them, because its own bank lists were often empty,
+while 38249ae, its lists full of blind asks, asked its own bank in 997 of 999 requests in the
+first 1,000 cycles and had no zero from about 3,000 cycles after the stall. With the starving rule ``fetch_stall_order`` still fails later (the
+table above), and neither that failure, nor ``fetch_restart``, ``tx_starve:50`` or the worse
+back-to-back line of ``fetch_back_to_back`` was traced.
+
+The trial costs the tx fetch 689 flip-flops and 8,365 cells (4,995 and 32,489 against 4,306 and
+24,124, by Yosys with ABC on the module alone, ASAP7 RVT at TT), most of them in the row table
+(256 flip-flops) and the 120-entry compares and picks of the releases. The top gains 40
+flip-flops for the reports. Neither was timed.
+
 Open
 ----
 
@@ -220,5 +322,15 @@ first. Neither ``fetch_back_to_back`` nor ``bench-slice`` can pass with the pres
 lead. The row-order trials lose the count of one to three zero words after a stall in
 ``fetch_stall_order``, which has to be traced before they are taken further.
 
-Not run: the 12 runs on any trial, the known cases not named above, and synthesis and timing of
-either trial.
+The lap trial shows that waiting for the row's report removes the refusals of a full line and of
+a framer away, but it leaves two things to find. A word whose row is reported while the word is
+outside its slot's window still waits for the scanner. After a fabric stall a slice whose words
+wait instead of being asked has short bank lists and spends its request slots on other banks'
+arbitrations that it loses. The trial's breaks of ``fetch_stall_order``, ``fetch_restart`` and
+``tx_starve:50``, its worse ``fetch_back_to_back`` and its area are to be traced and cut before
+it is taken further.
+
+The 12 runs pass with the lap trial (``workload`` gives tx 418.84 Gb/s and rx 414.59 Gb/s).
+Not run: the 12 runs on the other trials, the known cases not named above on them, the reset
+check (``tb/reset_x_tb.sv``) on the lap trial, whose wiring only ties the new inputs low, and
+synthesis and timing of any trial beyond the module count above.
