@@ -89,12 +89,14 @@ module odtu_rx_frame
   // Inside a frame a working framer pauses for a few cycles at most, so a gap of QUIET_LIMIT
   // there means that the line has stopped. We flag it long before the lock goes, because the
   // other slices' words for the line's spanning tributaries start to be refused after about
-  // 100 cycles. The gap after a frame's last word is left to the silence limit.
+  // 100 cycles. The gap after a frame's last word is left to the silence limit. The flag needs
+  // only the multiframe lock, so a line that stops before its first multiframe start is flagged
+  // as well.
   always_ff @(posedge clk) begin
     if (!rst_n)
       quiet <= 1'b0;
     else
-      quiet <= !rx_valid && running && word_index != LAST_WORD &&
+      quiet <= !rx_valid && mf_lock && word_index != LAST_WORD &&
                silent_count == 9'(QUIET_LIMIT - 1);
   end
 
