@@ -49,9 +49,9 @@ route_env := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_
 
 slice_results := $(BUILD)/odtu_slice/results/asap7/odtu_slice/base
 # The routed slice that the top, the slice views, the own checks and the
-# hand-off take: base, the flow's routed slice (run 82). eco2 and eco3 give the
-# timing ECOs on it (make slice-eco3), and eco4 the ECO after eco3.
-SLICE_LAYOUT_VARIANT ?= base
+# hand-off take: eco2, the timing ECO on the flow's routed slice (run 84). base
+# is the flow's routed slice, eco3 the ECO after eco2, and eco4 the one after eco3.
+SLICE_LAYOUT_VARIANT ?= eco2
 slice_layout := $(BUILD)/odtu_slice/results/asap7/odtu_slice/$(SLICE_LAYOUT_VARIANT)
 top_results := $(BUILD)/odtu_top/results/asap7/odtu_top/base
 top_reports := $(BUILD)/odtu_top/reports/asap7/odtu_top/base

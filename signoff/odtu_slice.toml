@@ -1,11 +1,11 @@
 include = "signoff/odtu_slice.limits.toml"
 design = "designs/odtu_slice.json"
 
-# The layout is the flow's routed slice (make slice-finish, run 82). An ECO is
-# judged with -D layout=build/odtu_slice/results/asap7/odtu_slice/eco3 (or eco2).
+# The layout is the timing ECO eco2 on the flow's routed slice (make slice-eco2,
+# run 84). Another variant is judged with -D layout=build/odtu_slice/results/asap7/odtu_slice/base.
 [vars]
 results = "build/odtu_slice/results/asap7/odtu_slice/base"
-layout = "build/odtu_slice/results/asap7/odtu_slice/base"
+layout = "build/odtu_slice/results/asap7/odtu_slice/eco2"
 views = "build/views"
 
 [files]
