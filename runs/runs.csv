@@ -109,3 +109,10 @@ run,commit,level,stage,setup_wns_ps_ss,setup_tns_ns_ss,hold_wns_ps_ff,overflow,d
 83,ac8276a,odtu_slice,tree (port buffers at pins; on run 82's placement; scratch),-32.1,-3.43,,,,,67849,"456 store-side port buffers moved to their pins after global placement; run 82's flow on the same placement: -41.4 ps, -5.42 ns"
 83,ac8276a,odtu_slice,global route after repair (port buffers at pins; scratch),-51.4,-10.7,-6.0 (SS),0,,,67849,"before repair -86.9 ps, -19.1 ns, 773 ends (run 82: -93.3 ps, -23.3 ns, 799); the repair ended worse on u_tx_fetch.parked; not routed in detail"
 83,ac8276a,odtu_slice,global route after repair (port registers at pins; scratch),-60.0,-12.6,1.4 (SS),0,,,67849,"1,105 cells (port registers and their buffers) moved to the pins; not taken"
+84,38249ae,odtu_slice,tree (port buffers at pins),-24.7,,,,,,68482,"179 ends after repair; 6 threads, tree stage 8 min"
+84,38249ae,odtu_slice,global route after repair,-58.9,,-9.9 (SS),0,,,68482,"509 ends (u_tx_fetch.parked); 248 hold buffers; 17 min"
+84,38249ae,odtu_slice,routed base (sign-off timing),-78.0,-9.84,-10.4,0,0,,68482,"339 ends (u_tx_fetch.scan_slot to parked); outputs -30.4 ps on 19; 10 slew pins over, 0.373 ns; 1 h 48 min to GDS at 6 threads, detailed route 59 min"
+84,38249ae,odtu_slice,eco2 (sign-off timing),-54.4,-2.90,-10.3,,,,68482,"129 ends; every output and slew pin met; hold at FF on 15 ends (rst_n into rst_pin_q); 1 h at 8 threads; the slice's layout"
+84,38249ae,odtu_slice,eco3 (sign-off timing),-61.1,-3.52,-9.2,,,,68482,"134 ends; 5 slew pins over, 0.384 ns; 1 h 5 min at 8 threads; not taken"
+84,38249ae,odtu_top,synthesis,,,,,,,181586,"13 min; not laid out"
+84,rx staging pool trial on 38249ae,odtu_slice,tree (scratch),-141.2,,,,,12930,86112,"design area 59% of the core at placement (49% before); u_rx_stage.link_q; stopped after 100 repair iterations; not taken"
