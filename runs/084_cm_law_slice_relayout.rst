@@ -186,6 +186,30 @@ stays ``base`` in the Makefile; sign-off judges eco2 with ``-D layout=...eco2``)
 figures of run 79's eco3 (-46.5 ps, outputs met, hold -6.3 ps at FF) its outputs are met, and setup is
 7.9 ps and hold 4.0 ps short.
 
+Sign-off of eco2
+----------------
+
+Sign-off's whole run of eco2 (``signoff run signoff/odtu_slice.toml -D
+layout=build/odtu_slice/results/asap7/odtu_slice/eco2``, in a checkout of 38249ae) passed lock,
+design, size, structure, crossings, equiv, placement, grid, lvs, parasitics, electrical, corners,
+bench, exceptions, constrained, clocks, sdc, macros and coverage. It read the pending list of
+38249ae, whose outputs row no longer matched, so its slack check failed on that row. The run was
+stopped in its gate-level simulations to leave time for this round's other checks, so gatesim,
+mutants, rtl, routing, drc, power and ir have no verdict from it. A second run with the new
+pending list (``--only routing,drc,power,ir,slack,electrical --record``) gives slack OPEN and
+electrical PASS, routing, drc and power PASS (34.7 mW at TT on the workload) and ir PASS (0.85%
+on VSS, 0.55% on VDD). gatesim, mutants and rtl were not run on this layout.
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.054374 ns, u_tx_fetch.scan_slot[0] to u_tx_fetch.parked[42]; 129 of 28142 endpoints miss, by 2.897 ns in all
+           fail hold/func/FF: -0.01027 ns, rst_n to rst_pin_q; 15 of 28142 endpoints miss, by 0.06533 ns in all
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+
 Not run
 -------
 

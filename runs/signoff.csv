@@ -6,10 +6,10 @@ odtu_slice,core_area_um2,22059.9
 odtu_slice,die_area_um2,22708.8
 odtu_slice,excepted_endpoints,0
 odtu_slice,exceptions,4
-odtu_slice,hold_slack_ns,-0.011922
+odtu_slice,hold_slack_ns,-0.01027
 odtu_slice,period_ns,1
-odtu_slice,power_mw,34.5802
-odtu_slice,setup_slack_ns,-0.06184
+odtu_slice,power_mw,34.7417
+odtu_slice,setup_slack_ns,-0.054374
 odtu_slice,synth_cells,67849
 odtu_slice,timed_endpoints,56734
-odtu_slice,wire_length_um,528320
+odtu_slice,wire_length_um,539458
